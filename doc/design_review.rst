@@ -1,0 +1,149 @@
+..
+   ============================================================================
+   design_review.rst    Findings of the plan review and their fixes
+   ============================================================================
+
+##############################
+Vandalia-EDC Design Review
+##############################
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work began. Each
+finding was worked through the plan as a concrete case and shown to fail as
+written, and the plan was corrected for each of them. Findings R1 to R7 come
+from the first review, and S1 to S4 from a second reading of the corrected
+plan. A later change to the architecture is reviewed in the same way, and its
+findings are added to this table.
+
+The last column names the testbench run or sign-off run that is meant to cover
+each case. The status of each run is kept in the README's results table. The
+findings are given in the following table.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix adopted
+     - Run meant to cover it
+   * - R1
+     - The offset was copied together with the product coefficients, five
+       cycles after the taps. In that cycle stage 11 still holds the last
+       vector of the old kernel, and the stage 12 sum adds the new offset to
+       its products, so all 64 codes of that vector miss the model by the
+       change in offset.
+     - high
+     - Each active register group is copied when the first vector of the new
+       kernel reaches the stage that reads it. The offset is thus copied one
+       cycle after the product coefficients.
+     - swaps, with profiles that differ only in offset and only in product
+       coefficients
+   * - R2
+     - The wrap from tile 0 to tile 15 passed through a top register, and the
+       tile had no port for its stage 3 samples. Tile 15 then received the
+       first field samples of the current vector in place of the next one, so
+       phases 62 and 63 were wrong in every vector.
+     - high
+     - The link is an unregistered top wire of about 470 um from tile 0's
+       ``prev_field_early`` port, which all tiles have. The tile port budgets
+       leave the top a full link budget for it.
+     - workload, and the flat timing of both wrap links at SS and FF
+   * - R3
+     - A second swap could reload the tile shadows before the first swap's
+       Volterra copy. The first swap then copied its taps but took the second
+       swap's coefficients.
+     - medium
+     - One swap is in flight at a time. The shadow is not loaded again until
+       the offset copy is done, and a further request waits or is dropped as
+       the Interface Specification, section 5.3, gives.
+     - collisions, with back-to-back requests from packets and from a trainer
+       commit
+   * - R4
+     - A reset between the tap copy and the Volterra copy cleared the delayed
+       strobe but left the active registers as they were. The lane then ran on
+       one profile's taps and another's coefficients until the next swap.
+     - high
+     - Reset loads the pass-through kernel into all shadow and active registers
+       and cancels a swap in flight. The reset tree has the same register depth
+       to all tiles.
+     - reset, with ``rst_n`` asserted in the middle of a swap
+   * - R5
+     - A swap timed by ``dac_align`` began its kernel-store reads at the pulse.
+       A trainer or packet access granted first delayed the strobe by a cycle,
+       so one lane could change kernel one vector later than another.
+     - medium
+     - A deferred swap reads, stages and broadcasts its profile when it is
+       accepted. The pulse only releases the strobe, after a fixed delay that
+       the arbiter cannot lengthen.
+     - contention
+   * - R6
+     - The plan stated that a vector with ``smp_valid`` low gives
+       zero-intensity codes. With five taps between two full-intensity vectors,
+       its phases 0 to 2, 62 and 63 still carry terms of the valid vectors
+       beside it, so a testbench built on that statement fails.
+     - medium
+     - A vector that is not accepted is replaced by zero intensity at the input
+       register and filtered like any other, with ``dac_valid`` low.
+     - gaps
+   * - R7
+     - ``rst_n`` and the scan ports had no constraints. ``scan_out`` is driven
+       by a register in tile 15 with no output delay, which is an unconstrained
+       endpoint in both modes, and ``rst_n`` reached the synchronizer with no
+       bound.
+     - medium
+     - ``rst_n`` is bounded by set_max_delay with its hold check cut and a
+       written reason, and is listed as a reset crossing. The scan ports get
+       input and output delays, with a minimum, in both modes.
+     - ``signoff run --early`` on both levels in CI, and the crossings check of
+       the full run
+   * - S1
+     - A reset in the middle of a packet makes the packet unit read payload as
+       a command. The host still holds its next payload word while
+       ``pkt_in_ready`` is low, and after reset the idle parser takes that word
+       as a header. Outbound, a response cut before its last word runs into the
+       next response.
+     - high
+     - Both streams mark the first word of a packet (``pkt_in_first``,
+       ``pkt_out_first``). After reset the parser discards inbound words until
+       a marked word, and the host's receiver drops a partial packet when a new
+       first word arrives.
+     - reset
+   * - S2
+     - An error report for capture window A that arrives during or after
+       capture B trains the taps against the samples of B, which the receiver
+       never judged.
+     - medium
+     - Captures are numbered and each report carries the number of its window.
+       The number is compared with that of the completed window when the buffer
+       is read, and a report that does not match is discarded and counted.
+     - capture_lms
+   * - S3
+     - The outcome of an aligned swap was not defined when the pulse arrives
+       while its profile is still loading, because the arbiter could delay the
+       load past the pulse.
+     - medium
+     - The swap reader has the highest priority at the kernel store, so its
+       load takes a fixed time, and the delay from pulse to strobe is longer
+       than that time. A request accepted no later than the cycle after a
+       pulse, with no other swap in flight, uses that pulse.
+     - contention
+   * - S4
+     - The load check counted only registers, clock gates and macro pins, so a
+       coefficient bit that drives 30 multiplier gates would pass.
+     - medium
+     - The load report counts every cell input reached through buffers and
+       inverters, logic gates included. A register over the limit is
+       duplicated.
+     - the routed load report of both levels, not run yet because no routed
+       netlist exists
+
+2. Not Raised
+=============
+
+No finding was raised against the cell counts, the block outline, the tile
+utilization or the pin counts per edge. These figures rest on estimates, so
+they are checked again when the trial synthesis replaces them.

@@ -1,0 +1,642 @@
+..
+   ============================================================================
+   specification.rst    Architecture, targets and floorplan of the block
+   ============================================================================
+
+##############################
+Vandalia-EDC Specification
+##############################
+
+1. Design
+=========
+
+Vandalia-EDC is the transmit precompensator of one 106 Gb/s PAM4 EML lane. The
+800G module DSP drives eight such lanes and holds one Vandalia-EDC for each,
+which places eight instances on the die. Each lane's DAC converts 64 GSa/s, and
+the block therefore takes and delivers 64 samples in each cycle of its 1.0 GHz
+clock.
+
+In each cycle the block takes 64 unsigned intensity samples from the pulse
+shaper, maps them to field amplitudes with a square root, filters the field
+with a centered FIR, corrects the drive with a Volterra term over the current
+and previous field sample, and delivers 64 offset-binary codes to the DAC. The
+datapath never stalls and has no backpressure. Its latency is constant through
+reset, kernel swaps and packet traffic, because lane deskew and capture
+alignment both rely on it.
+
+The block is hardened in two levels on ASAP7. The tile (``edc_tile``) processes
+four sample phases and is placed 16 times. Tile k processes phases 4k to 4k+3,
+and phase 0 is the earliest sample of a vector. The top (``vandalia_edc``)
+holds the port registers, the links between the tiles, three SRAMs and the
+control units. The units are listed in the following table.
+
+.. table:: Units
+
+   ==========================  =====  =======================================================================
+   Unit                        Level  Function
+   ==========================  =====  =======================================================================
+   Port registers              top    Input registers in the west strip, DAC registers in the east strip
+   Datapath                    tile   Mapper, FIR and Volterra corrector for four phases
+   Neighbour links             top    Field samples and FIR outputs between tiles, and the two wrap links
+   Kernel store                top    One 128x64 SRAM with 64 link profiles, swap reader and staging register
+   Capture buffer              top    Two 64x256 SRAMs holding a window of 4,096 input samples
+   LMS trainer                 top    Sign-sign update of the FIR taps from the receiver's error reports
+   Packet unit                 top    Register, kernel-store and capture access on two 32-bit streams
+   Reset tree                  top    Reset synchronizer and a register tree of equal depth
+   ==========================  =====  =======================================================================
+
+The ports, number formats, cycle timing and registers of both levels are
+specified in the Vandalia-EDC Interface Specification, and are not repeated
+here.
+
+2. Function
+===========
+
+2.1 Datapath
+------------
+
+The square-root mapper turns each 8-bit intensity into a 7-bit field amplitude
+by an integer square root. The filter and the corrector then work on the
+optical field.
+
+The field FIR has one centered kernel of ``TAPS`` signed 8-bit taps, and its
+sum is rounded and saturated to an 8-bit signed field. Because a tile holds
+four phases, its first phases need the last field samples of the tile above it
+and its last phases need the first field samples of the tile below it. The
+window also wraps across vectors. Tile 0 takes the previous vector's last
+samples from tile 15, and tile 15 takes the next vector's first samples from
+tile 0. Section 3.2 gives the links that carry these samples.
+
+The Volterra corrector adds an offset, two linear terms and three quadratic
+terms over the current field sample x and the previous one x1. For the first
+phase of a tile, x1 is the last x of the tile above it, and for phase 0 it is
+phase 63 of the previous vector. The sum is rounded and saturated and leaves as
+an 8-bit offset-binary DAC code.
+
+Roundings are half-up and narrowings saturate. The RTL is bit-exact to the
+project's reference model. The formats and the exact arithmetic are given in
+the Interface Specification, section 3.
+
+2.2 Throughput
+--------------
+
+The block delivers 64 codes in each cycle, through kernel swaps, captures,
+training and packet traffic alike. The tap count does not change the
+throughput.
+
+2.3 Vectors That Are Not Accepted
+---------------------------------
+
+The input register replaces the samples of a vector that is not accepted by
+zero intensity, and the vector is then filtered like any other. Its codes leave
+at the same latency with ``dac_valid`` low. Its edge phases still carry FIR and
+Volterra terms of the accepted vectors beside it, and its codes are in general
+not those of zero intensity (Interface Specification, section 4.2).
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A vector that is at the ``smp_`` port in cycle t is held by the stage k
+register in cycle t+k, and the stage 13 register drives ``dac_data``. The
+stages are listed in the following table, with the kernel values that each
+stage reads.
+
+.. table:: Pipeline stages
+
+   =====  =====  ========================================================  ==============
+   Stage  Level  Work                                                      Kernel values
+   =====  =====  ========================================================  ==============
+   1      top    Input port register in the west strip, invalid vectors
+                 replaced by zero intensity
+   2      tile   Tile input register
+   3      tile   Square-root mapper and field register
+   4      tile   Field delay, edge samples sent to the neighbour tiles
+   5      tile   FIR window register, neighbour samples aligned
+   6      tile   Tap products                                              taps
+   7      tile   Product sum
+   8      tile   Rounding and saturation to x, last x sent to the next
+                 tile
+   9      tile   Previous-sample register, x1 aligned
+   10     tile   Squares and cross product
+   11     tile   Coefficient products                                      c1 to c5
+   12     tile   Sum with offset, rounding, saturation, offset-binary      c0
+                 code, tile output register
+   13     top    DAC port register in the east strip
+   =====  =====  ========================================================  ==============
+
+The specification's latency limit is 18 cycles from the ``smp_`` port to the
+``dac_`` port. Stages may be added later where placed timing needs them, but
+the latency must stay at most 16 cycles, which keeps two cycles in reserve
+below the limit. An added stage moves the cycle figures of the Interface
+Specification with it, and that document is changed first.
+
+3.2 Links Between Tiles
+-----------------------
+
+Each link between the levels runs from a register to a register, and no
+combinational path crosses a tile boundary, so each tile is timed alone against
+its port budgets. The receiving tile registers the samples of each link. The
+links are given in the following table, with H the FIR half-width of the
+Interface Specification, section 1.
+
+.. table:: Neighbour links
+
+   ==========================  ============================  =================  ============
+   Samples                     Source                        Destination        Top register
+   ==========================  ============================  =================  ============
+   First H field samples       tile k, stage 4               tile k-1           none
+   Last H field samples        tile k, stage 4               tile k+1           none
+   Last x                      tile k, stage 8               tile k+1           none
+   First H field samples       tile 0, stage 3               tile 15            none
+   Last H field samples, x     tile 15, stages 4 and 8       tile 0             one
+   ==========================  ============================  =================  ============
+
+The two wrap links differ because they join different vectors. Tile 15 needs
+the next vector, which is one stage behind, so it takes tile 0's stage 3
+register (``prev_field_early``) over an unregistered top wire. Tile 0 needs the
+previous vector, which is one stage ahead, and its samples pass through one top
+register at mid-height to match. All 16 tiles have both sets of ports, because
+they are one macro.
+
+4. Kernels and Swaps
+====================
+
+4.1 Profiles
+------------
+
+A kernel is one link profile, made of the ``TAPS`` FIR taps and six Volterra
+coefficients (offset c0, linear c1 and c2, quadratic c3 to c5), all signed 8
+bits. The kernel store is one 128x64 SRAM that holds 64 profiles of two words,
+laid out as the Interface Specification, section 5.1, gives. Volterra
+coefficients are written only by packet. FIR taps are written by packet or by
+the LMS trainer.
+
+4.2 Broadcast, Shadow and Active Registers
+------------------------------------------
+
+A swap reads one profile with two SRAM reads, loads it into a staging register
+in the top, and broadcasts it on the kernel bus (``krn_data``, ``krn_load``) to
+one shadow register in each tile. A swap strobe (``krn_swap``) then travels a
+register path of equal depth to all 16 tiles. Each phase has its own active
+registers, which sit behind clock gates enabled by the delayed strobe and copy
+the shadow. The per-phase copies keep each register within the load limit of
+section 11.1.
+
+Each active register group is copied in the cycle in which the first vector of
+the new kernel reaches the stage that reads it. The copy times follow from the
+stages of section 3.1 and are given in the following table.
+
+.. table:: Copy times
+
+   =================================  ============  ==========================
+   Group                              Read in       Copied after the tap copy
+   =================================  ============  ==========================
+   FIR taps                           stage 6       0 cycles
+   Linear and quadratic coefficients  stage 11      5 cycles
+   Offset                             stage 12      6 cycles
+   =================================  ============  ==========================
+
+One output vector is thus the first to use the new values, and each vector
+before it uses only old values. The cycles of a swap at the ports are given in
+the Interface Specification, section 5.2.
+
+4.3 One Swap in Flight
+----------------------
+
+Only one swap is in flight at a time. The shadow is not loaded again until the
+offset copy of the swap before it is done, because a second load would give the
+first swap the second swap's coefficients. One further request can wait, and
+the outcome of each further request is given in the Interface Specification,
+section 5.3.
+
+4.4 Aligned Swaps
+-----------------
+
+A swap is either immediate or deferred to the next ``dac_align`` pulse. A
+deferred swap lets all eight lanes change kernel on the same DAC sample. It
+reads, stages and broadcasts its profile when it is accepted, and the pulse
+only releases the strobe.
+
+The swap reader has the highest priority at the kernel-store arbiter and its
+two reads are consecutive, so the load takes a fixed number of cycles from
+acceptance. The delay from the pulse to the strobe is longer than that load
+time. A request that is accepted no later than the cycle named in the Interface
+Specification, section 5.2, therefore uses that pulse, whatever the packet unit
+and the trainer ask of the kernel store at the same time.
+
+4.5 Kernel-Store Arbitration
+----------------------------
+
+The kernel store is single port, with three requesters in fixed priority: the
+swap reader, the packet unit and the trainer. The outcome where two of them
+meet on one profile is given in the Interface Specification, section 5.4.
+
+5. Reset
+========
+
+``rst_n`` is asynchronous and active low. A two-stage synchronizer behind a
+wrapper makes the internal reset, and a register tree of equal depth carries it
+to the top's control logic and to the ``rst`` port of each tile, where the
+tile's input register is the last level of the tree. All control registers
+therefore enter and leave reset in the same cycle. Flip-flops use synchronous
+reset because the kit's scan flip-flops have no asynchronous reset.
+
+Because the block has one clock domain, a reset always covers the whole block.
+No port accepts a transfer while the logic behind it is in reset. The effect of
+a reset on each unit is given in the following table.
+
+.. table:: Reset effects
+
+   ======================  ================================================================
+   Unit                    Effect of reset
+   ======================  ================================================================
+   Port handshakes         ``pkt_in_ready``, ``pkt_out_valid`` and ``dac_valid`` are low
+   Datapath                Not reset, keeps its latency, vectors in flight leave invalid
+   Kernel registers        Shadow and active registers take the pass-through kernel
+   Swap control            A swap in flight or pending is cancelled
+   ``dac_align``           No effect
+   Packet unit             A packet in progress in either direction is dropped
+   Capture buffer          An armed or running capture is cancelled, the window is invalid
+   LMS trainer             Its taps take the pass-through taps
+   SRAM contents           Kept
+   ======================  ================================================================
+
+The cycles of entry and exit, and the first cycle in which a packet can begin,
+are given in the Interface Specification, section 6. Because the reset tree has
+equal depth, all phases leave reset on the pass-through kernel in the same
+cycle.
+
+6. Capture Buffer and LMS Trainer
+=================================
+
+6.1 Capture Buffer
+------------------
+
+The capture buffer is two 64x256 SRAMs written 512 bits per cycle from the
+input register. SRAM A holds phases 0 to 31 and SRAM B phases 32 to 63 of each
+vector, so one 64-word capture holds 4,096 consecutive input samples. A capture
+is armed by packet and starts after the next ``dac_align`` pulse, or at once
+where the command asks. Because the SRAMs are single port, a read by the packet
+unit or the trainer during a capture waits until the capture ends.
+
+6.2 Capture Numbers
+-------------------
+
+Each capture carries a number, and each error report carries the number of the
+window that it refers to. When the trainer reads the buffer for a report, it
+compares the report's number with that of the completed window. A report that
+does not match is discarded and counted, because applying it would train the
+taps against samples that the receiver never judged. The register fields are
+given in the Interface Specification, sections 7 and 8.
+
+6.3 Trainer
+-----------
+
+The trainer holds its own copy of the FIR taps, loaded from a profile by
+packet. For each applied report it reads the captured field samples around the
+reported index, takes the sign of each regressor against mid-scale and the sign
+of the error, and moves each tap by one step with saturation. A commit writes
+the trained taps to a profile and requests a swap of it. Reports are applied
+one at a time in arrival order.
+
+7. Packet Unit
+==============
+
+The packet unit terminates two 32-bit valid/ready streams on the north edge. It
+carries register and kernel-store access, capture reads and the far-end
+receiver's error reports, and holds one request at a time. Responses leave in
+the order of their requests.
+
+Each stream marks the first word of a packet (``pkt_in_first``,
+``pkt_out_first``) as well as the last. After reset, the inbound parser
+discards words until it sees a marked word, because the host may still be
+holding a payload word that it offered before the reset. A marked word always
+starts a new packet. The host's receiver drops a partial outbound packet when a
+new first word arrives. The packet formats, the error handling and the register
+map are given in the Interface Specification, sections 9 and 10.
+
+8. Clocks, Modes and Constraints
+================================
+
+8.1 Clock and Modes
+-------------------
+
+The block has one clock, ``clk``, which enters on the north edge, and no other
+functional clock. The SDC clock has the same name in both modes. The modes are
+given in the following table.
+
+.. table:: Modes
+
+   =====  ===========  =========  =================  ================
+   Mode   Period (ns)  scan_en    Setup uncertainty  Hold uncertainty
+   =====  ===========  =========  =================  ================
+   func   1.0          0          30 ps              8 ps
+   shift  10.0         1          30 ps              8 ps
+   =====  ===========  =========  =================  ================
+
+8.2 Corners and Derates
+-----------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+early and late on cells and nets. The SRAMs have only typical timing views, so
+they take a 10% derate, and figures that rest on them are estimates. Power and
+static IR drop are analysed at TT.
+
+8.3 Port Budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers. Each port
+is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. The minimum input
+and output delays are 0. The maximum delays are given in the following table.
+
+.. table:: Port delays
+
+   ==============================  =====  =====  ==========  ===========
+   Ports                           Edge   Mode   Input (ps)  Output (ps)
+   ==============================  =====  =====  ==========  ===========
+   ``smp_valid``, ``smp_data``     west   func   450
+   ``dac_valid``, ``dac_data``     east   func               650
+   ``dac_align``                   east   func   650
+   ``pkt_in_*``, ``pkt_out_*``     north  func   500         500
+   ``scan_en``, ``scan_in``        north  func   500
+   ``scan_out``                    south  func               500
+   All but ``clk`` and ``rst_n``   all    shift  5,000       5,000
+   ==============================  =====  =====  ==========  ===========
+
+The scan ports face the chip's test controller, so they take half the mode's
+period in both modes. In shift mode the other ports take the same half period,
+because only the chains are exercised there.
+
+``rst_n`` is bounded by set_max_delay of 1.0 ns, ignoring clock latency, from
+the port to the first synchronizer register, and its hold check is cut. The
+bound keeps the reset wire short enough for the synchronizer to see the edge
+within one cycle. The hold check is cut because the input is asynchronous and
+the synchronizer resolves it. ``rst_n`` is listed as a reset crossing into the
+synchronizer.
+
+9. Scan
+=======
+
+The design uses full scan with the kit's scan flip-flops, 8 chains in each tile
+and 8 at the top. Chain c of the block starts at ``scan_in[c]``, runs through
+the top's own flip-flops of chain c and then through chain c of tiles 0 to 15
+in turn, and ends at ``scan_out[c]``. A lockup latch, transparent while the
+clock is low, is placed where a segment changes clock tree, that is between the
+top's segment and tile 0 and between adjacent tiles. The latches sit in the
+channels.
+
+The chains at each level lie within 10% of that level's mean length. Clock
+gates are the kit's ICG behind a wrapper, with the test enable tied to
+``scan_en`` to let gated registers shift. The shift runs at 100 MHz in shift
+mode.
+
+10. Floorplan
+=============
+
+10.1 Size Estimates
+-------------------
+
+The sizes in this section are estimates, and the trial synthesis replaces them.
+A tile holds about 2,900 flip-flops and 21,000 other cells. The tile's area is
+derived in the following table.
+
+.. table:: Tile area estimate
+
+   ==========================================  =======  ===========  ==========
+   Item                                        Count    Each (um2)   Area (um2)
+   ==========================================  =======  ===========  ==========
+   Scan flip-flops                             2,900    0.36         1,044
+   Other cells                                 21,000   0.10         2,100
+   Cells                                                             3,144
+   With clock tree, repair and taps (+10%)                           3,450
+   Core area at 58% utilization                                      5,950
+   ==========================================  =======  ===========  ==========
+
+The top holds about 13,000 cells besides its three SRAMs, and the block holds
+about 16 x 24,000 + 13,000 = 397,000 placed cells.
+
+10.2 Outline
+------------
+
+The 16 tiles are stacked in one column, tile 0 at the north and tile 15 at the
+south, and each tile spans the block from the west strip to the east strip.
+Each tile takes its 33 input bits straight from the west strip beside it and
+drives its 33 output bits straight into the east strip beside it, so neither
+512-bit bus crosses the block.
+
+The outline follows from the tile area of about 6,000 um2, the required ratio
+of height to width of 2, and the fixed widths of the other regions. With a
+block width W and a tile height t, the tile width is W - 12 um and the height
+is 2W = 50 + 16t + 15 x 4 + 2 um. Solving (W - 12) t = 6,000 um2 gives W = 254
+um. The resulting sizes are given in the following table.
+
+.. table:: Outline
+
+   ==========================  ======  =====  ===========
+   Item                        Count   Each   Total (um)
+   ==========================  ======  =====  ===========
+   North band                  1       50     50
+   Tiles                       16      24.8   396
+   Channels                    15      4      60
+   South margin                1       2      2
+   Height                                     508
+   West and east strips        2       6      12
+   Tile width                  1       242    242
+   Width                                      254
+   ==========================  ======  =====  ===========
+
+A tile of 242 x 24.8 um has 6,000 um2, and the tile estimate of 3,450 um2 fills
+58% of it. The floorplan rounds the tile height to whole placement rows. The
+channels are 4 um wide, within the specification's limit of 10 um.
+
+10.3 Regions
+------------
+
+The regions of the top are given in the following table.
+
+.. table:: Regions
+
+   ============  ==============  ==========================================================
+   Region        Size (um)       Contents
+   ============  ==============  ==========================================================
+   North band    254 x 50        Packet unit near its pins, kernel store and staging
+                                 register over the column's centre, capture SRAMs at the
+                                 west end, trainer, register file, reset synchronizer
+   West strip    6 x 458         513 input port registers, each beside its tile
+   East strip    6 x 458         513 DAC port registers and the ``dac_align`` register
+   Channels      242 x 4, 15     Wrap registers, kernel and strobe repeaters, lockup
+                                 latches, clock and scan branches
+   ============  ==============  ==========================================================
+
+Each strip holds 32 data registers in the 6 x 24.8 um beside each tile, which
+is about 8% of that space and leaves room for port buffers and hold repair.
+
+10.4 Macros
+-----------
+
+The SRAMs are the kit's fakeram7 abstract views. Each has its pins on one edge
+on M4, and is placed R0 or MY, never turned by 90 degrees, with a hold-buffer
+margin on its pin edge. The macros are given in the following table.
+
+.. table:: Macros
+
+   ====================  =====================  =====  ============  ===========  ======================
+   Macro                 Function               Count  Size (um)     Orientation  Place
+   ====================  =====================  =====  ============  ===========  ======================
+   ``fakeram7_64x256``   Capture SRAMs A and B  2      33.25 x 46.8  MY and R0    West end of the band
+   ``fakeram7_128x64``   Kernel store           1      16.72 x 21.6  R0           Band, column centre
+   ====================  =====================  =====  ============  ===========  ======================
+
+The capture SRAMs sit side by side, A placed MY to the west of B placed R0, so
+that both pin edges face the capture write registers between them. The height
+of the north band is set by the 46.8 um capture SRAMs and their margins, not by
+the top's logic. The SRAMs take 3,473 um2 of the band's 12,700 um2.
+
+10.5 Pins
+---------
+
+The pins on the west and east edges are on M4, and those on the north and south
+edges on M5. The pin count of each edge is given in the following table.
+
+.. table:: Pins per edge
+
+   =====  ====  ==========  ===================
+   Edge   Pins  Span (um)   Mean pitch (um)
+   =====  ====  ==========  ===================
+   West   513   458         0.89
+   East   514   458         0.89
+   North  83    254         3.1
+   South  8     254         32
+   =====  ====  ==========  ===================
+
+Beside one tile the 32 data pins of an edge lie at a pitch of about 0.78 um,
+which is about 16 M4 tracks. The pin order is given in the Vandalia-EDC
+Integration Notes, section 2.
+
+10.6 Routing Layers
+-------------------
+
+The tiles route signals on M1 to M6. The top routes signals on M1 to M7, so the
+kernel bus and the capture data run north-south on M7 over the tiles. The 512
+capture bits need about 33 um of M7 tracks at the 64 nm pitch, and run over the
+west part of the tiles. The kernel bus needs about 6 um over the column's
+centre. M8 and M9 carry only power at the top.
+
+10.7 Power Grid
+---------------
+
+The specification's static IR limit of 2.5% per rail is shared between the
+levels, because the drop inside a tile adds to the drop in the top that feeds
+its pins. The grid of each level is given in the following table, with the
+drops at the TT supply of 0.70 V.
+
+.. table:: Power grid
+
+   =====  ====================================  ============  ========  =========
+   Level  Rails and straps                      Supply pins   IR share  At 0.70 V
+   =====  ====================================  ============  ========  =========
+   Tile   Followpin rails, M5 and M6 straps     M6            0.5%      3.5 mV
+   Top    M7, M8 and M9 straps                  M9            2.0%      14 mV
+   =====  ====================================  ============  ========  =========
+
+The top grid reaches the tile supply pins through M7. The top's own rows in the
+band, the strips and the channels get followpin rails and M5 and M6 straps like
+the tile, and the M5 straps over each SRAM reach its M4 supply pins. The IR
+analysis counts 4 mW for each 64x256 SRAM and 3 mW for the 128x64 SRAM.
+
+10.8 Clock Tree
+---------------
+
+The clock enters at the middle of the north edge. The top tree runs a trunk
+down the column on M7 and branches in the channels to the strips and to the
+tile clock pins. The top balances its own registers against the tile registers,
+counting the tile's internal insertion delay, and places the port registers at
+the mean clock arrival. The project's flat timing checks the result at SS and
+FF.
+
+10.9 Timing Budgets
+-------------------
+
+Inside a tile, an input reaches its first register and an output leaves its
+last register within 150 ps at SS. A link between two tiles then has 1,000 ps
+less 2 x 150 ps inside the tiles, less the 30 ps setup uncertainty and about 20
+ps of setup and skew, which leaves the top at least 650 ps for any link. The
+budgets at each boundary are derived in the following table.
+
+.. table:: Boundary budgets at SS
+
+   ==========================  ===============================  ===============================
+   Boundary                    Given                            Left to the block
+   ==========================  ===============================  ===============================
+   West input                  450 ps input delay               550 ps to the input register
+   East output                 650 ps output delay              350 ps from the DAC register
+   ``dac_align``               650 ps input delay               350 ps to its register
+   North packet streams        500 ps input and output delay    500 ps each way
+   Tile link                   150 ps inside each tile          650 ps in the top
+   Wrap, tile 0 to tile 15     unregistered, about 470 um       650 ps, about 1.4 ps/um on M7
+   Wrap, tile 15 to tile 0     mid-height register              650 ps per half of 235 um
+   ==========================  ===============================  ===============================
+
+The 350 ps after the DAC register covers only its clock-to-output, the port
+buffer and the few micrometres across the strip, which is why the DAC registers
+sit beside their pins. The unregistered wrap runs from tile 0's north edge to
+tile 15's south edge, 16 x 24.8 + 15 x 4 = 457 um, plus the jogs to the pins.
+The kernel bus from the staging register at the column's centre to tile 15 is
+about as long and is held to the same 650 ps.
+
+11. Cell Limits
+===============
+
+11.1 Loads
+----------
+
+Each kernel, swap-strobe and valid register drives at most 24 loads in the
+routed netlist of either level. A load is any cell input reached from the
+register's output through buffers and inverters, logic gates included. A
+coefficient bit that drives 30 multiplier gates fails the limit. A register
+over the limit is duplicated. The project's own script reports the figure for
+each such register in the routed netlists.
+
+The planned broadcast fits the limit. A staging register bit drives 16 tile
+inputs, a shadow bit drives the active registers of 4 phases, and an active
+register drives the multiplier of one phase.
+
+11.2 Threshold Voltage
+----------------------
+
+At most 32% of the cells at each level are SLVT. LVT and RVT cells are not
+restricted.
+
+12. Tap Count
+=============
+
+``TAPS`` is planned at 5, and any odd value from 3 to 7 is accepted. The trial
+synthesis of the tile settles it, and the value is then recorded in this
+section. Until then the sizes in this document assume 5. The tap count sets the
+tile's size and the widths of the tile's link and kernel ports, but not the
+throughput, the latency or the top's ports.
+
+13. Names and Figures
+=====================
+
+The names in the following table are used by the specification's limits and
+must not change.
+
+.. table:: Fixed names
+
+   ===================================  =============================================================
+   Item                                 Name
+   ===================================  =============================================================
+   Levels                               ``vandalia_edc`` (top), ``edc_tile`` (tile)
+   Clock port and SDC clock             ``clk``
+   Modes                                ``func``, ``shift``
+   Top port prefixes                    ``smp_``, ``dac_``, ``pkt_``, ``scan_``, ``clk``, ``rst_n``
+   Throughput figure of the testbench   ``FIGURE samples_per_cycle N``
+   Latency figure of the testbench      ``FIGURE latency_cycles N``
+   ===================================  =============================================================
+
+The testbench prints the throughput figure over its sustained workload, swaps
+included, and the latency figure in each run that measures it.
