@@ -3,7 +3,7 @@
 // =============================================================================
 
 module edc_swap_ctrl #(
-  parameter  int TAPS  = 5,
+  parameter  int TAPS  = 7,
   localparam int WIDTH = 8 * TAPS + 48,
   localparam int WORD  = (8 * TAPS > 48) ? 8 * TAPS : 48
 ) (

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module edc_trainer #(
-  parameter int TAPS = 5
+  parameter int TAPS = 7
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module vandalia_edc #(
-  parameter  int TAPS  = 5,
+  parameter  int TAPS  = 7,
   localparam int H     = (TAPS - 1) / 2,
   localparam int WIDTH = 8 * TAPS + 48,
   localparam int WORD  = (8 * TAPS > 48) ? 8 * TAPS : 48
@@ -135,9 +135,9 @@ module vandalia_edc #(
 
   // Tile column
   for (genvar k = 0; k < 16; k++) begin : g_tile
-    edc_tile #(
-      .TAPS (TAPS)
-    ) u_tile (
+    // The tile is hardened once, so it takes no parameter override and the
+    // two TAPS defaults must agree.
+    edc_tile u_tile (
       .clk              (clk),
       .rst              (reset_branch[k]),
       .in_valid         (sample_valid),
