@@ -28,7 +28,7 @@ trial synthesis and is recorded in the specification.
      - Value
      - Meaning
    * - ``TAPS``
-     - 5 (3 to 7, odd)
+     - 7 (3 to 7, odd accepted)
      - FIR taps T
    * - H
      - (T-1)/2

@@ -507,7 +507,7 @@ class _Vector:
 
 
 class VandaliaEdc:
-    def __init__(self, taps=5):
+    def __init__(self, taps=7):
         if taps not in (3, 5, 7):
             raise ValueError("TAPS must be 3, 5 or 7")
         self.taps_count = taps

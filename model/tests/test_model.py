@@ -55,8 +55,13 @@ from model.edc_model import (  # noqa: E402
     volterra_vector,
 )
 
-TAPS = 5
+TAPS = 7
+H    = (TAPS - 1) // 2
 ZERO = [0] * PHASES
+
+
+def centre_tap(value):
+    return (0,) * H + (value,) + (0,) * H
 
 # ----------------------------------------------------------------------------
 # Bench
@@ -164,9 +169,9 @@ def started_bench(**arguments):
     return bench
 
 
-PASS_TAPS    = pass_through_taps(TAPS)
+PASS_TAPS    = centre_tap(64)
 PASS_KERNEL  = (PASS_TAPS, PASS_THROUGH_COEFFICIENTS)
-MILD_KERNEL  = ((-4, -10, 92, -10, -4), (3, 60, -6, 2, -3, 1))
+MILD_KERNEL  = ((2, -4, -10, 92, -10, -4, 2), (3, 60, -6, 2, -3, 1))
 
 # ----------------------------------------------------------------------------
 # Arithmetic
@@ -182,27 +187,47 @@ def test_field_hand_values():
 
 
 def test_fir_rounds_half_up():
-    negate = (0, 0, -1, 0, 0)
-    unity = (0, 0, 1, 0, 0)
-    assert fir_x(negate, [0, 0, 32, 0, 0]) == 0
-    assert fir_x(negate, [0, 0, 33, 0, 0]) == -1
-    assert fir_x(unity, [0, 0, 31, 0, 0]) == 0
-    assert fir_x(unity, [0, 0, 32, 0, 0]) == 1
-    assert fir_x(unity, [0, 0, 95, 0, 0]) == 1
-    assert fir_x(unity, [0, 0, 96, 0, 0]) == 2
+    negate = centre_tap(-1)
+    unity = centre_tap(1)
+    assert fir_x(negate, centre_tap(32)) == 0
+    assert fir_x(negate, centre_tap(33)) == -1
+    assert fir_x(unity, centre_tap(31)) == 0
+    assert fir_x(unity, centre_tap(32)) == 1
+    assert fir_x(unity, centre_tap(95)) == 1
+    assert fir_x(unity, centre_tap(96)) == 2
+
+
+def test_fir_hand_values():
+    # 20 - 80 - 300 + 3680 - 500 - 240 + 140 = 2720, (2720 + 32) / 64 = 43
+    assert fir_x((2, -4, -10, 92, -10, -4, 2), [10, 20, 30, 40, 50, 60, 70]) == 43
+
+    # 381 + 0 + 704 + 6400 + 5 - 180 + 72 = 7382, reversed taps give 114
+    assert fir_x((3, -7, 11, 64, 5, -2, 9), [127, 0, 64, 100, 1, 90, 8]) == 115
 
 
 def test_fir_saturates_at_both_ends():
-    assert fir_x((127,) * 5, [127] * 5) == 127
-    assert fir_x((-128,) * 5, [127] * 5) == -128
-    assert fir_x((0, 0, 127, 0, 0), [0, 0, 65, 0, 0]) == 127
-    assert fir_x((0, 0, -127, 0, 0), [0, 0, 65, 0, 0]) == -128
+    assert fir_x((127,) * TAPS, [127] * TAPS) == 127
+    assert fir_x((-128,) * TAPS, [127] * TAPS) == -128
+    assert fir_x(centre_tap(127), centre_tap(65)) == 127
+    assert fir_x(centre_tap(-127), centre_tap(65)) == -128
+
+
+def test_fir_vector_wraps_three_phases_each_way():
+    # Phases 0 to 2 reach back to phases 61 to 63 of the previous vector (64),
+    # phases 61 to 63 forward to phases 0 to 2 of the next (32), for example
+    # 32 * (32 + 40 + 48) = 3840 -> 60. The 127 one phase further out must not count.
+    taps = (8, 16, 24, 0, 32, 40, 48)
+    previous = [0] * 60 + [127, 64, 64, 64]
+    following = [32, 32, 32, 127] + [0] * 60
+    expected = [48, 24, 8] + [0] * 58 + [24, 44, 60]
+    assert fir_vector(taps, previous, ZERO, following) == expected
 
 
 def test_pass_through_gives_field_plus_128():
+    assert pass_through_taps(TAPS) == PASS_TAPS
     for intensity in (0, 1, 63, 64, 200, 255):
         f = field(intensity)
-        x = fir_x(PASS_TAPS, [0, 0, f, 0, 0])
+        x = fir_x(PASS_TAPS, centre_tap(f))
         assert volterra_code(PASS_THROUGH_COEFFICIENTS, x, 0) == f + 128
     assert volterra_code(PASS_THROUGH_COEFFICIENTS, -128, 0) == 0
     assert volterra_code(PASS_THROUGH_COEFFICIENTS, 127, 0) == 255
@@ -237,7 +262,7 @@ def test_latency_and_pass_through_after_reset():
 
 def test_invalid_vector_keeps_neighbour_terms():
     bench = started_bench(samples=lambda cycle: [255] * PHASES)
-    bench.load_profile(9, (16, 16, 16, 16, 16), PASS_THROUGH_COEFFICIENTS)
+    bench.load_profile(9, (8, 8, 8, 8, 8, 8, 8), PASS_THROUGH_COEFFICIENTS)
     bench.swap(9, True)
     bench.settle(20)
     bench.run(3)
@@ -245,18 +270,21 @@ def test_invalid_vector_keeps_neighbour_terms():
     bench.tick(smp_valid=0)
     bench.run(16)
 
-    expected = [128] * PHASES
-    expected[0], expected[1], expected[62], expected[63] = 192, 160, 160, 192
+    # Each field of 127 adds 8 * 127 = 1016, so k of them give
+    # 128 + floor((1016 k + 32) / 64): 144, 160, 176, 192, 207, 223, 239
     assert bench.outputs[gap + 13]["dac_valid"] == 0
-    assert bench.codes_at(gap + 13) == expected
-    assert bench.codes_at(gap + 12) == [255] * 63 + [223]
-    assert bench.codes_at(gap + 14) == [223] + [255] * 63
+    assert bench.codes_at(gap + 13) == [176, 160, 144] + [128] * 58 + [144, 160, 176]
+    assert bench.codes_at(gap + 12) == [239] * 61 + [223, 207, 192]
+    assert bench.codes_at(gap + 14) == [192, 207, 223] + [239] * 61
 
 
 @pytest.mark.parametrize("taps, expected_shift", [
-    ((64, 0, 0, 0, 0), -2),
-    ((0, 64, 0, 0, 0), -1),
-    ((0, 0, 0, 0, 64), 2),
+    ((64, 0, 0, 0, 0, 0, 0), -3),
+    ((0, 64, 0, 0, 0, 0, 0), -2),
+    ((0, 0, 64, 0, 0, 0, 0), -1),
+    ((0, 0, 0, 0, 64, 0, 0), 1),
+    ((0, 0, 0, 0, 0, 64, 0), 2),
+    ((0, 0, 0, 0, 0, 0, 64), 3),
 ])
 def test_fir_wraps_across_tiles_and_vectors(taps, expected_shift):
     bench = started_bench(seed=3, gaps=0.2)
@@ -290,7 +318,7 @@ def test_previous_field_wraps_to_phase_63():
     (PASS_TAPS, (0, 70, 0, 0, 0, 0)),
     (PASS_TAPS, (9, 64, 0, 0, 0, 0)),
     (PASS_TAPS, (0, 50, 7, 3, -4, 2)),
-    ((-4, -10, 92, -10, -4), PASS_THROUGH_COEFFICIENTS),
+    (MILD_KERNEL[0], PASS_THROUGH_COEFFICIENTS),
 ])
 def test_immediate_swap_lands_at_w_plus_16(new_kernel):
     bench = started_bench(seed=5, gaps=0.1)
@@ -352,8 +380,8 @@ def test_deferred_swap_uses_pulse_with_p_equal_to_accept():
 def test_pending_request_and_dropped_request():
     bench = started_bench(seed=8)
     bench.load_profile(1, *MILD_KERNEL)
-    bench.load_profile(2, (0, 0, 64, 0, 0), (5, 64, 0, 0, 0, 0))
-    bench.load_profile(3, (0, 0, 64, 0, 0), (-5, 64, 0, 0, 0, 0))
+    bench.load_profile(2, PASS_TAPS, (5, 64, 0, 0, 0, 0))
+    bench.load_profile(3, PASS_TAPS, (-5, 64, 0, 0, 0, 0))
 
     bench.swap(1, False)
     bench.settle(8)
@@ -407,7 +435,8 @@ def test_packet_request_wins_the_slot_over_trainer_commit():
 
 def test_trainer_commit_writes_taps_and_swaps():
     bench = started_bench(seed=9)
-    raw_taps = encode_bytes((1, -2, 70, -3, 4)) | (0xAB << 56)
+    trained = (1, -2, 5, 70, -3, 4, -6)
+    raw_taps = encode_bytes(trained) | (0xAB << 8 * TAPS)
     bench.send(store_write_packet(18, raw_taps))
     bench.settle()
     bench.send(store_write_packet(21, encode_bytes((0, 64, 0, 0, 0, 0))))
@@ -415,17 +444,17 @@ def test_trainer_commit_writes_taps_and_swaps():
 
     bench.write_register(REG_TRAIN_CTRL, train_ctrl_value(9, load=True))
     assert [bench.read_register(REG_TRAIN_TAP + k) for k in range(TAPS)] == \
-        [1, 0xFFFFFFFE, 70, 0xFFFFFFFD, 4]
+        [1, 0xFFFFFFFE, 5, 70, 0xFFFFFFFD, 4, 0xFFFFFFFA]
 
     bench.write_register(REG_TRAIN_CTRL, train_ctrl_value(10, commit=True, immediate=True))
     bench.settle(30)
-    assert bench.model.store.words[20] == encode_bytes((1, -2, 70, -3, 4))
+    assert bench.model.store.words[20] == encode_bytes(trained)
     entry = bench.model.swap.log[-1]
     assert (entry["profile"], entry["source"], entry["immediate"]) == (10, "trainer", True)
     effective = entry["strobe"] + 2
     t = effective - 5
     assert bench.codes_at(t + 13) == bench.reference(
-        t, (1, -2, 70, -3, 4), (0, 64, 0, 0, 0, 0), previous_taps=PASS_TAPS)
+        t, trained, (0, 64, 0, 0, 0, 0), previous_taps=PASS_TAPS)
 
 # ----------------------------------------------------------------------------
 # Capture and trainer
@@ -490,14 +519,18 @@ def test_lms_update_skips_edge_taps():
     bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, True))
     bench.settle(80)
 
+    # Report at i = 0 moves taps 3 to 6 (j = 0 to 3), with f >= 64 at j = 0 and 3
     bench.send(error_report_packet(0, 1, 0))
     bench.settle()
-    assert bench.model.trainer.taps == [0, 0, 61, 3, 3]
+    assert bench.model.trainer.taps == [0, 0, 0, 61, 3, 3, -3]
 
+    # Report at i = 4095 moves taps 0 to 3 (j = 4092 to 4095), with f >= 64 at
+    # j = 4092 and 4095
     bench.send(error_report_packet(4095, 0, 0))
     bench.settle()
-    assert bench.model.trainer.taps == [-3, -3, 64, 3, 3]
-    assert bench.read_register(REG_TRAIN_TAP) == 0xFFFFFFFD
+    assert bench.model.trainer.taps == [3, -3, -3, 64, 3, 3, -3]
+    assert [bench.read_register(REG_TRAIN_TAP + k) for k in range(TAPS)] == \
+        [3, 0xFFFFFFFD, 0xFFFFFFFD, 64, 3, 3, 0xFFFFFFFD]
     assert bench.read_register(REG_REPORT_COUNT) == 2
 
 
@@ -509,7 +542,7 @@ def test_lms_update_saturates():
     for _ in range(14):
         bench.send(error_report_packet(0, 1, 0))
     bench.settle()
-    assert bench.model.trainer.taps == [0, 0, -128, 127, 127]
+    assert bench.model.trainer.taps == [0, 0, 0, -128, 127, 127, -128]
 
 
 def test_stale_and_waiting_reports_are_discarded():
@@ -554,11 +587,11 @@ def test_cancel_leaves_window_invalid():
 
 def test_register_map_reads():
     bench = started_bench(seed=14)
-    assert bench.read_register(REG_ID) == 0x45444305
+    assert bench.read_register(REG_ID) == 0x45444300 | TAPS
     assert bench.read_register(REG_ACTIVE) == ACTIVE_PASS_THROUGH
     assert bench.read_register(REG_TRAIN_STEP) == 1
     assert bench.read_register(REG_SWAP_CTRL) == 0
-    assert bench.read_register(REG_TRAIN_TAP + 2) == 64
+    assert [bench.read_register(REG_TRAIN_TAP + k) for k in range(TAPS)] == list(PASS_TAPS)
 
     bench.send(register_read_packet(REG_TRAIN_TAP + TAPS, tag=6))
     bench.settle()
@@ -626,7 +659,7 @@ def test_swap_ctrl_accepted_at_w_plus_3():
 def test_reset_in_mid_traffic():
     bench = started_bench(seed=19)
     bench.load_profile(1, *MILD_KERNEL)
-    bench.load_profile(2, (0, 0, 64, 0, 0), (5, 64, 0, 0, 0, 0))
+    bench.load_profile(2, PASS_TAPS, (5, 64, 0, 0, 0, 0))
     bench.swap(1, True)
     bench.settle(30)
     bench.write_register(REG_TRAIN_STEP, 9)
