@@ -269,7 +269,9 @@ Here P is the cycle after the one in which ``dac_align`` is high at the port. A
 deferred swap accepted in cycle A uses the first ``dac_align`` pulse with
 P >= A, so every lane that accepts the same request before a pulse changes on
 that pulse. The first output vector that uses the new kernel is at
-``dac_data`` in cycle E+8, and every later vector uses it in full. For a
+``dac_data`` in cycle E+8, and every later vector uses it in full. Note that
+phase 0 of that first vector takes its x1 from phase 63 of the vector before,
+which was filtered with the old taps. For a
 deferred swap this is 15 cycles after the ``dac_align`` pulse at the port.
 
 A write to ``SWAP_CTRL`` whose last packet word is transferred in cycle w is
@@ -352,7 +354,10 @@ clear.
 
 The buffer's SRAMs are single port. While a capture is armed or running, a
 buffer read by packet or by the trainer waits until it ends, and then returns
-the new window's data.
+the new window's data. The packet unit is held meanwhile, so the host must not
+send a capture read or an error report while a capture waits for a
+``dac_align`` pulse that will not come. The same holds for a trainer commit
+while a deferred swap waits for its pulse.
 
 8. LMS Trainer
 ==============
