@@ -1,0 +1,52 @@
+# ==============================================================================
+# place.tcl    Design repair, timing repair and detailed placement
+# ==============================================================================
+
+source flow/common.tcl
+load_stage 4_global.odb
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Design repair
+# ------------------------------------------------------------------------------
+
+repair_design -verbose
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+global_connect
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+check_placement -verbose
+check_supplies place
+check_constraints place
+
+write_report place.timing.rpt {
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1
+}
+write_report place.electrical.rpt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+write_report place.area.rpt {
+    report_design_area
+    report_cell_usage
+}
+
+save_stage 5_place.odb
