@@ -68,8 +68,9 @@ module vandalia_edc #(
 
   logic         reset_west;
   logic         accept;
-  logic         sample_valid;
+  logic [511:0] sample_raw;
   logic [511:0] sample_data;
+  logic [31:0]  sample_valid;
 
   always_ff @(posedge clk) begin
     reset_west <= reset_top;
@@ -78,8 +79,22 @@ module vandalia_edc #(
   assign accept = smp_valid & ~reset_west;
 
   always_ff @(posedge clk) begin
-    sample_valid <= accept;
-    sample_data  <= smp_data & {512{accept}};
+    sample_raw <= smp_data;
+  end
+
+  // A vector that is not accepted becomes zero intensity after the register,
+  // not before it, because smp_valid arrives too late to reach 512 gates down
+  // the west edge. Each 16-bit half of a tile's word has its own copy of the
+  // valid register to keep every copy within 24 loads.
+  for (genvar half = 0; half < 32; half++) begin : g_accept
+    logic valid_copy;
+
+    always_ff @(posedge clk) begin
+      valid_copy <= accept;
+    end
+
+    assign sample_valid[half]         = valid_copy;
+    assign sample_data[16*half +: 16]     = sample_raw[16*half +: 16] & {16{valid_copy}};
   end
 
   // ---------------------------------------------------------------------------
@@ -140,7 +155,7 @@ module vandalia_edc #(
     edc_tile u_tile (
       .clk              (clk),
       .rst              (reset_branch[k]),
-      .in_valid         (sample_valid),
+      .in_valid         (sample_valid[2*k]),
       .in_data          (sample_data[32*k +: 32]),
       .out_valid        (tile_valid[k]),
       .out_data         (tile_data[k]),
