@@ -1,0 +1,24 @@
+..
+   ============================================================================
+   runs.rst    Table of flow runs
+   ============================================================================
+
+######
+Runs
+######
+
+Every run of the flow that decided something is listed below, newest last.
+Setup slack is at SS and hold at FF, with ideal clocks before the tree. A dash
+marks a figure that the stage does not give.
+
+.. table:: Flow runs
+
+   ==============  =======  =========  ========  =========  ========  ========  =====  ===============
+   Run             Commit   Stage      WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)
+   ==============  =======  =========  ========  =========  ========  ========  =====  ===============
+   tile_place_1    e0d0b6c  placement  +15.4     0          -         -         -      3,198 (58.6%)
+   top_place_1     e0d0b6c  placement  -185.6    -33,749    -         -         -      101,901 (die)
+   ==============  =======  =========  ========  =========  ========  ========  =====  ===============
+
+Each run's record in this folder carries the run's name, and the trial
+synthesis that set the tap count has its own.
