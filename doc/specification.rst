@@ -110,7 +110,7 @@ stage reads.
    Stage  Level  Work                                                      Kernel values
    =====  =====  ========================================================  ==============
    1      top    Input port register in the west strip, invalid vectors
-                 replaced by zero intensity
+                 replaced by zero intensity after the register
    2      tile   Tile input register
    3      tile   Square-root mapper and field register
    4      tile   Field delay, edge samples sent to the neighbour tiles
@@ -585,7 +585,10 @@ buffer and the few micrometres across the strip, which is why the DAC registers
 sit beside their pins. The unregistered wrap runs from tile 0's north edge to
 tile 15's south edge, 16 x 24.8 + 15 x 4 = 457 um, plus the jogs to the pins.
 The kernel bus from the staging register at the column's centre to tile 15 is
-about as long and is held to the same 650 ps.
+about as long and is held to the same 650 ps. ``krn_load`` is the exception:
+it enables the shadow register's clock gate, whose clock arrives ahead of the
+registers' mean, so the tile keeps 250 ps for it and the top delivers it within
+750 ps of the cycle.
 
 11. Cell Limits
 ===============
@@ -602,7 +605,16 @@ each such register in the routed netlists.
 
 The planned broadcast fits the limit. A staging register bit drives 16 tile
 inputs, a shadow bit drives the active registers of 4 phases, and an active
-register drives the multiplier of one phase.
+register drives the multiplier of one phase. The quadratic coefficients are
+held in their active registers as radix-4 Booth digits, so each digit bit
+drives only the row selects of one multiplier.
+
+The input valid needs 512 gates to replace a rejected vector by zero
+intensity. The top holds 32 copies of the stage 1 valid register, each gating
+16 sample bits and at most one tile's ``in_valid``, so that no copy exceeds
+the limit. The gates follow the register, because ``smp_valid`` arrives at
+450 ps and could not reach 512 gates along the west edge in the rest of the
+cycle.
 
 11.2 Threshold Voltage
 ----------------------
@@ -613,11 +625,24 @@ restricted.
 12. Tap Count
 =============
 
-``TAPS`` is planned at 5, and any odd value from 3 to 7 is accepted. The trial
-synthesis of the tile settles it, and the value is then recorded in this
-section. Until then the sizes in this document assume 5. The tap count sets the
-tile's size and the widths of the tile's link and kernel ports, but not the
-throughput, the latency or the top's ports.
+``TAPS`` is 7. It was planned at 5 with any odd value from 3 to 7 accepted, and
+the trial synthesis of the tile settled it at the count that comes nearest the
+tile's estimate of 24,000 cells. The synthesized counts are given in the
+following table (flow synthesis, LVT at SS).
+
+.. table:: Tile size by tap count
+
+   ====  ======  ==========
+   TAPS  Cells   Area (um2)
+   ====  ======  ==========
+   5     20,227  2,614
+   7     23,210  2,995
+   ====  ======  ==========
+
+The sizes derived earlier in this document assume 5 taps and stand as the
+plan's estimates. The tap count sets the tile's size and the widths of the
+tile's link ports (7H bits, 21 at H = 3) and kernel bus (8 TAPS + 48 bits, 104
+at 7 taps), but not the throughput, the latency or the top's ports.
 
 13. Names and Figures
 =====================

@@ -1,0 +1,66 @@
+# Vandalia-EDC
+
+Vandalia-EDC is the transmit precompensator of one 106 Gb/s PAM4 EML lane. Each
+cycle of its 1.0 GHz clock it takes 64 unsigned 8-bit intensity samples, maps
+them to a 7-bit field with floor(sqrt(64 I)), filters the field with a centered
+7-tap FIR that wraps across tiles and cycles, applies a Volterra drive
+correction over the current and previous field sample, and delivers 64
+offset-binary DAC codes 13 cycles later. It is hardened on ASAP7 in two levels:
+the tile `edc_tile` (four sample phases) placed 16 times, and the top
+`vandalia_edc` with the port registers, a kernel store, a capture buffer, the
+packet unit and a sign-sign LMS trainer.
+
+![Top level after placement, tile 0 at the north](runs/top_place_1.png)
+
+## Status
+
+The block is **not signed off**. The RTL, the reference model and the
+testbench are complete at full size, and both levels are placed at 1.0 ns.
+Clock trees, routing, GDS and the full sign-off runs are the work in progress;
+the open items are listed in `signoff/pending` and below.
+
+## Targets and results
+
+The following table holds the specification's targets against what has been
+measured, with the run that gave each figure. Runs are recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 64 samples a cycle | 64 | bench, workload run |
+| Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs | bench, every run |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +15.4 ps (placed, ideal clock) | tile_place_1 |
+| Top setup at SS, 1.0 ns | slack >= 0 | -185.6 ps (placed), cause fixed in RTL | top_place_1 |
+| Hold at FF | slack >= 0 | not run | |
+| Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1 |
+| Placed cells, whole block | about 397,000 | 406,554 (16 x 24,199 + 19,370) | tile_place_1, top_place_1 |
+| Tile utilization | 58% | 58.6% | tile_place_1 |
+| Outline | twice as tall as wide | 254.72 x 509.44 um | top_place_1 |
+| Channels between tiles | at most 10 um | 4.01 um | top_place_1 |
+| SLVT share | at most 32% per level | tile 1.8% | tile_place_1 |
+| Scan chains | 8 per level, within 10% of mean | tile 235 to 236, top 279 to 280 own flops | tile_place_1, top_place_1 |
+| Kernel, strobe, valid loads | at most 24 | not measured on a routed netlist | |
+| Static IR drop | 0.5% tile, 2.0% top | not run | |
+
+## Using the repository
+
+The test command is `.ci/run`, which installs what it needs and runs `make ci`:
+the model's tests, the testbench and mutants at both levels through `signoff`,
+the flow through placement with its floorplan and scan checks, and the early
+sign-off of both levels. It needs the `signoff` command (the project's sign-off
+tool, installed on the machine), Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
+
+| Command | Result |
+|---|---|
+| `make ci` | everything CI runs |
+| `make edc_tile.place`, `make vandalia_edc.place` | a level through placement, one database per stage in `build/LEVEL/` |
+| `make LEVEL.check` | floorplan and scan targets on the placed database |
+| `make LEVEL.early` | early sign-off on the placed or synthesized design |
+| `signoff run signoff/LEVEL.toml` | the full sign-off of a level |
+
+## Documents
+
+The specification, the interface specification, the design review and the
+integration notes are in `doc/`. The Python reference model is in `model/`,
+the testbench in `tb/`, and the runs in `runs/`.
