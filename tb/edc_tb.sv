@@ -1,0 +1,1382 @@
+// ==============================================================================
+// edc_tb.sv    Vandalia-EDC top-level testbench
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module edc_tb;
+
+  import edc_tb_pkg::*;
+
+  // ----------------------------------------------------------------------------
+  // Clock, ports and design
+  // ----------------------------------------------------------------------------
+
+  real period_ns = 1.0;
+  logic clk      = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  logic         rst_n         = 1'b0;
+  logic         smp_valid     = 1'b0;
+  logic [511:0] smp_data      = '0;
+  logic         dac_valid;
+  logic [511:0] dac_data;
+  logic         dac_align     = 1'b0;
+  logic         pkt_in_valid  = 1'b0;
+  logic         pkt_in_ready;
+  logic [31:0]  pkt_in_data   = '0;
+  logic         pkt_in_first  = 1'b0;
+  logic         pkt_in_last   = 1'b0;
+  logic         pkt_out_valid;
+  logic         pkt_out_ready = 1'b1;
+  logic [31:0]  pkt_out_data;
+  logic         pkt_out_first;
+  logic         pkt_out_last;
+  logic [7:0]   scan_out;
+
+  vandalia_edc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .smp_valid     (smp_valid),
+    .smp_data      (smp_data),
+    .dac_valid     (dac_valid),
+    .dac_data      (dac_data),
+    .dac_align     (dac_align),
+    .pkt_in_valid  (pkt_in_valid),
+    .pkt_in_ready  (pkt_in_ready),
+    .pkt_in_data   (pkt_in_data),
+    .pkt_in_first  (pkt_in_first),
+    .pkt_in_last   (pkt_in_last),
+    .pkt_out_valid (pkt_out_valid),
+    .pkt_out_ready (pkt_out_ready),
+    .pkt_out_data  (pkt_out_data),
+    .pkt_out_first (pkt_out_first),
+    .pkt_out_last  (pkt_out_last),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------------------
+
+  localparam int MODE_PAM4    = 0;
+  localparam int MODE_UNIFORM = 1;
+  localparam int MODE_EXTREME = 2;
+  localparam int MODE_FULL    = 3;
+
+  localparam int GAP_NONE      = 0;
+  localparam int GAP_RANDOM    = 1;
+  localparam int GAP_ALTERNATE = 2;
+  localparam int GAP_BURST     = 3;
+  localparam int GAP_SINGLE    = 4;
+
+  edc_model     model;
+  random_source rng;
+  string        test_name;
+  int           seed;
+  int           cycle       = 0;
+  int           max_cycles  = 6000;
+  bit           golden_mode = 1'b0;
+
+  // samples
+  int sample_mode     = MODE_PAM4;
+  int uniform_percent = 10;
+  int gap_mode        = GAP_NONE;
+  int gap_percent     = 0;
+  int gap_spacing     = 8;
+  int valid_force     = 0;
+  int burst_left      = 0;
+  bit burst_valid     = 1'b1;
+
+  // alignment, reset and outbound ready
+  int align_period    = 0;
+  int align_offset    = 0;
+  bit align_at[int];
+  int reset_from[$];
+  int reset_to[$];
+  int out_stall       = 0;
+  int out_force[int];
+
+  // inbound packet words
+  typedef struct packed {
+    logic [31:0] data;
+    logic        first;
+    logic        last;
+    logic [31:0] packet_id;
+    logic [15:0] gap;
+    logic [3:0]  align_after;
+    logic [3:0]  reset_after;
+  } inbound_word;
+
+  inbound_word inbound_queue[$];
+  inbound_word presented;
+  bit          presenting     = 1'b0;
+  int          in_word_id     = 0;
+  int          next_packet_id = 1;
+  int          next_tag       = 0;
+  int          first_transfer[int];
+  int          last_transfer[int];
+
+  // golden vectors
+  localparam int GOLDEN_LINES = 8192;
+  logic [551:0] golden_stimulus [GOLDEN_LINES];
+  logic [515:0] golden_expect   [GOLDEN_LINES];
+  int           golden_cycles = 0;
+  int           golden_checked = 0;
+
+  // ----------------------------------------------------------------------------
+  // Failure report
+  // ----------------------------------------------------------------------------
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic void require(bit condition, string text);
+    if (!condition) fail(text);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Sample generator
+  // ----------------------------------------------------------------------------
+
+  function automatic logic [511:0] sample_vector();
+    logic [511:0] vector = '0;
+    int           levels[4] = '{18, 72, 150, 238};
+    int           mode = sample_mode;
+    if (mode == MODE_PAM4 && rng.percent(uniform_percent)) mode = MODE_UNIFORM;
+    case (mode)
+      MODE_PAM4: begin
+        for (int n = 0; n < PHASES; n++) begin
+          int level = levels[rng.below(4)] + rng.below(17) - 8;
+          if (level < 0) level = 0;
+          if (level > 255) level = 255;
+          vector[8 * n +: 8] = 8'(level);
+        end
+      end
+      MODE_UNIFORM: for (int i = 0; i < 16; i++) vector[32 * i +: 32] = rng.next();
+      MODE_EXTREME: begin
+        int pattern = rng.below(8);
+        for (int n = 0; n < PHASES; n++) begin
+          case (pattern)
+            0: vector[8 * n +: 8] = 8'h00;
+            1: vector[8 * n +: 8] = 8'hff;
+            2: vector[8 * n +: 8] = n[0] ? 8'hff : 8'h00;
+            3: vector[8 * n +: 8] = n[1] ? 8'hff : 8'h00;
+            4: vector[8 * n +: 8] = rng.percent(50) ? 8'hff : 8'h00;
+            5: vector[8 * n +: 8] = rng.percent(50) ? 8'd64 : 8'd63;
+            6: vector[8 * n +: 8] = 8'(rng.next());
+            default: vector[8 * n +: 8] = (n < 32) ? 8'hff : 8'h01;
+          endcase
+        end
+      end
+      MODE_FULL: vector = '1;
+      default: vector = '0;
+    endcase
+    return vector;
+  endfunction
+
+  function automatic bit sample_valid(int c);
+    if (valid_force >= 0) return valid_force[0];
+    case (gap_mode)
+      GAP_RANDOM:    return !rng.percent(gap_percent);
+      GAP_ALTERNATE: return c[0];
+      GAP_SINGLE:    return (c % gap_spacing) != 0;
+      GAP_BURST: begin
+        if (burst_left == 0) begin
+          burst_valid = !burst_valid;
+          burst_left  = burst_valid ? 1 + rng.below(20) : 1 + rng.below(12);
+        end
+        burst_left--;
+        return burst_valid;
+      end
+      default:       return 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit in_reset_window(int c);
+    foreach (reset_from[i]) if (c >= reset_from[i] && c < reset_to[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Drivers
+  // ----------------------------------------------------------------------------
+
+  // Every input is assigned here, once per rising edge, for the cycle that
+  // the edge starts. The test sequences only fill the schedules and queues.
+  always @(posedge clk) begin : drive
+    int  ending;
+    int  starting;
+    bit  pulse;
+    ending   = cycle;
+    starting = cycle + 1;
+    pulse    = align_at.exists(starting) || (align_period > 0 && starting % align_period == align_offset);
+
+    if (golden_mode) begin
+      logic [551:0] line;
+      line = (starting < golden_cycles) ? golden_stimulus[starting] : '0;
+      if (starting >= golden_cycles) line[551] = 1'b1;
+      rst_n        <= line[551];
+      smp_valid    <= line[550];
+      dac_align    <= line[549];
+      pkt_in_valid <= line[547];
+      pkt_in_first <= line[546];
+      pkt_in_last  <= line[545];
+      pkt_in_data  <= line[543:512];
+      smp_data     <= line[511:0];
+      pkt_out_ready <= 1'b1;
+    end
+    else begin
+      // inbound words
+      if (pkt_in_valid && pkt_in_ready) begin
+        if (presented.first) first_transfer[int'(presented.packet_id)] = ending;
+        if (presented.last) last_transfer[int'(presented.packet_id)] = ending;
+        if (presented.align_after == 1) pulse = 1'b1;
+        if (presented.align_after > 1) align_at[ending + int'(presented.align_after)] = 1'b1;
+        if (presented.reset_after > 0) begin
+          reset_from.push_back(ending + int'(presented.reset_after));
+          reset_to.push_back(ending + int'(presented.reset_after) + 16);
+        end
+        presenting = 1'b0;
+      end
+      if (!presenting && inbound_queue.size() > 0) begin
+        if (inbound_queue[0].gap > 0) inbound_queue[0].gap = inbound_queue[0].gap - 1;
+        else begin
+          presented  = inbound_queue.pop_front();
+          presenting = 1'b1;
+        end
+      end
+      pkt_in_valid <= presenting;
+      pkt_in_data  <= presenting ? presented.data : rng.next();
+      pkt_in_first <= presenting ? presented.first : rng.next() % 2 == 0;
+      pkt_in_last  <= presenting ? presented.last : rng.next() % 2 == 0;
+      in_word_id   <= presenting ? int'(presented.packet_id) : 0;
+
+      // samples, with noise on the data of vectors that are not valid
+      smp_valid <= sample_valid(starting);
+      smp_data  <= sample_vector();
+
+      rst_n         <= !in_reset_window(starting);
+      dac_align     <= pulse;
+      pkt_out_ready <= out_force.exists(starting) ? out_force[starting][0] : !rng.percent(out_stall);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Monitor
+  // ----------------------------------------------------------------------------
+
+  always @(posedge clk) begin : monitor
+    port_values p;
+    p.rst_n         = rst_n;
+    p.smp_valid     = smp_valid;
+    p.smp_data      = smp_data;
+    p.dac_align     = dac_align;
+    p.pkt_in_valid  = pkt_in_valid;
+    p.pkt_in_ready  = pkt_in_ready;
+    p.pkt_in_data   = pkt_in_data;
+    p.pkt_in_first  = pkt_in_first;
+    p.pkt_in_last   = pkt_in_last;
+    p.pkt_out_valid = pkt_out_valid;
+    p.pkt_out_ready = pkt_out_ready;
+    p.pkt_out_data  = pkt_out_data;
+    p.pkt_out_first = pkt_out_first;
+    p.pkt_out_last  = pkt_out_last;
+    p.dac_valid     = dac_valid;
+    p.dac_data      = dac_data;
+    model.step(p, in_word_id);
+
+    if (golden_mode) check_golden(cycle, p);
+
+    if (cycle >= max_cycles) begin
+      fail($sformatf("watchdog: run %s did not finish in %0d cycles", test_name, max_cycles));
+      $finish;
+    end
+    cycle <= cycle + 1;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Golden vectors
+  // ----------------------------------------------------------------------------
+
+  task automatic load_golden();
+    for (int i = 0; i < GOLDEN_LINES; i++) golden_stimulus[i] = '1;
+    $readmemh("tests/cases/model_stim.hex", golden_stimulus);
+    $readmemh("tests/cases/model_expect.hex", golden_expect);
+    while (golden_cycles < GOLDEN_LINES && golden_stimulus[golden_cycles] !== '1) golden_cycles++;
+    if (golden_cycles < 30) fail("golden vectors missing or too short in tests/cases");
+    $display("golden vectors: %0d cycles", golden_cycles);
+  endtask
+
+  function automatic void check_golden(int c, port_values p);
+    logic [515:0] line;
+    if (c >= golden_cycles) return;
+    line = golden_expect[c];
+    if (p.pkt_in_valid && !p.pkt_in_ready) fail("pkt_in_ready low under a golden packet word");
+    if (!line[515]) return;
+    golden_checked++;
+    if (p.dac_valid !== line[514]) fail($sformatf("dac_valid %0d, golden %0d", p.dac_valid, line[514]));
+    for (int n = 0; n < PHASES; n++) begin
+      if (p.dac_data[8 * n +: 8] !== line[8 * n +: 8]) begin
+        fail($sformatf("dac_data phase %0d is %02x, golden %02x", n, p.dac_data[8 * n +: 8], line[8 * n +: 8]));
+        return;
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Packets
+  // ----------------------------------------------------------------------------
+
+  function automatic int post_words(logic [31:0] words[$], bit firsts[$], bit lasts[$],
+                                    int gap = 0, int align_after = 0, int reset_after = 0);
+    int id = next_packet_id++;
+    foreach (words[i]) begin
+      inbound_word word;
+      word.data        = words[i];
+      word.first       = firsts[i];
+      word.last        = lasts[i];
+      word.packet_id   = 32'(id);
+      word.gap         = (i == 0) ? 16'(gap) : 16'h0;
+      word.align_after = (i == words.size() - 1) ? 4'(align_after) : 4'h0;
+      word.reset_after = (i == words.size() - 1) ? 4'(reset_after) : 4'h0;
+      inbound_queue.push_back(word);
+    end
+    return id;
+  endfunction
+
+  function automatic int post(logic [3:0] opcode, logic [15:0] address, logic [31:0] payload[$],
+                              int gap = 0, int align_after = 0, int reset_after = 0);
+    logic [31:0] words[$];
+    bit          firsts[$];
+    bit          lasts[$];
+    words.push_back(header(opcode, 4'(next_tag), address));
+    next_tag = (next_tag + 1) % 16;
+    foreach (payload[i]) words.push_back(payload[i]);
+    foreach (words[i]) begin
+      firsts.push_back(i == 0);
+      lasts.push_back(i == words.size() - 1);
+    end
+    return post_words(words, firsts, lasts, gap, align_after, reset_after);
+  endfunction
+
+  function automatic int post_register_write(logic [15:0] address, logic [31:0] data, int align_after = 0);
+    return post(OP_REGISTER_WRITE, address, '{data}, 0, align_after);
+  endfunction
+
+  function automatic int post_register_read(logic [15:0] address);
+    return post(OP_REGISTER_READ, address, '{});
+  endfunction
+
+  function automatic int post_kernel_write(logic [15:0] address, logic [63:0] data, int gap = 0);
+    return post(OP_KERNEL_WRITE, address, '{data[31:0], data[63:32]}, gap);
+  endfunction
+
+  function automatic int post_kernel_read(logic [15:0] address);
+    return post(OP_KERNEL_READ, address, '{});
+  endfunction
+
+  function automatic int post_capture_read(logic [15:0] address);
+    return post(OP_CAPTURE_READ, address, '{});
+  endfunction
+
+  // the report's tag field lies in the ignored bits 27:20
+  function automatic int post_report(int index, bit sign, int number);
+    logic [31:0] word = {OP_REPORT, 8'(rng.next()), 4'(number), 3'b000, sign, 12'(index)};
+    return post_words('{word}, '{1'b1}, '{1'b1});
+  endfunction
+
+  function automatic bit packet_done(int id);
+    return last_transfer.exists(id) && cycle > last_transfer[id] + 1 && !model.outstanding.exists(id);
+  endfunction
+
+  task automatic wait_packet(int id);
+    int limit = cycle + 3000;
+    while (!packet_done(id)) begin
+      if (cycle > limit) begin
+        fail($sformatf("packet %0d not answered within 3000 cycles", id));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_quiet();
+    int limit = cycle + 4000;
+    while (inbound_queue.size() > 0 || presenting || model.expected.size() > 0 || model.in_open) begin
+      if (cycle > limit) begin
+        fail("packet traffic did not drain within 4000 cycles");
+        return;
+      end
+      @(negedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic register_write(logic [15:0] address, logic [31:0] data);
+    wait_packet(post_register_write(address, data));
+  endtask
+
+  task automatic register_read(logic [15:0] address, output logic [31:0] data);
+    int id = post_register_read(address);
+    wait_packet(id);
+    data = model.response_words.exists(id) ? model.response_words[id][1] : '0;
+  endtask
+
+  task automatic kernel_write(int address, logic [63:0] data);
+    wait_packet(post_kernel_write(16'(address), data));
+  endtask
+
+  task automatic kernel_read(int address);
+    wait_packet(post_kernel_read(16'(address)));
+  endtask
+
+  task automatic load_profile(int profile, logic [127:0] kernel);
+    kernel_write(2 * profile, kernel[63:0]);
+    kernel_write(2 * profile + 1, kernel[127:64]);
+  endtask
+
+  // returns the cycle in which the write's last word was taken
+  task automatic request_swap(int profile, bit immediate, output int taken, input int align_after = 0);
+    int id = post_register_write(REG_SWAP_CTRL, {23'h0, immediate, 2'b00, 6'(profile)}, align_after);
+    wait_packet(id);
+    taken = last_transfer[id];
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  task automatic wait_swaps_idle();
+    while (model.flight_valid || model.pending_valid || model.commit_waiting) @(negedge clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_trainer_idle();
+    logic [31:0] status;
+    int          tries = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      tries++;
+    end while ((status[5] || !model.trainer_settled) && tries < 200);
+    require(tries < 200, "trainer stayed busy");
+  endtask
+
+  task automatic wait_capture_done();
+    logic [31:0] control;
+    int          tries = 0;
+    do begin
+      register_read(REG_CAPTURE_CTRL, control);
+      tries++;
+    end while ((control[0] || !control[12]) && tries < 200);
+    require(tries < 200, "capture did not complete");
+  endtask
+
+  task automatic pulse_at(int target);
+    align_at[target] = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Kernels
+  // ----------------------------------------------------------------------------
+
+  // Kernels are written as seven taps, of which the centre T are used. Bits
+  // above the datapath's fields carry noise, which must be ignored.
+  function automatic logic [127:0] kernel_of(int taps[7], int coef[6]);
+    logic [63:0] low  = '0;
+    logic [63:0] high = '0;
+    for (int k = 0; k < TAPS; k++) low[8 * k +: 8] = 8'(taps[(7 - TAPS) / 2 + k]);
+    for (int k = 0; k < 6; k++) high[8 * k +: 8] = 8'(coef[k]);
+    for (int b = 8 * TAPS; b < 64; b++) low[b] = rng.next() % 2 == 1;
+    high[63:48] = 16'(rng.next());
+    return {high, low};
+  endfunction
+
+  localparam int P_SMOOTH  = 1;
+  localparam int P_SHARP   = 2;
+  localparam int P_OFFSET  = 3;
+  localparam int P_PRODUCT = 4;
+  localparam int P_WIDE    = 5;
+  localparam int P_HIGH    = 63;
+  localparam int P_LOW     = 0;
+  localparam int P_SCRATCH = 40;
+
+  function automatic logic [127:0] profile_kernel(int profile);
+    case (profile)
+      P_SMOOTH:  return kernel_of('{2, -5, 12, 50, 11, -4, -2}, '{-2, 60, -7, 3, -2, 1});
+      P_SHARP:   return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{4, 70, -12, -5, 6, -3});
+      P_OFFSET:  return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{-9, 70, -12, -5, 6, -3});
+      P_PRODUCT: return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{4, 58, 9, 7, -8, 4});
+      P_WIDE:    return kernel_of('{6, 12, 12, 10, 12, 8, 4}, '{0, 64, 0, 0, 0, 0});
+      P_HIGH:    return kernel_of('{1, 3, -9, 70, -8, 2, 5}, '{-1, 62, 5, -2, 3, -1});
+      P_LOW:     return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{6, 64, 0, 0, 0, 0});
+      10:        return kernel_of('{127, 127, 127, 127, 127, 127, 127}, '{0, 64, 0, 0, 0, 0});
+      11:        return kernel_of('{-128, -128, -128, -128, -128, -128, -128}, '{0, 64, 0, 0, 0, 0});
+      12:        return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{127, 127, 127, 127, 127, 127});
+      13:        return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{-128, -128, -128, -128, -128, -128});
+      14:        return kernel_of('{-128, 127, -128, 127, -128, 127, -128}, '{-128, 127, -128, 127, -128, 127});
+      15:        return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{127, 64, 0, 0, 0, 0});
+      16:        return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{-128, 64, 0, 0, 0, 0});
+      17:        return kernel_of('{127, -128, 127, -128, 127, -128, 127}, '{0, -128, 127, -128, 127, -128});
+      default: begin
+        int taps[7];
+        int coef[6];
+        for (int k = 0; k < 7; k++) taps[k] = rng.below(61) - 30;
+        taps[3] = 40 + rng.below(50);
+        coef[0] = rng.below(21) - 10;
+        coef[1] = 50 + rng.below(30);
+        for (int k = 2; k < 6; k++) coef[k] = rng.below(31) - 15;
+        return kernel_of(taps, coef);
+      end
+    endcase
+  endfunction
+
+  task automatic load_library(int profiles[$]);
+    foreach (profiles[i]) load_profile(profiles[i], profile_kernel(profiles[i]));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Common steps
+  // ----------------------------------------------------------------------------
+
+  // rst_n is low in cycles 0 to 9, and traffic starts after a gap long
+  // enough to measure the latency
+  task automatic bring_up(int traffic_start = 40);
+    logic [31:0] id;
+    valid_force = 0;
+    wait_until(traffic_start - 1);
+    valid_force = -1;
+    register_read(REG_ID, id);
+  endtask
+
+  task automatic finish_run();
+    wait_quiet();
+    wait_cycles(LATENCY + 8);
+    model.report_figures();
+    $display("run %s: %0d vectors checked, %0d swaps landed, %0d dropped, %0d captures, %0d packets",
+             test_name, model.vectors_checked, model.swaps_landed, model.swaps_dropped,
+             model.captures_done, next_packet_id - 1);
+    if (!golden_mode && model.vectors_checked < 100) fail("too few output vectors checked");
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: workload
+  // ----------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int          profiles[$] = '{P_SMOOTH, P_SHARP, P_WIDE, P_HIGH, P_LOW};
+    int          taken;
+    int          end_cycle;
+    logic [31:0] data;
+
+    max_cycles = 4200;
+    bring_up();
+    model.throughput_first = cycle + 1;
+    out_stall = 10;
+    load_library('{P_SMOOTH, P_SHARP, P_WIDE, P_HIGH, P_LOW, 20});
+    align_period = 97;
+    align_offset = 13;
+    end_cycle = 3700;
+
+    while (cycle < end_cycle - 150) begin
+      int action = rng.below(10);
+      case (action)
+        0, 1, 2: begin
+          wait_swaps_idle();
+          request_swap(profiles[rng.below(profiles.size())], rng.percent(50), taken);
+        end
+        3: begin
+          // deferred swap with a second request queued behind it
+          wait_swaps_idle();
+          request_swap(profiles[rng.below(profiles.size())], 1'b0, taken);
+          request_swap(profiles[rng.below(profiles.size())], rng.percent(50), taken);
+        end
+        4: begin
+          void'(post_register_read(REG_STATUS));
+          void'(post_register_read(REG_ACTIVE));
+          void'(post_register_read(REG_CAPTURE_CTRL));
+        end
+        5: begin
+          int word = 2 * P_SCRATCH + rng.below(2);
+          void'(post_kernel_write(16'(word), {rng.next(), rng.next()}));
+          void'(post_kernel_read(16'(word)));
+          void'(post_kernel_read(16'(2 * profiles[rng.below(profiles.size())])));
+        end
+        6: begin
+          if (model.captures_done == 0 && !model.capture_busy()) begin
+            register_write(REG_CAPTURE_CTRL, 32'h1);
+            wait_capture_done();
+            register_write(REG_TRAIN_CTRL, 32'h100 | 32'(20));
+            wait_trainer_idle();
+          end
+          for (int i = 0; i < 12; i++) void'(post_report(rng.below(4096), rng.percent(50), model.window_id));
+          void'(post_capture_read(16'(rng.below(1024))));
+          wait_trainer_idle();
+          for (int k = 0; k < TAPS; k++) void'(post_register_read(REG_TRAIN_TAP + 16'(k)));
+          void'(post_register_read(REG_REPORT_COUNT));
+        end
+        default: wait_cycles(10 + rng.below(40));
+      endcase
+      wait_quiet();
+    end
+
+    wait_until(end_cycle);
+    model.throughput_last = cycle;
+    wait_cycles(LATENCY + 4);
+    if (model.throughput_inputs != model.throughput_last - model.throughput_first + 1)
+      fail("workload input was not sustained");
+    $display("FIGURE samples_per_cycle %0d",
+             PHASES * model.throughput_valid / (model.throughput_last - model.throughput_first + 1));
+    require(model.swaps_landed >= 8, "workload landed too few swaps");
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: reset
+  // ----------------------------------------------------------------------------
+
+  task automatic reset_for(int first, int length);
+    reset_from.push_back(first);
+    reset_to.push_back(first + length);
+  endtask
+
+  task automatic run_reset();
+    int          taken;
+    int          id;
+    int          release_cycle;
+    logic [31:0] data;
+
+    max_cycles = 4000;
+    bring_up();
+    load_library('{P_SMOOTH, P_SHARP, P_WIDE});
+    register_write(REG_TRAIN_STEP, 32'h5);
+
+    // mid-traffic, with a kernel swapped in
+    request_swap(P_SHARP, 1'b1, taken);
+    wait_swaps_idle();
+    wait_cycles(30);
+    reset_for(cycle + 2, 18);
+    wait_until(reset_to[$] + 8);
+    register_read(REG_ACTIVE, data);
+    register_read(REG_TRAIN_STEP, data);
+    register_read(REG_STATUS, data);
+    register_read(REG_CAPTURE_CTRL, data);
+    register_read(REG_PKT_ERRORS, data);
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+
+    // In the middle of a swap, from just before the tap copy in cycle E to
+    // just before the offset copy in E+6, with a gap that measures the
+    // latency after each reset. The write's last word in cycle w gives
+    // E = w+8, and a reset from w+d reaches the control registers in w+d+6.
+    for (int d = 1; d <= 7; d++) begin
+      if (d == 4 || d == 6) continue;
+      id = post(OP_REGISTER_WRITE, REG_SWAP_CTRL, '{32'h100 | 32'((d % 2 == 0) ? P_SMOOTH : P_WIDE)}, 0, 0, d);
+      wait_packet(id);
+      wait_until(reset_to[$] + 8);
+      register_read(REG_ACTIVE, data);
+      register_read(REG_STATUS, data);
+      valid_force = 0;
+      wait_cycles(24);
+      valid_force = -1;
+      wait_cycles(40);
+    end
+
+    // a deferred swap with a second one pending, both cancelled
+    align_period = 0;
+    request_swap(P_SHARP, 1'b0, taken);
+    request_swap(P_SMOOTH, 1'b1, taken);
+    register_read(REG_STATUS, data);
+    reset_for(cycle + 2, 12);
+    wait_until(reset_to[$] + 8);
+    pulse_at(cycle + 4);
+    wait_cycles(30);
+    register_read(REG_ACTIVE, data);
+    register_read(REG_STATUS, data);
+
+    // a running capture and the trainer taps
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    wait_trainer_idle();
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_cycles(20);
+    reset_for(cycle + 2, 10);
+    wait_until(reset_to[$] + 8);
+    register_read(REG_CAPTURE_CTRL, data);
+    register_read(REG_STATUS, data);
+    void'(post_report(100, 1'b1, 0));
+    wait_trainer_idle();
+    register_read(REG_REPORT_COUNT, data);
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+
+    // a kernel write cut by reset before its last word
+    id = post_words('{header(OP_KERNEL_WRITE, 4'h9, 16'(2 * P_SCRATCH)), 32'h1234_5678},
+                    '{1'b1, 1'b0}, '{1'b0, 1'b0});
+    while (presenting || inbound_queue.size() > 0) @(negedge clk);
+    wait_cycles(2);
+    reset_for(cycle + 1, 14);
+    wait_until(reset_from[$] + 7);
+    void'(post_words('{32'h9abc_def0}, '{1'b0}, '{1'b1}));
+    wait_until(reset_to[$] + 1);
+    wait_quiet();
+    kernel_write(2 * P_SCRATCH, 64'h0123_4567_89ab_cdef);
+    kernel_read(2 * P_SCRATCH);
+    register_read(REG_PKT_ERRORS, data);
+
+    // a register write whose payload arrives after reset
+    id = post_words('{header(OP_REGISTER_WRITE, 4'h3, REG_TRAIN_STEP)}, '{1'b1}, '{1'b0});
+    while (presenting || inbound_queue.size() > 0) @(negedge clk);
+    wait_cycles(2);
+    reset_for(cycle + 1, 14);
+    wait_until(reset_from[$] + 7);
+    void'(post_words('{32'h0000_0009}, '{1'b0}, '{1'b1}));
+    wait_until(reset_to[$] + 1);
+    wait_quiet();
+    register_read(REG_TRAIN_STEP, data);
+
+    // a response cut by reset
+    out_force[cycle + 1] = 1'b0;
+    for (int c = cycle + 2; c < cycle + 60; c++) out_force[c] = 1'b0;
+    id = post_kernel_read(16'(2 * P_SCRATCH));
+    while (!pkt_out_valid) @(negedge clk);
+    out_force[cycle + 1] = 1'b1;
+    wait_cycles(3);
+    reset_for(cycle + 1, 10);
+    wait_until(reset_to[$] + 8);
+    for (int c = cycle; c < cycle + 60; c++) out_force.delete(c);
+
+    // an access waiting through reset starts in the first cycle out of it
+    reset_for(cycle + 2, 12);
+    release_cycle = reset_to[$] + 6;
+    wait_until(reset_from[$] + 7);
+    id = post_register_read(REG_TRAIN_STEP);
+    wait_packet(id);
+    require(first_transfer[id] == release_cycle,
+            $sformatf("first access after reset taken in cycle %0d, expected %0d", first_transfer[id], release_cycle));
+
+    // the kernel store and a finished window keep their contents
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_capture_done();
+    reset_for(cycle + 2, 12);
+    wait_until(reset_to[$] + 8);
+    for (int q = 0; q < 8; q++) void'(post_capture_read(16'(rng.below(1024))));
+    void'(post_kernel_read(16'(2 * P_WIDE + 1)));
+    request_swap(P_WIDE, 1'b1, taken);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+
+    // latency after reset
+    valid_force = 0;
+    wait_cycles(24);
+    valid_force = -1;
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: gaps
+  // ----------------------------------------------------------------------------
+
+  task automatic run_gaps();
+    int taken;
+    max_cycles = 3600;
+    bring_up();
+    load_library('{P_SHARP, P_SMOOTH, 17});
+    request_swap(P_SHARP, 1'b1, taken);
+
+    gap_mode    = GAP_RANDOM;
+    gap_percent = 30;
+    sample_mode = MODE_UNIFORM;
+    wait_cycles(400);
+    align_period = 61;
+    request_swap(P_SMOOTH, 1'b0, taken);
+    gap_mode = GAP_BURST;
+    wait_cycles(400);
+    request_swap(17, 1'b1, taken);
+    gap_mode = GAP_ALTERNATE;
+    wait_cycles(300);
+
+    // one invalid vector between full-intensity vectors
+    request_swap(P_SHARP, 1'b1, taken);
+    sample_mode = MODE_FULL;
+    gap_mode    = GAP_SINGLE;
+    gap_spacing = 5;
+    wait_cycles(300);
+    gap_spacing = 3;
+    sample_mode = MODE_EXTREME;
+    wait_cycles(300);
+
+    // a capture stores invalid vectors as zero
+    gap_mode    = GAP_RANDOM;
+    gap_percent = 40;
+    sample_mode = MODE_UNIFORM;
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_capture_done();
+    for (int i = 0; i < 24; i++) void'(post_capture_read(16'(rng.below(1024))));
+    wait_quiet();
+    gap_mode = GAP_RANDOM;
+    wait_cycles(200);
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: swaps
+  // ----------------------------------------------------------------------------
+
+  task automatic run_swaps();
+    int          taken;
+    int          pulse;
+    logic [31:0] data;
+
+    max_cycles = 4000;
+    bring_up();
+    load_library('{P_SMOOTH, P_SHARP, P_OFFSET, P_PRODUCT, P_WIDE, P_HIGH, P_LOW, 21, 22, 26, 27});
+    sample_mode = MODE_UNIFORM;
+
+    // immediate and deferred, between profiles that differ only in offset or
+    // only in product coefficients
+    request_swap(P_SHARP, 1'b1, taken);
+    wait_swaps_idle();
+    request_swap(P_OFFSET, 1'b1, taken);
+    wait_swaps_idle();
+    request_swap(P_SHARP, 1'b0, taken);
+    pulse_at(cycle + 20);
+    wait_swaps_idle();
+    request_swap(P_PRODUCT, 1'b0, taken);
+    pulse_at(cycle + 9);
+    wait_swaps_idle();
+    request_swap(P_SHARP, 1'b1, taken);
+    wait_swaps_idle();
+    request_swap(P_OFFSET, 1'b0, taken);
+    pulse_at(cycle + 30);
+    wait_swaps_idle();
+    request_swap(P_PRODUCT, 1'b1, taken);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+
+    // deferred in flight, immediate pending, third dropped
+    request_swap(P_HIGH, 1'b0, taken);
+    request_swap(P_LOW, 1'b1, taken);
+    request_swap(P_WIDE, 1'b1, taken);
+    register_read(REG_STATUS, data);
+    require(model.swap_dropped, "third request not dropped by the model");
+    register_write(REG_STATUS, 32'h100);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 10);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+
+    // two immediate requests back to back
+    request_swap(P_SMOOTH, 1'b1, taken);
+    request_swap(P_SHARP, 1'b1, taken);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+
+    // a pulse in the cycle before acceptance is used, one two cycles before is not
+    request_swap(P_WIDE, 1'b0, taken, 2);
+    wait_swaps_idle();
+    request_swap(P_SMOOTH, 1'b0, taken, 1);
+    wait_cycles(30);
+    require(model.flight_valid, "deferred swap released by a pulse before its acceptance");
+    pulse_at(cycle + 5);
+    wait_swaps_idle();
+
+    // Commits issued while a report is applied wait for it, and then queue
+    // behind a deferred packet swap.
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_capture_done();
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    wait_trainer_idle();
+    request_swap(P_WIDE, 1'b0, taken);
+    void'(post_report(2047, 1'b1, model.window_id));
+    register_write(REG_TRAIN_CTRL, 32'h600 | 32'(26));
+    wait_cycles(COMMIT_BOUND + 4);
+    pulse_at(cycle + 4);
+    wait_swaps_idle();
+    kernel_read(2 * 26);
+    request_swap(P_SMOOTH, 1'b0, taken);
+    void'(post_report(1000, 1'b0, model.window_id));
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'(27));
+    wait_cycles(COMMIT_BOUND + 4);
+    pulse_at(cycle + 4);
+    pulse_at(cycle + 40);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+
+    // a trainer commit queued behind a deferred packet swap
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SMOOTH));
+    wait_trainer_idle();
+    register_write(REG_TRAIN_STEP, 32'h4);
+    void'(post_report(7, 1'b1, 0));
+    wait_trainer_idle();
+    request_swap(P_SHARP, 1'b0, taken);
+    register_write(REG_TRAIN_CTRL, 32'h600 | 32'(21));
+    wait_cycles(COMMIT_BOUND + 4);
+    request_swap(P_WIDE, 1'b1, taken);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 4);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 21);
+    kernel_read(2 * 21 + 1);
+
+    // a commit waiting for the pending slot behind two packet requests
+    request_swap(P_HIGH, 1'b0, taken);
+    request_swap(P_SMOOTH, 1'b1, taken);
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'(22));
+    wait_cycles(COMMIT_BOUND + 4);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 3);
+    pulse_at(cycle + 60);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: contention
+  // ----------------------------------------------------------------------------
+
+  task automatic contend(int count);
+    for (int i = 0; i < count; i++) begin
+      case (rng.below(4))
+        0: void'(post_kernel_read(16'(rng.below(128))));
+        1: void'(post_kernel_write(16'(2 * P_SCRATCH + rng.below(4)), {rng.next(), rng.next()}));
+        2: void'(post_kernel_read(16'(2 * P_SCRATCH + rng.below(4))));
+        default: void'(post_register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SMOOTH + rng.below(2))));
+      endcase
+    end
+  endtask
+
+  task automatic run_contention();
+    int taken;
+    int pulse;
+    int profiles[$] = '{P_SMOOTH, P_SHARP, P_WIDE, P_OFFSET};
+    max_cycles = 4000;
+    bring_up();
+    load_library('{P_SMOOTH, P_SHARP, P_WIDE, P_OFFSET, P_SCRATCH, P_SCRATCH + 1});
+    sample_mode = MODE_UNIFORM;
+
+    // Deferred swaps released by a pulse in the request's own w+2 or w+1,
+    // with packets and trainer loads after them.
+    for (int round = 0; round < 6; round++) begin
+      request_swap(profiles[round % profiles.size()], 1'b0, taken, (round % 2 == 0) ? 2 : 1);
+      contend(8);
+      pulse_at(cycle + 6 + rng.below(10));
+      wait_quiet();
+      wait_swaps_idle();
+    end
+
+    // A pending swap is accepted in E+6 of the one before, whatever the
+    // packet unit and the trainer are doing, so a dense stream of accesses
+    // is laid over that cycle at a different offset in every round.
+    for (int round = 0; round < 14; round++) begin
+      request_swap(profiles[round % profiles.size()], 1'b0, taken);
+      request_swap(profiles[(round + 1) % profiles.size()], round % 3 != 0, taken);
+      pulse = cycle + 4 + round % 7;
+      pulse_at(pulse);
+      if (round % 3 == 0) pulse_at(pulse + 40);
+      contend(14);
+      wait_quiet();
+      wait_swaps_idle();
+    end
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: capture and training
+  // ----------------------------------------------------------------------------
+
+  task automatic run_capture_lms();
+    int          taken;
+    logic [31:0] data;
+    int          edges[$] = '{0, 1, 2, 4093, 4094, 4095};
+    int          number;
+
+    max_cycles = 5000;
+    bring_up();
+    load_library('{P_SMOOTH, P_SHARP, 10, 11, 23, 24, 28});
+    sample_mode = MODE_UNIFORM;
+    gap_mode    = GAP_RANDOM;
+    gap_percent = 5;
+
+    // deferred capture and its read-back
+    register_write(REG_TRAIN_STEP, 32'h3);
+    register_write(REG_CAPTURE_CTRL, 32'h1);
+    register_read(REG_CAPTURE_CTRL, data);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 30);
+    wait_capture_done();
+    register_read(REG_STATUS, data);
+    for (int q = 0; q < 8; q++) void'(post_capture_read(16'(q)));
+    for (int q = 0; q < 16; q++) void'(post_capture_read(16'(rng.below(1024))));
+    void'(post_capture_read(16'd1023));
+    wait_quiet();
+
+    // training from reports, with the window edges
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SMOOTH));
+    wait_trainer_idle();
+    foreach (edges[i]) void'(post_report(edges[i], i % 2 == 0, 0));
+    for (int i = 0; i < 24; i++) void'(post_report(rng.below(4096), rng.percent(50), 0));
+    wait_trainer_idle();
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+    register_read(REG_REPORT_COUNT, data);
+
+    // Stale reports: one for a number that was never captured, then one for
+    // the old window arriving during a new capture. A report that arrives
+    // during a capture is held to its end, so one for the new capture counts.
+    void'(post_report(300, 1'b1, 5));
+    wait_trainer_idle();
+    register_read(REG_REPORT_COUNT, data);
+    number = model.next_id;
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    void'(post_report(400, 1'b0, number - 1));
+    void'(post_capture_read(16'd5));
+    wait_trainer_idle();
+    register_read(REG_REPORT_COUNT, data);
+    number = model.next_id;
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    void'(post_report(500, 1'b1, number));
+    void'(post_report(501, 1'b1, number));
+    wait_trainer_idle();
+    register_read(REG_REPORT_COUNT, data);
+    register_read(REG_CAPTURE_CTRL, data);
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+
+    // commit, deferred, to a fresh profile
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'(23));
+    wait_cycles(COMMIT_BOUND + 4);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 6);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 23);
+    wait_cycles(40);
+
+    // commit, immediate, with no swap in flight
+    register_write(REG_TRAIN_CTRL, 32'h600 | 32'(28));
+    wait_cycles(COMMIT_BOUND + 20);
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 28);
+
+    // trainer taps driven into both limits
+    register_write(REG_TRAIN_STEP, 32'hf);
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'd10);
+    wait_trainer_idle();
+    for (int i = 0; i < 40; i++) void'(post_report(64 * i + 7, 1'b1, model.window_id));
+    wait_trainer_idle();
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'd11);
+    wait_trainer_idle();
+    for (int i = 0; i < 40; i++) void'(post_report(64 * i + 9, 1'b0, model.window_id));
+    wait_trainer_idle();
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+    register_read(REG_REPORT_COUNT, data);
+
+    // Cancel a running capture and an armed one. The window stays invalid, so
+    // a report for it is discarded.
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_cycles(20);
+    register_write(REG_CAPTURE_CTRL, 32'h0);
+    register_read(REG_CAPTURE_CTRL, data);
+    register_read(REG_STATUS, data);
+    register_write(REG_CAPTURE_CTRL, 32'h1);
+    register_read(REG_STATUS, data);
+    register_write(REG_CAPTURE_CTRL, 32'h0);
+    pulse_at(cycle + 3);
+    wait_cycles(90);
+    register_read(REG_CAPTURE_CTRL, data);
+    void'(post_report(600, 1'b1, model.window_id));
+    wait_trainer_idle();
+    register_read(REG_REPORT_COUNT, data);
+
+    // a deferred capture takes a pulse in cycle w+2, not one in w+1
+    wait_packet(post(OP_REGISTER_WRITE, REG_CAPTURE_CTRL, '{32'h1}, 0, 2));
+    wait_capture_done();
+    for (int q = 0; q < 4; q++) void'(post_capture_read(16'(16 * q + rng.below(16))));
+    wait_packet(post(OP_REGISTER_WRITE, REG_CAPTURE_CTRL, '{32'h1}, 0, 1));
+    wait_cycles(20);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 5);
+    wait_capture_done();
+    for (int q = 0; q < 4; q++) void'(post_capture_read(16'(16 * q + rng.below(16))));
+
+    // immediate capture, then commit that swaps at the next pulse
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_capture_done();
+    for (int q = 0; q < 12; q++) void'(post_capture_read(16'(rng.below(1024))));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    wait_trainer_idle();
+    for (int i = 0; i < 10; i++) void'(post_report(rng.below(4096), rng.percent(50), model.window_id));
+    wait_trainer_idle();
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'(24));
+    wait_cycles(COMMIT_BOUND + 4);
+    pulse_at(cycle + 2);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: packets
+  // ----------------------------------------------------------------------------
+
+  task automatic malformed(logic [31:0] words[$], bit firsts[$], bit lasts[$]);
+    logic [31:0] data;
+    void'(post_words(words, firsts, lasts));
+    register_read(REG_PKT_ERRORS, data);
+  endtask
+
+  task automatic run_packets();
+    logic [31:0] data;
+    logic [15:0] unmapped[$] = '{16'h09, 16'h0f, REG_TRAIN_TAP + 16'(TAPS), 16'h1f, 16'h20, 16'h100, 16'hffff};
+    logic [15:0] readable[$] = '{REG_ID, REG_STATUS, REG_SWAP_CTRL, REG_ACTIVE, REG_CAPTURE_CTRL,
+                                 REG_TRAIN_CTRL, REG_TRAIN_STEP, REG_REPORT_COUNT, REG_PKT_ERRORS};
+    int          ends[$]     = '{0, 1, 2, 3, 64, 125, 126, 127};
+
+    max_cycles = 4000;
+    bring_up();
+    out_stall = 40;
+
+    // every register, and the unmapped addresses
+    foreach (readable[i]) void'(post_register_read(readable[i]));
+    for (int k = 0; k < TAPS; k++) void'(post_register_read(REG_TRAIN_TAP + 16'(k)));
+    foreach (unmapped[i]) void'(post_register_read(unmapped[i]));
+    foreach (unmapped[i]) void'(post_register_write(unmapped[i], rng.next()));
+    void'(post_register_write(REG_TRAIN_STEP, 32'hffff_fff7));
+    void'(post_register_read(REG_TRAIN_STEP));
+    wait_quiet();
+
+    // kernel store, both ends and beyond
+    foreach (ends[i]) void'(post_kernel_write(16'(ends[i]), {rng.next(), rng.next()}));
+    for (int a = 0; a < 128; a += 9) void'(post_kernel_write(16'(a), {rng.next(), rng.next()}));
+    for (int a = 0; a < 128; a += 9) void'(post_kernel_read(16'(a)));
+    foreach (ends[i]) void'(post_kernel_read(16'(ends[i])));
+    void'(post_kernel_write(16'd128, 64'h1111_2222_3333_4444));
+    void'(post_kernel_write(16'hffff, 64'h5555_6666_7777_8888));
+    void'(post_kernel_read(16'd128));
+    void'(post_kernel_read(16'hffff));
+    void'(post_kernel_read(16'd127));
+    void'(post_capture_read(16'd1024));
+    void'(post_capture_read(16'hffff));
+    wait_quiet();
+
+    // heavy backpressure with a long queue of requests
+    out_stall = 85;
+    for (int i = 0; i < 40; i++) begin
+      case (rng.below(4))
+        0: void'(post_register_read(readable[rng.below(readable.size())]));
+        1: void'(post_kernel_read(16'(rng.below(128))));
+        2: void'(post_kernel_write(16'(rng.below(128)), {rng.next(), rng.next()}));
+        default: void'(post_register_write(REG_TRAIN_STEP, rng.next()));
+      endcase
+    end
+    wait_quiet();
+    out_stall = 20;
+
+    // malformed packets, each followed by a read of the error count
+    kernel_write(3, 64'h0f0e_0d0c_0b0a_0908);
+    kernel_write(5, 64'h1f1e_1d1c_1b1a_1918);
+    malformed('{header(4'h0, 4'h1, 16'h0)}, '{1'b1}, '{1'b1});
+    malformed('{header(4'h7, 4'h2, 16'h0)}, '{1'b1}, '{1'b1});
+    malformed('{header(4'hf, 4'h3, 16'h1), 32'h5, 32'h6}, '{1'b1, 1'b0, 1'b0}, '{1'b0, 1'b0, 1'b1});
+    malformed('{header(OP_REGISTER_WRITE, 4'h4, REG_TRAIN_STEP)}, '{1'b1}, '{1'b1});
+    malformed('{header(OP_REGISTER_WRITE, 4'h5, REG_TRAIN_STEP), 32'h2, 32'h3}, '{1'b1, 1'b0, 1'b0}, '{1'b0, 1'b0, 1'b1});
+    malformed('{header(OP_REGISTER_READ, 4'h6, REG_ID), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+    malformed('{header(OP_KERNEL_WRITE, 4'h7, 16'd3), 32'h7}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+    malformed('{header(OP_KERNEL_WRITE, 4'h8, 16'd3), 32'h7, 32'h8, 32'h9}, '{1'b1, 1'b0, 1'b0, 1'b0},
+              '{1'b0, 1'b0, 1'b0, 1'b1});
+    malformed('{header(OP_KERNEL_READ, 4'h9, 16'd3), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+    malformed('{header(OP_REPORT, 4'ha, 16'd3), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+    malformed('{header(OP_CAPTURE_READ, 4'hb, 16'd3), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+    // cut short by the next packet's header, which is served
+    malformed('{header(OP_REGISTER_WRITE, 4'hc, REG_TRAIN_STEP), header(OP_REGISTER_READ, 4'hd, REG_TRAIN_STEP)},
+              '{1'b1, 1'b1}, '{1'b0, 1'b1});
+    malformed('{header(OP_KERNEL_WRITE, 4'he, 16'd5), 32'h1, header(OP_KERNEL_READ, 4'hf, 16'd5)},
+              '{1'b1, 1'b0, 1'b1}, '{1'b0, 1'b0, 1'b1});
+    register_read(REG_TRAIN_STEP, data);
+    kernel_read(3);
+    kernel_read(5);
+
+    // tags of every value and writes to the read-only-as-zero registers
+    for (int i = 0; i < 16; i++) void'(post_register_read(readable[i % readable.size()]));
+    void'(post_register_write(REG_STATUS, 32'h0));
+    void'(post_register_read(REG_SWAP_CTRL));
+    void'(post_register_read(REG_TRAIN_CTRL));
+    void'(post_register_read(REG_PKT_ERRORS));
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: collisions
+  // ----------------------------------------------------------------------------
+
+  task automatic run_collisions();
+    int          taken;
+    logic [31:0] data;
+    max_cycles = 4000;
+    bring_up();
+    load_library('{P_SMOOTH, P_SHARP, P_WIDE, P_SCRATCH, 25});
+    sample_mode = MODE_UNIFORM;
+
+    // a packet write to the profile that a swap is reading
+    for (int gap = 0; gap < 6; gap++) begin
+      logic [127:0] kernel = profile_kernel(P_SCRATCH + 1 + gap);
+      void'(post_register_write(REG_SWAP_CTRL, 32'h100 | 32'(P_SCRATCH)));
+      void'(post_kernel_write(16'(2 * P_SCRATCH + gap % 2), kernel[64 * (gap % 2) +: 64], gap));
+      void'(post_kernel_read(16'(2 * P_SCRATCH + gap % 2)));
+      wait_quiet();
+      wait_swaps_idle();
+      request_swap(P_SMOOTH, 1'b1, taken);
+      wait_swaps_idle();
+    end
+
+    // a deferred swap reads its profile when requested, not at the pulse
+    request_swap(P_SCRATCH, 1'b0, taken);
+    load_profile(P_SCRATCH, profile_kernel(P_SCRATCH + 7));
+    kernel_read(2 * P_SCRATCH);
+    pulse_at(cycle + 3);
+    wait_swaps_idle();
+    request_swap(P_SCRATCH, 1'b1, taken);
+    wait_swaps_idle();
+
+    // a kernel read of the profile a swap is reading
+    void'(post_register_write(REG_SWAP_CTRL, 32'h100 | 32'(P_SHARP)));
+    void'(post_kernel_read(16'(2 * P_SHARP)));
+    void'(post_kernel_read(16'(2 * P_SHARP + 1)));
+    wait_quiet();
+    wait_swaps_idle();
+
+    // capture reads during a capture wait for it and return the new window
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    for (int q = 0; q < 6; q++) void'(post_capture_read(16'(rng.below(1024))));
+    wait_quiet();
+    register_write(REG_CAPTURE_CTRL, 32'h1);
+    void'(post_capture_read(16'd1000));
+    void'(post_register_read(REG_CAPTURE_CTRL));
+    pulse_at(cycle + 40);
+    wait_quiet();
+
+    // reports while the trainer is busy
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    wait_trainer_idle();
+    for (int i = 0; i < 16; i++) void'(post_report(rng.below(4096), rng.percent(50), 1));
+    void'(post_register_read(REG_REPORT_COUNT));
+    wait_trainer_idle();
+    for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
+    register_read(REG_REPORT_COUNT, data);
+
+    // a commit behind a report
+    void'(post_report(2000, 1'b1, 1));
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'(25));
+    wait_cycles(COMMIT_BOUND + 4);
+    pulse_at(cycle + 2);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 25);
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: saturation
+  // ----------------------------------------------------------------------------
+
+  task automatic run_saturation();
+    int taken;
+    int profiles[$] = '{10, 11, 12, 13, 14, 15, 16, 17};
+    max_cycles = 3000;
+    bring_up();
+    load_library(profiles);
+    sample_mode = MODE_EXTREME;
+    gap_mode    = GAP_RANDOM;
+    gap_percent = 10;
+    foreach (profiles[i]) begin
+      request_swap(profiles[i], 1'b1, taken);
+      wait_cycles(180);
+    end
+    sample_mode = MODE_UNIFORM;
+    request_swap(14, 1'b1, taken);
+    wait_cycles(150);
+    $display("saturations: field high %0d low %0d, drive high %0d low %0d, codes 00 %0d ff %0d",
+             model.saturations[0], model.saturations[1], model.saturations[2], model.saturations[3],
+             model.codes_low, model.codes_high);
+    for (int i = 0; i < 4; i++) require(model.saturations[i] > 0, "a saturation limit was not reached");
+    require(model.codes_low > 0 && model.codes_high > 0, "DAC codes 00 and ff not both reached");
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: golden vectors from the reference model
+  // ----------------------------------------------------------------------------
+
+  task automatic run_model();
+    max_cycles = golden_cycles + 100;
+    wait_until(golden_cycles + 2);
+    if (golden_checked < golden_cycles / 2) fail("too few golden cycles checked");
+    $display("golden cycles checked: %0d", golden_checked);
+    model.report_figures();
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng   = new(seed);
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    if (test_name == "model") begin
+      golden_mode           = 1'b1;
+      model.datapath_checks = 1'b0;
+      model.packet_checks   = 1'b0;
+      model.control_model   = 1'b0;
+      load_golden();
+      rst_n        = golden_stimulus[0][551];
+      smp_valid    = golden_stimulus[0][550];
+      dac_align    = golden_stimulus[0][549];
+      smp_data     = golden_stimulus[0][511:0];
+    end
+    $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    reset_from.push_back(0);
+    reset_to.push_back(10);
+
+    case (test_name)
+      "workload":    run_workload();
+      "reset":       run_reset();
+      "gaps":        run_gaps();
+      "swaps":       run_swaps();
+      "contention":  run_contention();
+      "capture_lms": run_capture_lms();
+      "packets":     run_packets();
+      "collisions":  run_collisions();
+      "saturation":  run_saturation();
+      "model":       run_model();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
