@@ -1,0 +1,140 @@
+# ==============================================================================
+# flat_timing.tcl    Flat timing of the top with its tiles
+# ==============================================================================
+
+# One mode and one corner per session, so that the fast corner never takes a
+# latency or a clock-to-output of the slow one.
+set mode            $::env(MODE)
+set corner          $::env(CORNER)
+set top_netlist     $::env(TOP_NETLIST)
+set tile_netlist    $::env(TILE_NETLIST)
+set tile_parasitics $::env(TILE_PARASITICS)
+set top_parasitics  $::env(TOP_PARASITICS)
+set report          $::env(REPORT)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The kit's SIMPLE libraries carry timing groups on output pins
+suppress_msg 1212
+
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $kit/asap7sc7p5t_[format $group $vt $corner]
+    }
+}
+
+# The SRAMs have a typical view only, which serves both corners
+foreach sram {fakeram7_128x64 fakeram7_64x256} {
+    read_liberty $kit/$sram.lib
+}
+
+# ------------------------------------------------------------------------------
+# Netlists and parasitics
+# ------------------------------------------------------------------------------
+
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design vandalia_edc
+
+set tiles [get_cells -filter "ref_name == edc_tile" *]
+if {[llength $tiles] != 16} {
+    error "[llength $tiles] tile instances linked, 16 expected"
+}
+
+if {$top_parasitics eq "none" && $tile_parasitics eq "none"} {
+    puts "note: no parasitics read, wires count as zero load and clocks are ideal"
+    set ::clock_tree_built 0
+} else {
+    read_spef $top_parasitics/$corner.spef
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $tile_parasitics/$corner.spef
+    }
+    set ::clock_tree_built 1
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+read_sdc constraints/vandalia_edc.$mode.sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Paths that cross a tile boundary, by direction. Tile to tile are the
+# neighbour and wrap links, which are found from the tile registers because
+# two -through points on one net match nothing.
+set tile_inputs    [get_pins -of_objects $tiles -filter "direction == input"]
+set tile_outputs   [get_pins -of_objects $tiles -filter "direction == output"]
+set tile_registers {}
+foreach cell [all_registers -cells] {
+    if {[string match g_tile* [get_full_name $cell]]} {
+        lappend tile_registers $cell
+    }
+}
+set crossings [dict create \
+    "top to tile"  [list -through $tile_inputs] \
+    "tile to top"  [list -through $tile_outputs] \
+    "tile to tile" [list -from $tile_registers -through $tile_inputs]]
+
+proc worst {delay name args} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "no $delay path found, $name"
+    }
+    return $worst
+}
+
+set out [open $report w]
+puts $out "Flat timing, mode $mode, corner $corner"
+puts $out "top        $top_netlist"
+puts $out "tile       $tile_netlist"
+puts $out "parasitics $top_parasitics $tile_parasitics"
+close $out
+
+set setup_all [worst max all]
+set hold_all  [worst min all]
+foreach delay {max min} {
+    report_checks -path_delay $delay -fields {slew cap fanout} -digits 1 >> $report
+}
+set lines [list \
+    [format "%-6s %-6s %-14s %10s %10s" mode corner paths "setup WNS" "hold WNS"] \
+    [format "%-6s %-6s %-14s %10.1f %10.1f" $mode $corner all $setup_all $hold_all]]
+
+dict for {name through} $crossings {
+    lappend lines [format "%-6s %-6s %-14s %10.1f %10.1f" $mode $corner $name \
+        [worst max $name {*}$through] [worst min $name {*}$through]]
+    set out [open $report a]
+    puts $out "\nWorst paths $name"
+    close $out
+    foreach delay {max min} {
+        report_checks -path_delay $delay {*}$through -group_path_count 3 -endpoint_path_count 1 \
+            -fields {slew cap fanout} -digits 1 >> $report
+    }
+}
+
+set out [open $report a]
+foreach line $lines {
+    puts $line
+    puts $out $line
+}
+close $out
+
+set failed [expr {$setup_all < 0 || $hold_all < 0}]
+puts [expr {$failed ? "FAIL flat timing $mode $corner" : "PASS flat timing $mode $corner"}]
+exit $failed
