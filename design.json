@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/vandalia_edc.settings.tcl",
     "sdc": [
-      "constraints/vandalia_edc.func.sdc",
-      "constraints/vandalia_edc.shift.sdc"
+      "constraints/vandalia_edc.func.sdc"
     ]
   },
   "goal": {

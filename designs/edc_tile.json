@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/edc_tile.settings.tcl",
     "sdc": [
-      "constraints/edc_tile.func.sdc",
-      "constraints/edc_tile.shift.sdc"
+      "constraints/edc_tile.func.sdc"
     ]
   },
   "goal": {
