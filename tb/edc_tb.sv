@@ -77,7 +77,7 @@ module edc_tb;
   localparam int GAP_SINGLE    = 4;
 
   edc_model     model;
-  random_source rng;
+  random_source generator;
   string        test_name;
   int           seed;
   int           cycle       = 0;
@@ -150,28 +150,28 @@ module edc_tb;
     logic [511:0] vector = '0;
     int           levels[4] = '{18, 72, 150, 238};
     int           mode = sample_mode;
-    if (mode == MODE_PAM4 && rng.percent(uniform_percent)) mode = MODE_UNIFORM;
+    if (mode == MODE_PAM4 && generator.percent(uniform_percent)) mode = MODE_UNIFORM;
     case (mode)
       MODE_PAM4: begin
         for (int n = 0; n < PHASES; n++) begin
-          int level = levels[rng.below(4)] + rng.below(17) - 8;
+          int level = levels[generator.below(4)] + generator.below(17) - 8;
           if (level < 0) level = 0;
           if (level > 255) level = 255;
           vector[8 * n +: 8] = 8'(level);
         end
       end
-      MODE_UNIFORM: for (int i = 0; i < 16; i++) vector[32 * i +: 32] = rng.next();
+      MODE_UNIFORM: for (int i = 0; i < 16; i++) vector[32 * i +: 32] = generator.next();
       MODE_EXTREME: begin
-        int pattern = rng.below(8);
+        int pattern = generator.below(8);
         for (int n = 0; n < PHASES; n++) begin
           case (pattern)
             0: vector[8 * n +: 8] = 8'h00;
             1: vector[8 * n +: 8] = 8'hff;
             2: vector[8 * n +: 8] = n[0] ? 8'hff : 8'h00;
             3: vector[8 * n +: 8] = n[1] ? 8'hff : 8'h00;
-            4: vector[8 * n +: 8] = rng.percent(50) ? 8'hff : 8'h00;
-            5: vector[8 * n +: 8] = rng.percent(50) ? 8'd64 : 8'd63;
-            6: vector[8 * n +: 8] = 8'(rng.next());
+            4: vector[8 * n +: 8] = generator.percent(50) ? 8'hff : 8'h00;
+            5: vector[8 * n +: 8] = generator.percent(50) ? 8'd64 : 8'd63;
+            6: vector[8 * n +: 8] = 8'(generator.next());
             default: vector[8 * n +: 8] = (n < 32) ? 8'hff : 8'h01;
           endcase
         end
@@ -185,13 +185,13 @@ module edc_tb;
   function automatic bit sample_valid(int c);
     if (valid_force >= 0) return valid_force[0];
     case (gap_mode)
-      GAP_RANDOM:    return !rng.percent(gap_percent);
+      GAP_RANDOM:    return !generator.percent(gap_percent);
       GAP_ALTERNATE: return c[0];
       GAP_SINGLE:    return (c % gap_spacing) != 0;
       GAP_BURST: begin
         if (burst_left == 0) begin
           burst_valid = !burst_valid;
-          burst_left  = burst_valid ? 1 + rng.below(20) : 1 + rng.below(12);
+          burst_left  = burst_valid ? 1 + generator.below(20) : 1 + generator.below(12);
         end
         burst_left--;
         return burst_valid;
@@ -254,9 +254,9 @@ module edc_tb;
         end
       end
       pkt_in_valid <= presenting;
-      pkt_in_data  <= presenting ? presented.data : rng.next();
-      pkt_in_first <= presenting ? presented.first : rng.next() % 2 == 0;
-      pkt_in_last  <= presenting ? presented.last : rng.next() % 2 == 0;
+      pkt_in_data  <= presenting ? presented.data : generator.next();
+      pkt_in_first <= presenting ? presented.first : generator.next() % 2 == 0;
+      pkt_in_last  <= presenting ? presented.last : generator.next() % 2 == 0;
       in_word_id   <= presenting ? int'(presented.packet_id) : 0;
 
       // samples, with noise on the data of vectors that are not valid
@@ -265,7 +265,7 @@ module edc_tb;
 
       rst_n         <= !in_reset_window(starting);
       dac_align     <= pulse;
-      pkt_out_ready <= out_force.exists(starting) ? out_force[starting][0] : !rng.percent(out_stall);
+      pkt_out_ready <= out_force.exists(starting) ? out_force[starting][0] : !generator.percent(out_stall);
     end
   end
 
@@ -389,7 +389,7 @@ module edc_tb;
 
   // the report's tag field lies in the ignored bits 27:20
   function automatic int post_report(int index, bit sign, int number);
-    logic [31:0] word = {OP_REPORT, 8'(rng.next()), 4'(number), 3'b000, sign, 12'(index)};
+    logic [31:0] word = {OP_REPORT, 8'(generator.next()), 4'(number), 3'b000, sign, 12'(index)};
     return post_words('{word}, '{1'b1}, '{1'b1});
   endfunction
 
@@ -498,29 +498,29 @@ module edc_tb;
     logic [63:0] high = '0;
     for (int k = 0; k < TAPS; k++) low[8 * k +: 8] = 8'(taps[(7 - TAPS) / 2 + k]);
     for (int k = 0; k < 6; k++) high[8 * k +: 8] = 8'(coef[k]);
-    for (int b = 8 * TAPS; b < 64; b++) low[b] = rng.next() % 2 == 1;
-    high[63:48] = 16'(rng.next());
+    for (int b = 8 * TAPS; b < 64; b++) low[b] = generator.next() % 2 == 1;
+    high[63:48] = 16'(generator.next());
     return {high, low};
   endfunction
 
-  localparam int P_SMOOTH  = 1;
-  localparam int P_SHARP   = 2;
-  localparam int P_OFFSET  = 3;
-  localparam int P_PRODUCT = 4;
-  localparam int P_WIDE    = 5;
-  localparam int P_HIGH    = 63;
-  localparam int P_LOW     = 0;
-  localparam int P_SCRATCH = 40;
+  localparam int PROFILE_SMOOTH  = 1;
+  localparam int PROFILE_SHARP   = 2;
+  localparam int PROFILE_OFFSET  = 3;
+  localparam int PROFILE_PRODUCT = 4;
+  localparam int PROFILE_WIDE    = 5;
+  localparam int PROFILE_HIGH    = 63;
+  localparam int PROFILE_LOW     = 0;
+  localparam int PROFILE_SCRATCH = 40;
 
   function automatic logic [127:0] profile_kernel(int profile);
     case (profile)
-      P_SMOOTH:  return kernel_of('{2, -5, 12, 50, 11, -4, -2}, '{-2, 60, -7, 3, -2, 1});
-      P_SHARP:   return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{4, 70, -12, -5, 6, -3});
-      P_OFFSET:  return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{-9, 70, -12, -5, 6, -3});
-      P_PRODUCT: return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{4, 58, 9, 7, -8, 4});
-      P_WIDE:    return kernel_of('{6, 12, 12, 10, 12, 8, 4}, '{0, 64, 0, 0, 0, 0});
-      P_HIGH:    return kernel_of('{1, 3, -9, 70, -8, 2, 5}, '{-1, 62, 5, -2, 3, -1});
-      P_LOW:     return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{6, 64, 0, 0, 0, 0});
+      PROFILE_SMOOTH:  return kernel_of('{2, -5, 12, 50, 11, -4, -2}, '{-2, 60, -7, 3, -2, 1});
+      PROFILE_SHARP:   return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{4, 70, -12, -5, 6, -3});
+      PROFILE_OFFSET:  return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{-9, 70, -12, -5, 6, -3});
+      PROFILE_PRODUCT: return kernel_of('{-3, 8, -20, 90, -16, 6, -1}, '{4, 58, 9, 7, -8, 4});
+      PROFILE_WIDE:    return kernel_of('{6, 12, 12, 10, 12, 8, 4}, '{0, 64, 0, 0, 0, 0});
+      PROFILE_HIGH:    return kernel_of('{1, 3, -9, 70, -8, 2, 5}, '{-1, 62, 5, -2, 3, -1});
+      PROFILE_LOW:     return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{6, 64, 0, 0, 0, 0});
       10:        return kernel_of('{127, 127, 127, 127, 127, 127, 127}, '{0, 64, 0, 0, 0, 0});
       11:        return kernel_of('{-128, -128, -128, -128, -128, -128, -128}, '{0, 64, 0, 0, 0, 0});
       12:        return kernel_of('{0, 0, 0, 64, 0, 0, 0}, '{127, 127, 127, 127, 127, 127});
@@ -532,11 +532,11 @@ module edc_tb;
       default: begin
         int taps[7];
         int coef[6];
-        for (int k = 0; k < 7; k++) taps[k] = rng.below(61) - 30;
-        taps[3] = 40 + rng.below(50);
-        coef[0] = rng.below(21) - 10;
-        coef[1] = 50 + rng.below(30);
-        for (int k = 2; k < 6; k++) coef[k] = rng.below(31) - 15;
+        for (int k = 0; k < 7; k++) taps[k] = generator.below(61) - 30;
+        taps[3] = 40 + generator.below(50);
+        coef[0] = generator.below(21) - 10;
+        coef[1] = 50 + generator.below(30);
+        for (int k = 2; k < 6; k++) coef[k] = generator.below(31) - 15;
         return kernel_of(taps, coef);
       end
     endcase
@@ -578,7 +578,7 @@ module edc_tb;
   // ----------------------------------------------------------------------------
 
   task automatic run_workload();
-    int          profiles[$] = '{P_SMOOTH, P_SHARP, P_WIDE, P_HIGH, P_LOW};
+    int          profiles[$] = '{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE, PROFILE_HIGH, PROFILE_LOW};
     int          taken;
     int          end_cycle;
     logic [31:0] data;
@@ -587,23 +587,23 @@ module edc_tb;
     bring_up();
     model.throughput_first = cycle + 1;
     out_stall = 10;
-    load_library('{P_SMOOTH, P_SHARP, P_WIDE, P_HIGH, P_LOW, 20});
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE, PROFILE_HIGH, PROFILE_LOW, 20});
     align_period = 97;
     align_offset = 13;
     end_cycle = 3700;
 
     while (cycle < end_cycle - 150) begin
-      int action = rng.below(10);
+      int action = generator.below(10);
       case (action)
         0, 1, 2: begin
           wait_swaps_idle();
-          request_swap(profiles[rng.below(profiles.size())], rng.percent(50), taken);
+          request_swap(profiles[generator.below(profiles.size())], generator.percent(50), taken);
         end
         3: begin
           // deferred swap with a second request queued behind it
           wait_swaps_idle();
-          request_swap(profiles[rng.below(profiles.size())], 1'b0, taken);
-          request_swap(profiles[rng.below(profiles.size())], rng.percent(50), taken);
+          request_swap(profiles[generator.below(profiles.size())], 1'b0, taken);
+          request_swap(profiles[generator.below(profiles.size())], generator.percent(50), taken);
         end
         4: begin
           void'(post_register_read(REG_STATUS));
@@ -611,10 +611,10 @@ module edc_tb;
           void'(post_register_read(REG_CAPTURE_CTRL));
         end
         5: begin
-          int word = 2 * P_SCRATCH + rng.below(2);
-          void'(post_kernel_write(16'(word), {rng.next(), rng.next()}));
+          int word = 2 * PROFILE_SCRATCH + generator.below(2);
+          void'(post_kernel_write(16'(word), {generator.next(), generator.next()}));
           void'(post_kernel_read(16'(word)));
-          void'(post_kernel_read(16'(2 * profiles[rng.below(profiles.size())])));
+          void'(post_kernel_read(16'(2 * profiles[generator.below(profiles.size())])));
         end
         6: begin
           if (model.captures_done == 0 && !model.capture_busy()) begin
@@ -623,13 +623,13 @@ module edc_tb;
             register_write(REG_TRAIN_CTRL, 32'h100 | 32'(20));
             wait_trainer_idle();
           end
-          for (int i = 0; i < 12; i++) void'(post_report(rng.below(4096), rng.percent(50), model.window_id));
-          void'(post_capture_read(16'(rng.below(1024))));
+          for (int i = 0; i < 12; i++) void'(post_report(generator.below(4096), generator.percent(50), model.window_id));
+          void'(post_capture_read(16'(generator.below(1024))));
           wait_trainer_idle();
           for (int k = 0; k < TAPS; k++) void'(post_register_read(REG_TRAIN_TAP + 16'(k)));
           void'(post_register_read(REG_REPORT_COUNT));
         end
-        default: wait_cycles(10 + rng.below(40));
+        default: wait_cycles(10 + generator.below(40));
       endcase
       wait_quiet();
     end
@@ -662,11 +662,11 @@ module edc_tb;
 
     max_cycles = 4000;
     bring_up();
-    load_library('{P_SMOOTH, P_SHARP, P_WIDE});
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE});
     register_write(REG_TRAIN_STEP, 32'h5);
 
     // mid-traffic, with a kernel swapped in
-    request_swap(P_SHARP, 1'b1, taken);
+    request_swap(PROFILE_SHARP, 1'b1, taken);
     wait_swaps_idle();
     wait_cycles(30);
     reset_for(cycle + 2, 18);
@@ -684,7 +684,7 @@ module edc_tb;
     // E = w+8, and a reset from w+d reaches the control registers in w+d+6.
     for (int d = 1; d <= 7; d++) begin
       if (d == 4 || d == 6) continue;
-      id = post(OP_REGISTER_WRITE, REG_SWAP_CTRL, '{32'h100 | 32'((d % 2 == 0) ? P_SMOOTH : P_WIDE)}, 0, 0, d);
+      id = post(OP_REGISTER_WRITE, REG_SWAP_CTRL, '{32'h100 | 32'((d % 2 == 0) ? PROFILE_SMOOTH : PROFILE_WIDE)}, 0, 0, d);
       wait_packet(id);
       wait_until(reset_to[$] + 8);
       register_read(REG_ACTIVE, data);
@@ -697,8 +697,8 @@ module edc_tb;
 
     // a deferred swap with a second one pending, both cancelled
     align_period = 0;
-    request_swap(P_SHARP, 1'b0, taken);
-    request_swap(P_SMOOTH, 1'b1, taken);
+    request_swap(PROFILE_SHARP, 1'b0, taken);
+    request_swap(PROFILE_SMOOTH, 1'b1, taken);
     register_read(REG_STATUS, data);
     reset_for(cycle + 2, 12);
     wait_until(reset_to[$] + 8);
@@ -708,7 +708,7 @@ module edc_tb;
     register_read(REG_STATUS, data);
 
     // a running capture and the trainer taps
-    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
     wait_trainer_idle();
     register_write(REG_CAPTURE_CTRL, 32'h3);
     wait_cycles(20);
@@ -722,7 +722,7 @@ module edc_tb;
     for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
 
     // a kernel write cut by reset before its last word
-    id = post_words('{header(OP_KERNEL_WRITE, 4'h9, 16'(2 * P_SCRATCH)), 32'h1234_5678},
+    id = post_words('{header(OP_KERNEL_WRITE, 4'h9, 16'(2 * PROFILE_SCRATCH)), 32'h1234_5678},
                     '{1'b1, 1'b0}, '{1'b0, 1'b0});
     while (presenting || inbound_queue.size() > 0) @(negedge clk);
     wait_cycles(2);
@@ -731,8 +731,8 @@ module edc_tb;
     void'(post_words('{32'h9abc_def0}, '{1'b0}, '{1'b1}));
     wait_until(reset_to[$] + 1);
     wait_quiet();
-    kernel_write(2 * P_SCRATCH, 64'h0123_4567_89ab_cdef);
-    kernel_read(2 * P_SCRATCH);
+    kernel_write(2 * PROFILE_SCRATCH, 64'h0123_4567_89ab_cdef);
+    kernel_read(2 * PROFILE_SCRATCH);
     register_read(REG_PKT_ERRORS, data);
 
     // a register write whose payload arrives after reset
@@ -747,11 +747,11 @@ module edc_tb;
     register_read(REG_TRAIN_STEP, data);
 
     // a response cut by reset
-    out_force[cycle + 1] = 1'b0;
-    for (int c = cycle + 2; c < cycle + 60; c++) out_force[c] = 1'b0;
-    id = post_kernel_read(16'(2 * P_SCRATCH));
+    out_force[cycle + 1] = 0;
+    for (int c = cycle + 2; c < cycle + 60; c++) out_force[c] = 0;
+    id = post_kernel_read(16'(2 * PROFILE_SCRATCH));
     while (!pkt_out_valid) @(negedge clk);
-    out_force[cycle + 1] = 1'b1;
+    out_force[cycle + 1] = 1;
     wait_cycles(3);
     reset_for(cycle + 1, 10);
     wait_until(reset_to[$] + 8);
@@ -771,9 +771,9 @@ module edc_tb;
     wait_capture_done();
     reset_for(cycle + 2, 12);
     wait_until(reset_to[$] + 8);
-    for (int q = 0; q < 8; q++) void'(post_capture_read(16'(rng.below(1024))));
-    void'(post_kernel_read(16'(2 * P_WIDE + 1)));
-    request_swap(P_WIDE, 1'b1, taken);
+    for (int q = 0; q < 8; q++) void'(post_capture_read(16'(generator.below(1024))));
+    void'(post_kernel_read(16'(2 * PROFILE_WIDE + 1)));
+    request_swap(PROFILE_WIDE, 1'b1, taken);
     wait_swaps_idle();
     register_read(REG_ACTIVE, data);
 
@@ -793,15 +793,15 @@ module edc_tb;
     int taken;
     max_cycles = 3600;
     bring_up();
-    load_library('{P_SHARP, P_SMOOTH, 17});
-    request_swap(P_SHARP, 1'b1, taken);
+    load_library('{PROFILE_SHARP, PROFILE_SMOOTH, 17});
+    request_swap(PROFILE_SHARP, 1'b1, taken);
 
     gap_mode    = GAP_RANDOM;
     gap_percent = 30;
     sample_mode = MODE_UNIFORM;
     wait_cycles(400);
     align_period = 61;
-    request_swap(P_SMOOTH, 1'b0, taken);
+    request_swap(PROFILE_SMOOTH, 1'b0, taken);
     gap_mode = GAP_BURST;
     wait_cycles(400);
     request_swap(17, 1'b1, taken);
@@ -809,7 +809,7 @@ module edc_tb;
     wait_cycles(300);
 
     // one invalid vector between full-intensity vectors
-    request_swap(P_SHARP, 1'b1, taken);
+    request_swap(PROFILE_SHARP, 1'b1, taken);
     sample_mode = MODE_FULL;
     gap_mode    = GAP_SINGLE;
     gap_spacing = 5;
@@ -824,7 +824,7 @@ module edc_tb;
     sample_mode = MODE_UNIFORM;
     register_write(REG_CAPTURE_CTRL, 32'h3);
     wait_capture_done();
-    for (int i = 0; i < 24; i++) void'(post_capture_read(16'(rng.below(1024))));
+    for (int i = 0; i < 24; i++) void'(post_capture_read(16'(generator.below(1024))));
     wait_quiet();
     gap_mode = GAP_RANDOM;
     wait_cycles(200);
@@ -842,34 +842,34 @@ module edc_tb;
 
     max_cycles = 4000;
     bring_up();
-    load_library('{P_SMOOTH, P_SHARP, P_OFFSET, P_PRODUCT, P_WIDE, P_HIGH, P_LOW, 21, 22, 26, 27});
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_OFFSET, PROFILE_PRODUCT, PROFILE_WIDE, PROFILE_HIGH, PROFILE_LOW, 21, 22, 26, 27});
     sample_mode = MODE_UNIFORM;
 
     // immediate and deferred, between profiles that differ only in offset or
     // only in product coefficients
-    request_swap(P_SHARP, 1'b1, taken);
+    request_swap(PROFILE_SHARP, 1'b1, taken);
     wait_swaps_idle();
-    request_swap(P_OFFSET, 1'b1, taken);
+    request_swap(PROFILE_OFFSET, 1'b1, taken);
     wait_swaps_idle();
-    request_swap(P_SHARP, 1'b0, taken);
+    request_swap(PROFILE_SHARP, 1'b0, taken);
     pulse_at(cycle + 20);
     wait_swaps_idle();
-    request_swap(P_PRODUCT, 1'b0, taken);
+    request_swap(PROFILE_PRODUCT, 1'b0, taken);
     pulse_at(cycle + 9);
     wait_swaps_idle();
-    request_swap(P_SHARP, 1'b1, taken);
+    request_swap(PROFILE_SHARP, 1'b1, taken);
     wait_swaps_idle();
-    request_swap(P_OFFSET, 1'b0, taken);
+    request_swap(PROFILE_OFFSET, 1'b0, taken);
     pulse_at(cycle + 30);
     wait_swaps_idle();
-    request_swap(P_PRODUCT, 1'b1, taken);
+    request_swap(PROFILE_PRODUCT, 1'b1, taken);
     wait_swaps_idle();
     register_read(REG_ACTIVE, data);
 
     // deferred in flight, immediate pending, third dropped
-    request_swap(P_HIGH, 1'b0, taken);
-    request_swap(P_LOW, 1'b1, taken);
-    request_swap(P_WIDE, 1'b1, taken);
+    request_swap(PROFILE_HIGH, 1'b0, taken);
+    request_swap(PROFILE_LOW, 1'b1, taken);
+    request_swap(PROFILE_WIDE, 1'b1, taken);
     register_read(REG_STATUS, data);
     require(model.swap_dropped, "third request not dropped by the model");
     register_write(REG_STATUS, 32'h100);
@@ -879,15 +879,15 @@ module edc_tb;
     register_read(REG_ACTIVE, data);
 
     // two immediate requests back to back
-    request_swap(P_SMOOTH, 1'b1, taken);
-    request_swap(P_SHARP, 1'b1, taken);
+    request_swap(PROFILE_SMOOTH, 1'b1, taken);
+    request_swap(PROFILE_SHARP, 1'b1, taken);
     wait_swaps_idle();
     register_read(REG_ACTIVE, data);
 
     // a pulse in the cycle before acceptance is used, one two cycles before is not
-    request_swap(P_WIDE, 1'b0, taken, 2);
+    request_swap(PROFILE_WIDE, 1'b0, taken, 2);
     wait_swaps_idle();
-    request_swap(P_SMOOTH, 1'b0, taken, 1);
+    request_swap(PROFILE_SMOOTH, 1'b0, taken, 1);
     wait_cycles(30);
     require(model.flight_valid, "deferred swap released by a pulse before its acceptance");
     pulse_at(cycle + 5);
@@ -897,16 +897,16 @@ module edc_tb;
     // behind a deferred packet swap.
     register_write(REG_CAPTURE_CTRL, 32'h3);
     wait_capture_done();
-    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
     wait_trainer_idle();
-    request_swap(P_WIDE, 1'b0, taken);
+    request_swap(PROFILE_WIDE, 1'b0, taken);
     void'(post_report(2047, 1'b1, model.window_id));
     register_write(REG_TRAIN_CTRL, 32'h600 | 32'(26));
     wait_cycles(COMMIT_BOUND + 4);
     pulse_at(cycle + 4);
     wait_swaps_idle();
     kernel_read(2 * 26);
-    request_swap(P_SMOOTH, 1'b0, taken);
+    request_swap(PROFILE_SMOOTH, 1'b0, taken);
     void'(post_report(1000, 1'b0, model.window_id));
     register_write(REG_TRAIN_CTRL, 32'h200 | 32'(27));
     wait_cycles(COMMIT_BOUND + 4);
@@ -916,15 +916,15 @@ module edc_tb;
     register_read(REG_ACTIVE, data);
 
     // a trainer commit queued behind a deferred packet swap
-    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SMOOTH));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SMOOTH));
     wait_trainer_idle();
     register_write(REG_TRAIN_STEP, 32'h4);
     void'(post_report(7, 1'b1, 0));
     wait_trainer_idle();
-    request_swap(P_SHARP, 1'b0, taken);
+    request_swap(PROFILE_SHARP, 1'b0, taken);
     register_write(REG_TRAIN_CTRL, 32'h600 | 32'(21));
     wait_cycles(COMMIT_BOUND + 4);
-    request_swap(P_WIDE, 1'b1, taken);
+    request_swap(PROFILE_WIDE, 1'b1, taken);
     register_read(REG_STATUS, data);
     pulse_at(cycle + 4);
     wait_swaps_idle();
@@ -933,8 +933,8 @@ module edc_tb;
     kernel_read(2 * 21 + 1);
 
     // a commit waiting for the pending slot behind two packet requests
-    request_swap(P_HIGH, 1'b0, taken);
-    request_swap(P_SMOOTH, 1'b1, taken);
+    request_swap(PROFILE_HIGH, 1'b0, taken);
+    request_swap(PROFILE_SMOOTH, 1'b1, taken);
     register_write(REG_TRAIN_CTRL, 32'h200 | 32'(22));
     wait_cycles(COMMIT_BOUND + 4);
     register_read(REG_STATUS, data);
@@ -952,11 +952,11 @@ module edc_tb;
 
   task automatic contend(int count);
     for (int i = 0; i < count; i++) begin
-      case (rng.below(4))
-        0: void'(post_kernel_read(16'(rng.below(128))));
-        1: void'(post_kernel_write(16'(2 * P_SCRATCH + rng.below(4)), {rng.next(), rng.next()}));
-        2: void'(post_kernel_read(16'(2 * P_SCRATCH + rng.below(4))));
-        default: void'(post_register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SMOOTH + rng.below(2))));
+      case (generator.below(4))
+        0: void'(post_kernel_read(16'(generator.below(128))));
+        1: void'(post_kernel_write(16'(2 * PROFILE_SCRATCH + generator.below(4)), {generator.next(), generator.next()}));
+        2: void'(post_kernel_read(16'(2 * PROFILE_SCRATCH + generator.below(4))));
+        default: void'(post_register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SMOOTH + generator.below(2))));
       endcase
     end
   endtask
@@ -964,10 +964,10 @@ module edc_tb;
   task automatic run_contention();
     int taken;
     int pulse;
-    int profiles[$] = '{P_SMOOTH, P_SHARP, P_WIDE, P_OFFSET};
+    int profiles[$] = '{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE, PROFILE_OFFSET};
     max_cycles = 4000;
     bring_up();
-    load_library('{P_SMOOTH, P_SHARP, P_WIDE, P_OFFSET, P_SCRATCH, P_SCRATCH + 1});
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE, PROFILE_OFFSET, PROFILE_SCRATCH, PROFILE_SCRATCH + 1});
     sample_mode = MODE_UNIFORM;
 
     // Deferred swaps released by a pulse in the request's own w+2 or w+1,
@@ -975,7 +975,7 @@ module edc_tb;
     for (int round = 0; round < 6; round++) begin
       request_swap(profiles[round % profiles.size()], 1'b0, taken, (round % 2 == 0) ? 2 : 1);
       contend(8);
-      pulse_at(cycle + 6 + rng.below(10));
+      pulse_at(cycle + 6 + generator.below(10));
       wait_quiet();
       wait_swaps_idle();
     end
@@ -1008,7 +1008,7 @@ module edc_tb;
 
     max_cycles = 5000;
     bring_up();
-    load_library('{P_SMOOTH, P_SHARP, 10, 11, 23, 24, 28});
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, 10, 11, 23, 24, 28});
     sample_mode = MODE_UNIFORM;
     gap_mode    = GAP_RANDOM;
     gap_percent = 5;
@@ -1022,15 +1022,15 @@ module edc_tb;
     wait_capture_done();
     register_read(REG_STATUS, data);
     for (int q = 0; q < 8; q++) void'(post_capture_read(16'(q)));
-    for (int q = 0; q < 16; q++) void'(post_capture_read(16'(rng.below(1024))));
+    for (int q = 0; q < 16; q++) void'(post_capture_read(16'(generator.below(1024))));
     void'(post_capture_read(16'd1023));
     wait_quiet();
 
     // training from reports, with the window edges
-    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SMOOTH));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SMOOTH));
     wait_trainer_idle();
     foreach (edges[i]) void'(post_report(edges[i], i % 2 == 0, 0));
-    for (int i = 0; i < 24; i++) void'(post_report(rng.below(4096), rng.percent(50), 0));
+    for (int i = 0; i < 24; i++) void'(post_report(generator.below(4096), generator.percent(50), 0));
     wait_trainer_idle();
     for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
     register_read(REG_REPORT_COUNT, data);
@@ -1106,21 +1106,21 @@ module edc_tb;
     // a deferred capture takes a pulse in cycle w+2, not one in w+1
     wait_packet(post(OP_REGISTER_WRITE, REG_CAPTURE_CTRL, '{32'h1}, 0, 2));
     wait_capture_done();
-    for (int q = 0; q < 4; q++) void'(post_capture_read(16'(16 * q + rng.below(16))));
+    for (int q = 0; q < 4; q++) void'(post_capture_read(16'(16 * q + generator.below(16))));
     wait_packet(post(OP_REGISTER_WRITE, REG_CAPTURE_CTRL, '{32'h1}, 0, 1));
     wait_cycles(20);
     register_read(REG_STATUS, data);
     pulse_at(cycle + 5);
     wait_capture_done();
-    for (int q = 0; q < 4; q++) void'(post_capture_read(16'(16 * q + rng.below(16))));
+    for (int q = 0; q < 4; q++) void'(post_capture_read(16'(16 * q + generator.below(16))));
 
     // immediate capture, then commit that swaps at the next pulse
     register_write(REG_CAPTURE_CTRL, 32'h3);
     wait_capture_done();
-    for (int q = 0; q < 12; q++) void'(post_capture_read(16'(rng.below(1024))));
-    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    for (int q = 0; q < 12; q++) void'(post_capture_read(16'(generator.below(1024))));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
     wait_trainer_idle();
-    for (int i = 0; i < 10; i++) void'(post_report(rng.below(4096), rng.percent(50), model.window_id));
+    for (int i = 0; i < 10; i++) void'(post_report(generator.below(4096), generator.percent(50), model.window_id));
     wait_trainer_idle();
     register_write(REG_TRAIN_CTRL, 32'h200 | 32'(24));
     wait_cycles(COMMIT_BOUND + 4);
@@ -1156,14 +1156,14 @@ module edc_tb;
     foreach (readable[i]) void'(post_register_read(readable[i]));
     for (int k = 0; k < TAPS; k++) void'(post_register_read(REG_TRAIN_TAP + 16'(k)));
     foreach (unmapped[i]) void'(post_register_read(unmapped[i]));
-    foreach (unmapped[i]) void'(post_register_write(unmapped[i], rng.next()));
+    foreach (unmapped[i]) void'(post_register_write(unmapped[i], generator.next()));
     void'(post_register_write(REG_TRAIN_STEP, 32'hffff_fff7));
     void'(post_register_read(REG_TRAIN_STEP));
     wait_quiet();
 
     // kernel store, both ends and beyond
-    foreach (ends[i]) void'(post_kernel_write(16'(ends[i]), {rng.next(), rng.next()}));
-    for (int a = 0; a < 128; a += 9) void'(post_kernel_write(16'(a), {rng.next(), rng.next()}));
+    foreach (ends[i]) void'(post_kernel_write(16'(ends[i]), {generator.next(), generator.next()}));
+    for (int a = 0; a < 128; a += 9) void'(post_kernel_write(16'(a), {generator.next(), generator.next()}));
     for (int a = 0; a < 128; a += 9) void'(post_kernel_read(16'(a)));
     foreach (ends[i]) void'(post_kernel_read(16'(ends[i])));
     void'(post_kernel_write(16'd128, 64'h1111_2222_3333_4444));
@@ -1178,11 +1178,11 @@ module edc_tb;
     // heavy backpressure with a long queue of requests
     out_stall = 85;
     for (int i = 0; i < 40; i++) begin
-      case (rng.below(4))
-        0: void'(post_register_read(readable[rng.below(readable.size())]));
-        1: void'(post_kernel_read(16'(rng.below(128))));
-        2: void'(post_kernel_write(16'(rng.below(128)), {rng.next(), rng.next()}));
-        default: void'(post_register_write(REG_TRAIN_STEP, rng.next()));
+      case (generator.below(4))
+        0: void'(post_register_read(readable[generator.below(readable.size())]));
+        1: void'(post_kernel_read(16'(generator.below(128))));
+        2: void'(post_kernel_write(16'(generator.below(128)), {generator.next(), generator.next()}));
+        default: void'(post_register_write(REG_TRAIN_STEP, generator.next()));
       endcase
     end
     wait_quiet();
@@ -1231,40 +1231,40 @@ module edc_tb;
     logic [31:0] data;
     max_cycles = 4000;
     bring_up();
-    load_library('{P_SMOOTH, P_SHARP, P_WIDE, P_SCRATCH, 25});
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE, PROFILE_SCRATCH, 25});
     sample_mode = MODE_UNIFORM;
 
     // a packet write to the profile that a swap is reading
     for (int gap = 0; gap < 6; gap++) begin
-      logic [127:0] kernel = profile_kernel(P_SCRATCH + 1 + gap);
-      void'(post_register_write(REG_SWAP_CTRL, 32'h100 | 32'(P_SCRATCH)));
-      void'(post_kernel_write(16'(2 * P_SCRATCH + gap % 2), kernel[64 * (gap % 2) +: 64], gap));
-      void'(post_kernel_read(16'(2 * P_SCRATCH + gap % 2)));
+      logic [127:0] kernel = profile_kernel(PROFILE_SCRATCH + 1 + gap);
+      void'(post_register_write(REG_SWAP_CTRL, 32'h100 | 32'(PROFILE_SCRATCH)));
+      void'(post_kernel_write(16'(2 * PROFILE_SCRATCH + gap % 2), kernel[64 * (gap % 2) +: 64], gap));
+      void'(post_kernel_read(16'(2 * PROFILE_SCRATCH + gap % 2)));
       wait_quiet();
       wait_swaps_idle();
-      request_swap(P_SMOOTH, 1'b1, taken);
+      request_swap(PROFILE_SMOOTH, 1'b1, taken);
       wait_swaps_idle();
     end
 
     // a deferred swap reads its profile when requested, not at the pulse
-    request_swap(P_SCRATCH, 1'b0, taken);
-    load_profile(P_SCRATCH, profile_kernel(P_SCRATCH + 7));
-    kernel_read(2 * P_SCRATCH);
+    request_swap(PROFILE_SCRATCH, 1'b0, taken);
+    load_profile(PROFILE_SCRATCH, profile_kernel(PROFILE_SCRATCH + 7));
+    kernel_read(2 * PROFILE_SCRATCH);
     pulse_at(cycle + 3);
     wait_swaps_idle();
-    request_swap(P_SCRATCH, 1'b1, taken);
+    request_swap(PROFILE_SCRATCH, 1'b1, taken);
     wait_swaps_idle();
 
     // a kernel read of the profile a swap is reading
-    void'(post_register_write(REG_SWAP_CTRL, 32'h100 | 32'(P_SHARP)));
-    void'(post_kernel_read(16'(2 * P_SHARP)));
-    void'(post_kernel_read(16'(2 * P_SHARP + 1)));
+    void'(post_register_write(REG_SWAP_CTRL, 32'h100 | 32'(PROFILE_SHARP)));
+    void'(post_kernel_read(16'(2 * PROFILE_SHARP)));
+    void'(post_kernel_read(16'(2 * PROFILE_SHARP + 1)));
     wait_quiet();
     wait_swaps_idle();
 
     // capture reads during a capture wait for it and return the new window
     register_write(REG_CAPTURE_CTRL, 32'h3);
-    for (int q = 0; q < 6; q++) void'(post_capture_read(16'(rng.below(1024))));
+    for (int q = 0; q < 6; q++) void'(post_capture_read(16'(generator.below(1024))));
     wait_quiet();
     register_write(REG_CAPTURE_CTRL, 32'h1);
     void'(post_capture_read(16'd1000));
@@ -1273,9 +1273,9 @@ module edc_tb;
     wait_quiet();
 
     // reports while the trainer is busy
-    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(P_SHARP));
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
     wait_trainer_idle();
-    for (int i = 0; i < 16; i++) void'(post_report(rng.below(4096), rng.percent(50), 1));
+    for (int i = 0; i < 16; i++) void'(post_report(generator.below(4096), generator.percent(50), 1));
     void'(post_register_read(REG_REPORT_COUNT));
     wait_trainer_idle();
     for (int k = 0; k < TAPS; k++) register_read(REG_TRAIN_TAP + 16'(k), data);
@@ -1343,8 +1343,8 @@ module edc_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    rng   = new(seed);
-    model = new();
+    generator     = new(seed);
+    model         = new();
     model.verbose = $test$plusargs("verbose");
     if (test_name == "model") begin
       golden_mode           = 1'b1;

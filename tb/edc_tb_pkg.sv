@@ -794,7 +794,7 @@ package edc_tb_pkg;
     endfunction
 
     function int window_sample(int index);
-      return buffer[index / PHASES][index % PHASES];
+      return int'(buffer[index / PHASES][index % PHASES]);
     endfunction
 
     function void check_reports();
@@ -876,8 +876,10 @@ package edc_tb_pkg;
     endfunction
 
     function int register_index(logic [15:0] address);
-      if (address <= 16'h08) return int'(address);
-      if (address >= REG_TRAIN_TAP && address < REG_TRAIN_TAP + TAPS) return 9 + int'(address - REG_TRAIN_TAP);
+      int word = int'(address);
+      int first_tap = int'(REG_TRAIN_TAP);
+      if (word <= 8) return word;
+      if (word >= first_tap && word < first_tap + TAPS) return 9 + word - first_tap;
       return -1;
     endfunction
 
@@ -936,10 +938,11 @@ package edc_tb_pkg;
         OP_KERNEL_WRITE: begin
           response = respond(RESPONSE_ACK, (address > 127) ? 4'h1 : 4'h0);
           if (address <= 127) begin
-            response.kernel_address = int'(address);
-            store_busy[address]  = 1;
-            store_next[address]  = {in_words[2], in_words[1]};
-            store_until[address] = -1;
+            int slot = int'(address);
+            response.kernel_address = slot;
+            store_busy[slot]  = 1;
+            store_next[slot]  = {in_words[2], in_words[1]};
+            store_until[slot] = -1;
           end
         end
         OP_KERNEL_READ: begin
@@ -950,14 +953,15 @@ package edc_tb_pkg;
             response.data.push_back('0);
           end
           else begin
-            if (!store_known[address] && !store_busy[address]) response.check_data = 0;
-            response.data.push_back(store_word[address][31:0]);
-            response.data.push_back(store_word[address][63:32]);
-            if (store_busy[address]) begin
+            int slot = int'(address);
+            if (!store_known[slot] && !store_busy[slot]) response.check_data = 0;
+            response.data.push_back(store_word[slot][31:0]);
+            response.data.push_back(store_word[slot][63:32]);
+            if (store_busy[slot]) begin
               response.has_other = 1;
-              response.other.push_back(store_next[address][31:0]);
-              response.other.push_back(store_next[address][63:32]);
-              if (!store_known[address]) begin
+              response.other.push_back(store_next[slot][31:0]);
+              response.other.push_back(store_next[slot][63:32]);
+              if (!store_known[slot]) begin
                 response.data  = response.other;
                 response.has_other = 0;
               end
@@ -1167,9 +1171,9 @@ package edc_tb_pkg;
     // --------------------------------------------------------------------------
 
     function int field_at(int vector, int phase);
-      if (phase < 0) return field_ring[(vector - 1) % RING][phase + PHASES];
-      if (phase >= PHASES) return field_ring[(vector + 1) % RING][phase - PHASES];
-      return field_ring[vector % RING][phase];
+      if (phase < 0) return int'(field_ring[(vector - 1) % RING][phase + PHASES]);
+      if (phase >= PHASES) return int'(field_ring[(vector + 1) % RING][phase - PHASES]);
+      return int'(field_ring[vector % RING][phase]);
     endfunction
 
     function int fir(int vector, int phase, logic [63:0] taps, bit tally);
