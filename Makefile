@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 YOSYS    := yosys -q
-OPENROAD := openroad -exit -no_init -no_splash -threads 6
+OPENROAD := openroad -exit -no_init -no_splash -threads 8
 STAMP    := scripts/stamp
 SIGNOFF  := signoff
 
@@ -29,7 +29,16 @@ FORCE:
 # nothing.
 COMMON := flow/common.tcl flow/scan.tcl flow/outline.tcl
 
-# stage_rules LEVEL RTL SDC VIEWS
+# The GDS is streamed with the platform's layer map, and every cell keeps
+# its own layout as an instance.
+export PYTHON_EXE ?= /opt/eda/bin/python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS     := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# stage_rules LEVEL RTL SDC VIEWS GDS_OPTIONS GDS_INPUTS
 define stage_rules
 
 build/$(1)/stamps/synth: FORCE
@@ -63,12 +72,52 @@ build/$(1)/stamps/place: FORCE build/$(1)/4_global.odb
 build/$(1)/5_place.odb: build/$(1)/stamps/place
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/5_place.log flow/place.tcl
 
+build/$(1)/stamps/cts: FORCE build/$(1)/5_place.odb
+	@$(STAMP) $$@ build/$(1)/5_place.odb flow/cts.tcl flow/$(1).settings.tcl $(COMMON) $(3)
+
+build/$(1)/6_cts.odb: build/$(1)/stamps/cts
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/6_cts.log flow/cts.tcl
+
+build/$(1)/stamps/global_route: FORCE build/$(1)/6_cts.odb
+	@$(STAMP) $$@ build/$(1)/6_cts.odb flow/global_route.tcl flow/$(1).settings.tcl $(COMMON) $(3)
+
+build/$(1)/7_global_route.odb: build/$(1)/stamps/global_route
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/7_global_route.log flow/global_route.tcl
+
+build/$(1)/stamps/route: FORCE build/$(1)/7_global_route.odb
+	@$(STAMP) $$@ build/$(1)/7_global_route.odb flow/detail_route.tcl flow/$(1).settings.tcl $(COMMON)
+
+build/$(1)/8_route.odb: build/$(1)/stamps/route
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/8_route.log flow/detail_route.tcl
+
+build/$(1)/stamps/final: FORCE build/$(1)/8_route.odb
+	@$(STAMP) $$@ build/$(1)/8_route.odb flow/finish.tcl flow/$(1).settings.tcl $(COMMON) $(3)
+
+build/$(1)/9_final.odb: build/$(1)/stamps/final
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/9_final.log flow/finish.tcl
+
+build/$(1)/stamps/gds: FORCE build/$(1)/9_final.odb $(6)
+	@$(STAMP) $$@ build/$(1)/9_final.def flow/gds.py $(CELL_LEFS) $(CELL_GDS) $(6)
+
+build/$(1)/9_final.gds: build/$(1)/stamps/gds
+	$(PYTHON_EXE) flow/gds.py --def build/$(1)/9_final.def --top $(1) --tech $(KLAYOUT_TECH) \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(5) \
+	    $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --out $$@.tmp \
+	    2>&1 | tee build/$(1)/logs/9_final.gds.log
+	mv $$@.tmp $$@
+
 .PHONY: $(1).synth $(1).floorplan $(1).pdn $(1).global $(1).place
-$(1).synth:     build/$(1)/1_synth.v
-$(1).floorplan: build/$(1)/2_floorplan.odb
-$(1).pdn:       build/$(1)/3_pdn.odb
-$(1).global:    build/$(1)/4_global.odb
-$(1).place:     build/$(1)/5_place.odb
+.PHONY: $(1).cts $(1).global_route $(1).route $(1).final $(1).gds
+$(1).synth:        build/$(1)/1_synth.v
+$(1).floorplan:    build/$(1)/2_floorplan.odb
+$(1).pdn:          build/$(1)/3_pdn.odb
+$(1).global:       build/$(1)/4_global.odb
+$(1).place:        build/$(1)/5_place.odb
+$(1).cts:          build/$(1)/6_cts.odb
+$(1).global_route: build/$(1)/7_global_route.odb
+$(1).route:        build/$(1)/8_route.odb
+$(1).final:        build/$(1)/9_final.odb
+$(1).gds:          build/$(1)/9_final.gds
 
 endef
 
@@ -81,8 +130,13 @@ TILE_SDC := constraints/edc_tile.func.sdc
 
 $(eval $(call stage_rules,edc_tile,$(TILE_RTL),$(TILE_SDC),))
 
-# The top takes the tile's outline, pins and timing from these views
-TILE_VIEWS := build/edc_tile/edc_tile.lef $(foreach corner,ss tt ff,build/edc_tile/edc_tile.$(corner).lib)
+# The top takes the tile's outline, pins and timing from the routed tile's
+# hand-off views. CI, which stops at placement, gives TILE_VIEW_DIR =
+# build/edc_tile and so takes the placed tile's abstract instead.
+VIEW_DIR             := build/views
+export TILE_VIEW_DIR ?= $(VIEW_DIR)
+TILE_VIEWS           := $(TILE_VIEW_DIR)/edc_tile.lef $(foreach corner,ss tt ff,$(TILE_VIEW_DIR)/edc_tile_$(corner).lib)
+TILE_ABSTRACT        := build/edc_tile/edc_tile.lef $(foreach corner,ss tt ff,build/edc_tile/edc_tile_$(corner).lib)
 
 build/edc_tile/stamps/abstract: FORCE build/edc_tile/5_place.odb
 	@$(STAMP) $@ build/edc_tile/5_place.odb flow/abstract.tcl flow/edc_tile.settings.tcl $(COMMON)
@@ -90,11 +144,11 @@ build/edc_tile/stamps/abstract: FORCE build/edc_tile/5_place.odb
 build/edc_tile/edc_tile.lef: build/edc_tile/stamps/abstract
 	LEVEL=edc_tile VIEW=lef $(OPENROAD) -log build/edc_tile/logs/abstract.lef.log flow/abstract.tcl
 
-build/edc_tile/edc_tile.%.lib: build/edc_tile/stamps/abstract
+build/edc_tile/edc_tile_%.lib: build/edc_tile/stamps/abstract
 	LEVEL=edc_tile VIEW=$* $(OPENROAD) -log build/edc_tile/logs/abstract.$*.log flow/abstract.tcl
 
 .PHONY: edc_tile.abstract
-edc_tile.abstract: $(TILE_VIEWS)
+edc_tile.abstract: $(TILE_ABSTRACT)
 
 # ------------------------------------------------------------------------------
 # Top
@@ -103,7 +157,52 @@ edc_tile.abstract: $(TILE_VIEWS)
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := constraints/vandalia_edc.func.sdc
 
-$(eval $(call stage_rules,vandalia_edc,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS)))
+# The top's GDS holds the tile's own. The kit has no layout for the
+# fakeram7 SRAMs, so they stay abstracts with their LEF pins and blockages.
+TOP_GDS_INPUTS  := $(VIEW_DIR)/edc_tile.gds
+TOP_GDS_OPTIONS := --lef $(TILE_VIEW_DIR)/edc_tile.lef \
+                   $(foreach sram,64x256 128x64,--lef $(PLATFORM_DIR)/lef/fakeram7_$(sram).lef) \
+                   --macro-gds $(VIEW_DIR)/edc_tile.gds --abstract 'fakeram7_.*'
+
+$(eval $(call stage_rules,vandalia_edc,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS),$(TOP_GDS_OPTIONS),$(TOP_GDS_INPUTS)))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# view_rules LEVEL
+define view_rules
+
+build/$(1)/stamps/views: FORCE build/$(1)/9_final.odb
+	@$(STAMP) $$@ build/$(1)/9_final.odb build/$(1)/9_final.spef flow/views.tcl flow/$(1).settings.tcl $(COMMON)
+
+$(VIEW_DIR)/$(1).lef: build/$(1)/stamps/views
+	LEVEL=$(1) VIEW=lef $(OPENROAD) -log build/$(1)/logs/views.lef.log flow/views.tcl
+
+$(VIEW_DIR)/$(1)_%.lib: build/$(1)/stamps/views
+	LEVEL=$(1) VIEW=$$* $(OPENROAD) -log build/$(1)/logs/views.$$*.log flow/views.tcl
+
+$(VIEW_DIR)/$(1).v $(VIEW_DIR)/$(1).spef &: build/$(1)/stamps/views
+	LEVEL=$(1) VIEW=netlist $(OPENROAD) -log build/$(1)/logs/views.netlist.log flow/views.tcl
+
+$(VIEW_DIR)/$(1).gds: build/$(1)/9_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $$< $$@
+
+$(VIEW_DIR)/$(1)_%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $$< $$@
+
+.PHONY: $(1).views
+$(1).views: $(foreach view,.lef _ss.lib _tt.lib _ff.lib .v .spef .gds _func.sdc _shift.sdc,$(VIEW_DIR)/$(1)$(view))
+
+endef
+
+$(eval $(call view_rules,edc_tile))
+$(eval $(call view_rules,vandalia_edc))
+
+.PHONY: views
+views: edc_tile.views vandalia_edc.views
 
 # ------------------------------------------------------------------------------
 # Layout pictures
@@ -138,7 +237,13 @@ edc_tile.early: build/edc_tile/5_place.odb
 	$(SIGNOFF) run signoff/edc_tile.toml --early build/edc_tile/5_place.odb
 
 vandalia_edc.early: build/vandalia_edc/1_synth.v $(TILE_VIEWS)
-	$(SIGNOFF) run signoff/vandalia_edc.toml --early build/vandalia_edc/1_synth.v
+	$(SIGNOFF) run signoff/vandalia_edc.toml --early build/vandalia_edc/1_synth.v -D tile_views=$(TILE_VIEW_DIR)
+
+# ------------------------------------------------------------------------------
+# Own checks beyond sign-off
+# ------------------------------------------------------------------------------
+
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -154,15 +259,37 @@ PYTHON := /usr/bin/python3
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
-# Benches and mutants of both levels; the tile is tested where it stands
+# Benches, coverage and mutants of both levels; the tile is tested where it
+# stands
 ci-function:
-	$(SIGNOFF) run signoff/edc_tile.toml --only lock,design,bench,mutants --out build/signoff/edc_tile.function
-	$(SIGNOFF) run signoff/vandalia_edc.toml --only lock,design,bench,mutants --out build/signoff/vandalia_edc.function
+	$(SIGNOFF) run signoff/edc_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/edc_tile.function
+	$(SIGNOFF) run signoff/vandalia_edc.toml --only lock,design,bench,coverage,mutants --out build/signoff/vandalia_edc.function
 
-ci-flow: edc_tile.place vandalia_edc.global
-ci-check: edc_tile.check vandalia_edc.check
-ci-early: edc_tile.early vandalia_edc.early
+CI_VIEWS := TILE_VIEW_DIR=build/edc_tile
+
+ci-flow:
+	$(MAKE) edc_tile.place vandalia_edc.global $(CI_VIEWS)
+
+ci-check:
+	$(MAKE) edc_tile.check vandalia_edc.check $(CI_VIEWS)
+
+ci-early:
+	$(MAKE) edc_tile.early vandalia_edc.early $(CI_VIEWS)
 ci: ci-model ci-function ci-flow ci-check ci-early
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from the RTL to GDS and views, the sign-off command on each, and
+# the own checks on the routed databases. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) edc_tile.views
+	$(SIGNOFF) run signoff/edc_tile.toml --out build/signoff/edc_tile
+	$(MAKE) vandalia_edc.views
+	$(SIGNOFF) run signoff/vandalia_edc.toml --out build/signoff/vandalia_edc
+	$(MAKE) checks flat_timing CHECK_STAGE=9_final
 
 clean:
 	rm -rf build/edc_tile build/vandalia_edc

@@ -34,5 +34,5 @@ set_load 5 [all_outputs]
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design_top}_$view -cell_name $design_top \
-    $build_dir/$design_top.$view.lib.tmp
-file rename -force $build_dir/$design_top.$view.lib.tmp $build_dir/$design_top.$view.lib
+    $build_dir/${design_top}_$view.lib.tmp
+file rename -force $build_dir/${design_top}_$view.lib.tmp $build_dir/${design_top}_$view.lib

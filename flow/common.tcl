@@ -10,7 +10,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
-set_thread_count 6
+set_thread_count 8
 
 # ------------------------------------------------------------------------------
 # Library views

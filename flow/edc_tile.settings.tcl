@@ -46,9 +46,11 @@ set pin_pitch            0.432
 # ------------------------------------------------------------------------------
 
 set rail_width           0.018
+# M5 straps every 2.7 um, each with a via stack down to the rails, hold the
+# tile's 0.5% share of the static drop. At 5.4 um VSS dropped 0.52%.
 set m5_strap_width       0.12
 set m5_strap_spacing     0.072
-set m5_strap_pitch       5.4
+set m5_strap_pitch       2.7
 set m5_strap_offset      1.5
 set m6_strap_width       0.288
 set m6_strap_spacing     0.096
@@ -73,6 +75,47 @@ set max_routing_layer    M6
 # Repair aims 50 ps past zero, which the clock tree's skew and the routed
 # wires take back later.
 set setup_margin_ps      50
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx12f_ASAP7_75t_L}
+set clock_bottom_layer   M4
+set register_tree_macros {}
+set macro_clock_pin      clk
+
+# A buffer every 20 um along the branches keeps long wires out of the tree.
+# Wire delay does not scale with the corner as cell delay does, so long
+# branches put the port registers at different distances from the mean
+# arrival at SS and at FF.
+set tree_buffer_distance 20
+set tree_cluster_size    16
+set tree_cluster_span    25
+
+# Setup margins after the tree and at global route. The hold margin covers
+# the few picoseconds that hold inside a tile loses when the tile is timed
+# flat with the top.
+set tree_margin_ps       20
+set route_margin_ps      10
+set hold_margin_ps       10
+set hold_buffer_percent  20
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment     0.25
+
+# Slew is repaired to 10% inside the limit at global route, because the
+# extracted wires of the final database load some nets more than the
+# estimate does.
+set slew_margin_pct      10
+
+# Fill comes in every threshold flavour in use, since the filler placer
+# matches the implant of the cells on either side.
+set fill_masters         {FILLER FILLERxp5}
 
 # ------------------------------------------------------------------------------
 # Abstract

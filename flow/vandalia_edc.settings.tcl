@@ -10,8 +10,13 @@ set flavours             {L SL}
 set asynchronous_inputs  {rst_n}
 
 # The SRAM models have one typical view, which serves both corners here and
-# takes a 10% derate in the SDC. The tile's views come from its own run.
+# takes a 10% derate in the SDC. The tile's views come from its own run,
+# routed unless the make variable TILE_VIEW_DIR names the placed abstract.
 set kit_views            $::env(FLOW_HOME)/platforms/asap7
+set tile_views           build/views
+if {[info exists ::env(TILE_VIEW_DIR)]} {
+    set tile_views       $::env(TILE_VIEW_DIR)
+}
 set macros [dict create \
     fakeram7_64x256 [dict create \
         lef     $kit_views/lef/fakeram7_64x256.lef \
@@ -20,8 +25,8 @@ set macros [dict create \
         lef     $kit_views/lef/fakeram7_128x64.lef \
         liberty [dict create SS $kit_views/lib/NLDM/fakeram7_128x64.lib FF $kit_views/lib/NLDM/fakeram7_128x64.lib]] \
     edc_tile [dict create \
-        lef     build/edc_tile/edc_tile.lef \
-        liberty [dict create SS build/edc_tile/edc_tile.ss.lib FF build/edc_tile/edc_tile.ff.lib]]]
+        lef     $tile_views/edc_tile.lef \
+        liberty [dict create SS $tile_views/edc_tile_ss.lib FF $tile_views/edc_tile_ff.lib]]]
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -98,3 +103,45 @@ set max_fanout           24
 set setup_margin_ps      50
 set clock_wire_layer     M5
 set max_routing_layer    M7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tiles stay on the macro tree, which is balanced against the insertion
+# delay that their timing views carry. The SRAMs join the register tree.
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers        {BUFx12f_ASAP7_75t_L}
+set clock_bottom_layer   M4
+set register_tree_macros {fakeram7_64x256 fakeram7_128x64}
+set macro_clock_pin      clk
+
+# A buffer every 80 um along the trunk down the column. Closer buffers only
+# deepen a tree that is already balanced to the tiles' insertion delay.
+set tree_buffer_distance 80
+set tree_cluster_size    16
+set tree_cluster_span    25
+
+set tree_margin_ps       20
+set route_margin_ps      10
+set hold_margin_ps       10
+
+# Every input port has a zero minimum delay against the mean arrival of a
+# tree that is balanced to the tiles' own, so hold repair may add buffers
+# for up to half the cell count.
+set hold_buffer_percent  50
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_adjustment     0.25
+
+# Slew is repaired to 10% inside the limit at global route, because the
+# extracted wires of the final database load some nets more than the
+# estimate does.
+set slew_margin_pct      10
+
+# Fill comes in every threshold flavour in use, since the filler placer
+# matches the implant of the cells on either side.
+set fill_masters         {FILLER FILLERxp5}

@@ -5,6 +5,11 @@
 include = "signoff/vandalia_edc.limits.toml"
 design  = "design.json"
 
+# The routed tile's hand-off views; CI gives build/edc_tile, the placed
+# tile's abstract, with -D tile_views=build/edc_tile.
+[vars]
+tile_views = "build/views"
+
 [files]
 synth = "build/vandalia_edc/1_synth.v"
 odb   = "build/vandalia_edc/9_final.odb"
@@ -67,8 +72,9 @@ model = ["macros/fakeram7_128x64.sv"]
 # its own run.
 [[macro]]
 name = "edc_tile"
-lef  = "build/edc_tile/edc_tile.lef"
-lib  = { slow = "build/edc_tile/edc_tile.ss.lib", typical = "build/edc_tile/edc_tile.tt.lib", fast = "build/edc_tile/edc_tile.ff.lib" }
+lef  = "$tile_views/edc_tile.lef"
+gds  = "$tile_views/edc_tile.gds"
+lib  = { slow = "$tile_views/edc_tile_ss.lib", typical = "$tile_views/edc_tile_tt.lib", fast = "$tile_views/edc_tile_ff.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -79,3 +85,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Register polarity
+# ------------------------------------------------------------------------------
+
+# The scan flop has only QN, and synthesis maps every flop with its inverter
+# on the D side so that QN drives ports and links directly. Each register
+# therefore holds the complement of the RTL's, and what it feeds is compared
+# over random cycles where the proof cannot match the states.
+[[retimed]]
+registers = ["*"]
+reason    = "every flop holds the complement of its RTL register (inverter moved to the D side)"

@@ -1,0 +1,74 @@
+# ==============================================================================
+# global_route.tcl    Global routing and repair on routed wires
+# ==============================================================================
+
+source flow/common.tcl
+load_stage 6_cts.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+
+pin_access
+global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file [report_file global_route.congestion.rpt] \
+    -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on routed wires
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file global_route.repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
+# Slew and capacitance are repaired once more, because timing repair
+# changes the loads of the nets that it touches.
+repair_design -slew_margin $slew_margin_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file global_route.repair_timing.rpt]
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+check_supplies global_route
+check_constraints global_route
+estimate_parasitics -global_routing
+
+write_report global_route.timing.rpt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_clock_skew
+    report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1
+    report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1
+}
+write_report global_route.electrical.rpt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+write_report global_route.area.rpt {
+    report_design_area
+    report_cell_usage
+}
+
+save_stage 7_global_route.odb
