@@ -586,9 +586,16 @@ sit beside their pins. The unregistered wrap runs from tile 0's north edge to
 tile 15's south edge, 16 x 24.8 + 15 x 4 = 457 um, plus the jogs to the pins.
 The kernel bus from the staging register at the column's centre to tile 15 is
 about as long and is held to the same 650 ps. ``krn_load`` is the exception:
-it enables the shadow register's clock gate, whose clock arrives ahead of the
-registers' mean, so the tile keeps 250 ps for it and the top delivers it within
-750 ps of the cycle.
+it enables the shadow register's clock gate, whose clock arrives about 150 ps
+ahead of the registers' mean at SS, so the tile keeps 350 ps for it and the top
+delivers it within 650 ps of the cycle.
+
+Hold sets a floor on the same links. With 5% derates on the clock the 150 ps
+window inside the tile cannot hold both setup and hold on its port paths, so
+every tile input changes no earlier than 40 ps after the mean clock arrival,
+and the kernel bus and ``krn_swap`` no earlier than 100 ps, because the shadow
+registers' clock branch runs late. The top meets these floors with its own
+clock-to-output and hold repair.
 
 11. Cell Limits
 ===============

@@ -9,7 +9,8 @@ Runs
 
 Every run of the flow that decided something is listed below, newest last.
 Setup slack is at SS and hold at FF, with ideal clocks before the tree. A dash
-marks a figure that the stage does not give.
+marks a figure that the stage does not give. The tile's routed figures are
+sign-off's; the others are the flow's.
 
 .. table:: Flow runs
 
@@ -18,6 +19,8 @@ marks a figure that the stage does not give.
    ==============  =======  =========  ========  =========  ========  ========  =====  ===============
    tile_place_1    e0d0b6c  placement  +15.4     0          -         -         -      3,198 (58.6%)
    top_place_1     e0d0b6c  placement  -185.6    -33,749    -         -         -      101,901 (die)
+   tile_route_1    a30c24f  GDS        +7.1      0          +5.0      0         0      3,272 (60.3%)
+   top_cts_1       a30c24f  tree       -50.6     -272       +6.4      -         -      102,680 (die)
    ==============  =======  =========  ========  =========  ========  ========  =====  ===============
 
 Each run's record in this folder carries the run's name, and the trial
