@@ -55,3 +55,13 @@ Five mutants in the tile survive (one adder-tree bit, four in the kernel
 shadow's clock-gate enable and the strobe pipeline's reset). The last four are
 reasoned unobservable at the ports: every swap loads the shadow before its
 strobe, so a shadow or strobe that is not reset changes no output.
+
+A second full run on the same layout with the ``[[retimed]]`` entry and
+``--record`` (run ``edc_tile.record``) wrote the tile's row of the record
+file and ended::
+
+   PASS  rtl          6 of 6 items passed, 347 s
+   SIGNOFF PASS edc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The tile is signed off at its own level on this layout. The five surviving
+mutants above stay listed as weaknesses of the testbench.

@@ -14,32 +14,39 @@ packet unit and a sign-sign LMS trainer.
 
 ## Status
 
-The block is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and both levels are placed at 1.0 ns.
-Clock trees, routing, GDS and the full sign-off runs are the work in progress;
-the open items are listed in `signoff/pending` and below.
+The block is **not signed off**. The RTL, the Python reference model and the
+self-checking testbench are complete at full size and pass at both levels,
+with coverage and mutants. The tile is routed to GDS and its own sign-off run
+ended in SIGNOFF PASS (run tile_route_1). The top is placed at 1.0 ns on the routed tile, but its
+first clock tree missed (run top_cts_1) and it has no route, GDS or sign-off
+run yet. Open items are listed in `signoff/pending`. The RTL is not frozen.
 
 ## Targets and results
 
 The following table holds the specification's targets against what has been
-measured, with the run that gave each figure. Runs are recorded in `runs/`.
+measured, with the run that gave each figure. Runs are recorded in `runs/`,
+and their figures come from commit a30c24f unless the record names another.
+Figures on the top rest on the fakeram7 typical-only SRAM models and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench, workload run |
-| Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs | bench, every run |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +15.4 ps (placed, ideal clock) | tile_place_1 |
-| Top setup at SS, 1.0 ns | slack >= 0 | -185.6 ps (placed), cause fixed in RTL | top_place_1 |
-| Hold at FF | slack >= 0 | not run | |
+| Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the netlists | bench; latency check |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +7.1 ps (sign-off, routed) | tile_route_1 |
+| Tile hold at FF | slack >= 0 | +5.0 ps (sign-off, routed) | tile_route_1 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +27.9 ps placed (ideal clock); -50.6 ps after the first tree | top_cts_1 |
+| Top hold at FF | slack >= 0 | +6.4 ps after the first tree, with 9,084 hold buffers | top_cts_1 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1 |
 | Placed cells, whole block | about 397,000 | 406,554 (16 x 24,199 + 19,370) | tile_place_1, top_place_1 |
-| Tile utilization | 58% | 58.6% | tile_place_1 |
+| Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, tile_route_1 |
 | Outline | twice as tall as wide | 254.72 x 509.44 um | top_place_1 |
 | Channels between tiles | at most 10 um | 4.01 um | top_place_1 |
 | SLVT share | at most 32% per level | tile 1.8% | tile_place_1 |
-| Scan chains | 8 per level, within 10% of mean | tile 235 to 236, top 279 to 280 own flops | tile_place_1, top_place_1 |
-| Kernel, strobe, valid loads | at most 24 | not measured on a routed netlist | |
-| Static IR drop | 0.5% tile, 2.0% top | not run | |
+| Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 4,039 to 4,056 through the tiles | scan shift simulation |
+| Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 17 (synthesized) | load check |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288% | tile_route_1 |
+| Tile DRC, LVS | clean | both passed | tile_route_1 |
 
 ## Using the repository
 
@@ -57,6 +64,8 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make edc_tile.place`, `make vandalia_edc.place` | a level through placement, one database per stage in `build/LEVEL/` |
 | `make LEVEL.check` | floorplan and scan targets on the placed database |
 | `make LEVEL.early` | early sign-off on the placed or synthesized design |
+| `make checks`, `make flat_timing` | the own checks: loads, latency, four-state reset, scan shift, flat timing |
+| `make signoff` | every level to GDS and views, the sign-off command on each, and the own checks (hours, outside CI) |
 | `signoff run signoff/LEVEL.toml` | the full sign-off of a level |
 
 ## Documents
