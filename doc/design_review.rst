@@ -138,8 +138,8 @@ findings are given in the following table.
      - The load report counts every cell input reached through buffers and
        inverters, logic gates included. A register over the limit is
        duplicated.
-     - the routed load report of both levels, not run yet because no routed
-       netlist exists
+     - the load check (``make LEVEL.loads``), run on the routed tile (22 loads
+       at most) and on the synthesized top (17), not yet on a routed top
 
 2. Not Raised
 =============
