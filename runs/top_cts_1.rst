@@ -54,3 +54,10 @@ The next run builds the top tree as the specification plans it, a trunk down
 the column with branches in the channels, puts each SRAM's clock pin on the
 leaf of the registers that drive its inputs, and keeps the hold-buffer
 allowance at the flow's default so that a spread like this one stops the run.
+
+A trial of the SRAM change (run top_cts_2, not kept) hung each capture SRAM
+on the leaf net of the registers that drive its write data. Hold buffers fell
+from 9,084 to 1,982, but the leaf it found lies behind the capture data clock
+gate, which would stop the SRAMs' reads, and hold repair then stopped at
+-112.2 ps. The SRAM clock must be taken ahead of that gate, on a branch
+balanced to it, so the change was withdrawn and the flow kept as in run 1.
