@@ -57,7 +57,9 @@
       "+test=packets",
       "+test=collisions",
       "+test=saturation",
-      "+test=model"
+      "+test=model",
+      "+test=kernels",
+      "+test=training"
     ],
     "timescale": "1ns/1ps"
   },

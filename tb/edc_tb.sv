@@ -69,6 +69,8 @@ module edc_tb;
   localparam int MODE_UNIFORM = 1;
   localparam int MODE_EXTREME = 2;
   localparam int MODE_FULL    = 3;
+  localparam int MODE_LEVEL   = 4;
+  localparam int MODE_FLAT    = 5;
 
   localparam int GAP_NONE      = 0;
   localparam int GAP_RANDOM    = 1;
@@ -87,6 +89,7 @@ module edc_tb;
   // samples
   int sample_mode     = MODE_PAM4;
   int uniform_percent = 10;
+  int sample_level    = 0;
   int gap_mode        = GAP_NONE;
   int gap_percent     = 0;
   int gap_spacing     = 8;
@@ -177,6 +180,11 @@ module edc_tb;
         end
       end
       MODE_FULL: vector = '1;
+      MODE_LEVEL: for (int n = 0; n < PHASES; n++) vector[8 * n +: 8] = 8'(sample_level);
+      MODE_FLAT: begin
+        if (generator.percent(50)) sample_level = generator.below(256);
+        for (int n = 0; n < PHASES; n++) vector[8 * n +: 8] = 8'(sample_level);
+      end
       default: vector = '0;
     endcase
     return vector;
@@ -540,6 +548,113 @@ module edc_tb;
         return kernel_of(taps, coef);
       end
     endcase
+  endfunction
+
+  // Every tap and coefficient draws its own width, so that most kernels mix
+  // large and small weights of both signs and most outputs stay inside the
+  // limits, where a wrong product bit cannot hide behind saturation.
+  function automatic int random_weight();
+    int width = generator.below(8);
+    return saturate8(generator.below(2 << width) - (1 << width));
+  endfunction
+
+  function automatic logic [127:0] random_kernel();
+    int taps[7];
+    int coef[6];
+    foreach (taps[k]) taps[k] = random_weight();
+    foreach (coef[k]) coef[k] = random_weight();
+    return kernel_of(taps, coef);
+  endfunction
+
+  // Moves the sum of weights first to last onto target, keeping each in range.
+  function automatic void balance(ref int weights[7], input int first, input int last, input int target);
+    int excess = target;
+    for (int k = first; k <= last; k++) excess -= weights[k];
+    for (int k = first; k <= last; k++) begin
+      int room = (excess > 0) ? 127 - weights[k] : -128 - weights[k];
+      int change = (excess > 0) ? ((excess < room) ? excess : room) : ((excess > room) ? excess : room);
+      weights[k] += change;
+      excess     -= change;
+    end
+  endfunction
+
+  // Full-range taps and coefficients whose sums are small. On a vector of
+  // one intensity every product is large, yet x and y stay inside the limits.
+  function automatic logic [127:0] balanced_kernel();
+    int first_tap = (7 - TAPS) / 2;
+    int taps[7];
+    int coef[7];
+    int coef_out[6];
+    foreach (taps[k]) taps[k] = generator.below(256) - 128;
+    foreach (coef[k]) coef[k] = generator.below(256) - 128;
+    balance(taps, first_tap, first_tap + TAPS - 1, generator.below(129) - 64);
+    balance(coef, 1, 2, generator.below(65) - 32);
+    balance(coef, 3, 5, generator.below(17) - 8);
+    coef[0] = generator.below(81) - 40;
+    for (int k = 0; k < 6; k++) coef_out[k] = coef[k];
+    return kernel_of(taps, coef_out);
+  endfunction
+
+  function automatic int modulo64(int value);
+    return ((value % 64) + 64) % 64;
+  endfunction
+
+  function automatic int inverse64(int value);
+    for (int i = 1; i < 64; i += 2) if (modulo64(i * value) == 1) return i;
+    return 0;
+  endfunction
+
+  // A kernel and a constant intensity that put every FIR sum and every
+  // Volterra sum of a vector on a half-up rounding tie, or one LSB below it.
+  // The field and x are odd, so that every product has odd operands.
+  function automatic logic [127:0] tie_kernel(output int level);
+    int first_tap = (7 - TAPS) / 2;
+    int centre    = first_tap + HALF;
+    int taps[7];
+    int coef[6];
+    int field;
+    int tap_sum;
+    int x;
+    int square;
+    int quadratic;
+    int linear_sum;
+    int target;
+    int partial;
+    int base;
+    forever begin
+      level = 1 + generator.below(255);
+      field = field_of(level);
+      if (field % 2 == 0) continue;
+
+      // FIR sum on 32 or 31 modulo 64, through the centre tap
+      foreach (taps[k]) taps[k] = random_weight();
+      tap_sum = modulo64((generator.percent(50) ? 32 : 31) * inverse64(field)) - (generator.percent(50) ? 64 : 0);
+      taps[centre] = tap_sum;
+      for (int k = first_tap; k < first_tap + TAPS; k++) if (k != centre) taps[centre] -= taps[k];
+      if (taps[centre] < -128 || taps[centre] > 127) continue;
+      x = (tap_sum * field + 32) >>> 6;
+      if (x % 2 == 0 || x < -128 || x > 127) continue;
+
+      // Volterra sum on 2048 or 2047 modulo 4096, with x1 equal to x
+      square = x * x;
+      target = generator.percent(50) ? 2048 : 2047;
+      coef[3] = random_weight();
+      coef[4] = random_weight();
+      coef[5] = modulo64(modulo64(target) * inverse64(square) - coef[3] - coef[4]) - (generator.percent(50) ? 64 : 0);
+      quadratic  = (coef[3] + coef[4] + coef[5]) * square;
+      linear_sum = modulo64(modulo64((target - quadratic) >>> 6) * inverse64(x)) - (generator.percent(50) ? 64 : 0);
+      coef[1] = random_weight();
+      coef[2] = linear_sum - coef[1];
+      if (coef[2] < -128 || coef[2] > 127) begin
+        coef[1] = linear_sum / 2;
+        coef[2] = linear_sum - coef[1];
+      end
+      partial = 64 * linear_sum * x + quadratic;
+      base    = (partial + 2048) >>> 12;
+      coef[0] = generator.below(41) - 20 - base;
+      if (coef[0] < -128 || coef[0] > 127) continue;
+      return kernel_of(taps, coef);
+    end
   endfunction
 
   task automatic load_library(int profiles[$]);
@@ -1322,6 +1437,178 @@ module edc_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Run: random kernels
+  // ----------------------------------------------------------------------------
+
+  task automatic run_kernels();
+    int taken;
+    int modes[$] = '{MODE_UNIFORM, MODE_UNIFORM, MODE_UNIFORM, MODE_EXTREME, MODE_PAM4};
+    int unsaturated;
+    max_cycles = 17000;
+    bring_up();
+
+    // The next kernel is written while the one before is in use.
+    for (int round = 0; cycle < 6000; round++) begin
+      int profile = 30 + round % 8;
+      load_profile(profile, random_kernel());
+      request_swap(profile, 1'b1, taken);
+      sample_mode = modes[generator.below(modes.size())];
+      gap_mode    = generator.percent(20) ? GAP_RANDOM : GAP_NONE;
+      gap_percent = 30;
+      wait_swaps_idle();
+      wait_cycles(10 + generator.below(30));
+    end
+
+    // balanced kernels on vectors of one intensity each
+    sample_mode = MODE_FLAT;
+    gap_mode    = GAP_NONE;
+    for (int round = 0; cycle < 12000; round++) begin
+      int profile = 30 + round % 8;
+      load_profile(profile, balanced_kernel());
+      request_swap(profile, 1'b1, taken);
+      wait_swaps_idle();
+      wait_cycles(10 + generator.below(30));
+    end
+
+    // rounding ties, with the intensity changed as the kernel lands
+    gap_mode = GAP_NONE;
+    for (int round = 0; cycle < 16000; round++) begin
+      int profile = 30 + round % 8;
+      int level;
+      load_profile(profile, tie_kernel(level));
+      request_swap(profile, 1'b1, taken);
+      wait_swaps_idle();
+      sample_mode  = MODE_LEVEL;
+      sample_level = level;
+      wait_cycles(20);
+    end
+
+    unsaturated = model.samples_tallied - model.saturations[0] - model.saturations[1];
+    $display("random kernels: %0d samples, field saturated %0d, drive saturated %0d",
+             model.samples_tallied, model.saturations[0] + model.saturations[1],
+             model.saturations[2] + model.saturations[3]);
+    require(2 * unsaturated > model.samples_tallied, "most FIR fields saturated");
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: trainer window ends and commit timing
+  // ----------------------------------------------------------------------------
+
+  task automatic read_trainer_taps();
+    wait_trainer_idle();
+    for (int k = 0; k < TAPS; k++) void'(post_register_read(REG_TRAIN_TAP + 16'(k)));
+    void'(post_register_read(REG_REPORT_COUNT));
+    wait_quiet();
+  endtask
+
+  task automatic run_training();
+    int          ends[$] = '{0, 1, 2, 3, 4, 2047, 4091, 4092, 4093, 4094, 4095};
+    int          taken;
+    int          number;
+    logic [31:0] data;
+
+    max_cycles = 9000;
+    bring_up();
+    load_profile(30, kernel_of('{5, -7, 3, 20, -4, 6, -2}, '{3, 58, 6, -4, 5, -3}));
+    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, 31, 32, 33, 34, 35, 36});
+    sample_mode = MODE_UNIFORM;
+    gap_mode    = GAP_RANDOM;
+    gap_percent = 10;
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_capture_done();
+
+    // Pairs of reports at the window ends, where each tap is in range for
+    // one report and out of range for the other. The taps are read back
+    // after every pair, so that two wrong moves cannot cancel.
+    register_write(REG_TRAIN_STEP, 32'h3);
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'd30);
+    for (int round = 0; round < 48; round++) begin
+      int first  = ends[generator.below(ends.size())];
+      int second = ends[generator.below(ends.size())];
+      void'(post_report(first, generator.percent(50), model.window_id));
+      if (round % 3 == 2) read_trainer_taps();
+      void'(post_report(second, generator.percent(50), model.window_id));
+      read_trainer_taps();
+    end
+
+    // every end in turn, back to back
+    foreach (ends[i]) void'(post_report(ends[i], i % 2 == 1, model.window_id));
+    read_trainer_taps();
+    for (int i = ends.size() - 1; i >= 0; i--) void'(post_report(ends[i], i % 2 == 0, model.window_id));
+    read_trainer_taps();
+
+    // edge reports held by a capture, then applied to the new window
+    number = model.next_id;
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    void'(post_report(4095, 1'b1, number));
+    void'(post_report(2, 1'b0, number));
+    void'(post_report(4093, 1'b0, number));
+    read_trainer_taps();
+
+    // Deferred commit with no pulse for a long stretch. The kernel must not
+    // change, and the pulse that follows then lands it.
+    align_period = 0;
+    request_swap(PROFILE_SHARP, 1'b1, taken);
+    wait_swaps_idle();
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SMOOTH));
+    wait_trainer_idle();
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'd31);
+    wait_cycles(COMMIT_BOUND + 200);
+    require(model.flight_valid, "deferred commit landed without a pulse");
+    register_read(REG_ACTIVE, data);
+    register_read(REG_STATUS, data);
+    pulse_at(cycle + 3);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 31);
+
+    // immediate commit with no pulse at all
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
+    wait_trainer_idle();
+    register_write(REG_TRAIN_CTRL, 32'h600 | 32'd32);
+    wait_cycles(COMMIT_BOUND + 60);
+    require(!model.flight_valid, "immediate commit still in flight");
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 32);
+
+    // the same two, each issued behind a report
+    register_write(REG_TRAIN_CTRL, 32'h100 | 32'd30);
+    wait_trainer_idle();
+    void'(post_report(4094, 1'b1, model.window_id));
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'd33);
+    wait_cycles(COMMIT_BOUND + 200);
+    require(model.flight_valid, "deferred commit landed without a pulse");
+    register_read(REG_ACTIVE, data);
+    pulse_at(cycle + 3);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    void'(post_report(1, 1'b0, model.window_id));
+    register_write(REG_TRAIN_CTRL, 32'h600 | 32'd34);
+    wait_cycles(COMMIT_BOUND + 60);
+    register_read(REG_ACTIVE, data);
+    kernel_read(2 * 33);
+    kernel_read(2 * 34);
+
+    // the same two behind a queue of reports
+    for (int i = 0; i < 4; i++) void'(post_report(ends[generator.below(ends.size())], generator.percent(50), model.window_id));
+    register_write(REG_TRAIN_CTRL, 32'h600 | 32'd35);
+    wait_cycles(COMMIT_BOUND + 60);
+    register_read(REG_ACTIVE, data);
+    for (int i = 0; i < 4; i++) void'(post_report(ends[generator.below(ends.size())], generator.percent(50), model.window_id));
+    register_write(REG_TRAIN_CTRL, 32'h200 | 32'd36);
+    wait_cycles(COMMIT_BOUND + 200);
+    require(model.flight_valid, "deferred commit landed without a pulse");
+    register_read(REG_ACTIVE, data);
+    pulse_at(cycle + 3);
+    wait_swaps_idle();
+    register_read(REG_ACTIVE, data);
+    read_trainer_taps();
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run: golden vectors from the reference model
   // ----------------------------------------------------------------------------
 
@@ -1371,6 +1658,8 @@ module edc_tb;
       "packets":     run_packets();
       "collisions":  run_collisions();
       "saturation":  run_saturation();
+      "kernels":     run_kernels();
+      "training":    run_training();
       "model":       run_model();
       default: begin
         fail($sformatf("unknown test %s", test_name));

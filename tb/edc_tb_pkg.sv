@@ -318,6 +318,7 @@ package edc_tb_pkg;
     int           throughput_valid;
     int           throughput_inputs;
     int           saturations [4];
+    int           samples_tallied;
     int           vectors_checked;
     int           codes_low;
     int           codes_high;
@@ -367,6 +368,7 @@ package edc_tb_pkg;
         end
       end
       for (int i = 0; i < 4; i++) saturations[i] = 0;
+      samples_tallied   = 0;
       latency_probe     = -1;
       invalid_run       = 0;
       throughput_first  = -1;
@@ -1204,6 +1206,7 @@ package edc_tb_pkg;
       int           x1;
       logic [511:0] codes;
       for (int n = 0; n < PHASES; n++) x[n] = fir(vector, n, taps[63:0], tally);
+      if (tally) samples_tallied += PHASES;
       x1 = fir(vector - 1, PHASES - 1, previous[63:0], 0);
       for (int n = 0; n < PHASES; n++) begin
         int y = volterra(x[n], x1, coef[127:64], offset[127:64], tally);
