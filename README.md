@@ -21,6 +21,14 @@ ended in SIGNOFF PASS (run tile_route_1). The top is placed at 1.0 ns on the rou
 first clock tree missed (run top_cts_1) and it has no route, GDS or sign-off
 run yet. Open items are listed in `signoff/pending`. The RTL is not frozen.
 
+Known weaknesses: two top mutants survive (the trainer's latched commit mode,
+and one carry-save bit of a FIR multiplier in tile 0 that the square-root
+mapper's reachable fields may never expose), and four tile mutants in the
+kernel shadow's clock-gate enable and the strobe pipeline's reset are
+unreachable from the top's ports, because every swap loads the shadow before
+its strobe. The testbench and the RTL were written from the same
+specification, so where it is ambiguous they may share a reading.
+
 ## Targets and results
 
 The following table holds the specification's targets against what has been
@@ -47,6 +55,8 @@ estimates.
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 17 (synthesized) | load check |
 | Static IR drop | 0.5% tile, 2.0% top | tile 0.288% | tile_route_1 |
 | Tile DRC, LVS | clean | both passed | tile_route_1 |
+| Coverage, all runs | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 and 20; tile 30 and 16 | signoff mutants |
 
 ## Using the repository
 
