@@ -21,12 +21,16 @@ ended in SIGNOFF PASS (run tile_route_1). The top is placed at 1.0 ns on the rou
 first clock tree missed (run top_cts_1) and it has no route, GDS or sign-off
 run yet. Open items are listed in `signoff/pending`. The RTL is not frozen.
 
-Known weaknesses: two top mutants survive (the trainer's latched commit mode,
-and one carry-save bit of a FIR multiplier in tile 0 that the square-root
-mapper's reachable fields may never expose), and four tile mutants in the
-kernel shadow's clock-gate enable and the strobe pipeline's reset are
+Known weaknesses: two top mutants survive. One inverts the enable of the
+trainer's latched commit mode; the packet unit holds the inbound stream from
+the commit command until the commit has placed its swap request, so no later
+write can change the value it latches, and a directed test of that sequence
+did not expose it. The other is one carry-save bit of a FIR multiplier in
+tile 0, which 190,000 random tap and field pairs did not expose and which the
+square-root mapper's reachable fields may never reach. Four tile mutants in
+the kernel shadow's clock-gate enable and the strobe pipeline's reset are
 unreachable from the top's ports, because every swap loads the shadow before
-its strobe. The testbench and the RTL were written from the same
+its strobe. These are reasoned, not proved. The testbench and the RTL were written from the same
 specification, so where it is ambiguous they may share a reading.
 
 ## Targets and results
