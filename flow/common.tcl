@@ -153,8 +153,8 @@ proc read_constraints {sdc} {
 proc adapt_constraints {} {
     global asynchronous_inputs
     unset_case_analysis [get_ports scan_en]
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold  9  -from [get_ports scan_en]
+    set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in*}]
+    set_multicycle_path -hold  9  -from [get_ports {scan_en scan_in*}]
     foreach port $asynchronous_inputs {
         set_input_delay 0 -clock clk [get_ports $port]
     }

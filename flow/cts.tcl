@@ -60,43 +60,100 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM takes the leaf net nearest its clock pin among those that clock
-# registers from the net that it was on, so it sees the clock when the
-# registers around it do.
+# The propagated clock of the built tree is timed from here on, and the SDC
+# is read again so that the port budgets count from the registers' mean
+# clock arrival as sign-off's do.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+
+# Clock arrival at the slow corner, in ps
+proc clock_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
+# net that brings the clock there a lead ahead of the earliest register
+# that drives the SRAM's inputs. The SRAM's hold window is then met by the
+# registers' clock-to-output, and its read data reach their registers after
+# their hold window. Candidates are the outputs of the tree's buffers on the
+# net that the SRAM was on, none behind a clock gate; the estimate adds a
+# buffer's delay and the wire's over the Manhattan distance.
+set micron [$block getDbUnitsPerMicron]
+set detached_names {}
+foreach entry $detached {
+    lappend detached_names [[[lindex $entry 0] getInst] getName]
+}
+set sram_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set sram_buffer_count  0
 foreach entry $detached {
     lassign $entry iterm source
+    set sram [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
+
+    set launch {}
+    foreach pin [get_fanin -to [get_pins -of_objects [get_cells $sram] -filter "direction == input"] \
+                     -startpoints_only -flat] {
+        # SRAMs that are off the clock net have no arrival yet and are left out
+        set owner [get_full_name [get_cells -of_objects $pin]]
+        if {[get_property $pin is_register_clock] && $owner ni $detached_names} {
+            lappend launch [clock_arrival $pin]
+        }
+    }
+    if {![llength $launch]} {
+        utl::error FLW 60 "cts: no register drives $sram"
+    }
+    set earliest [tcl::mathfunc::min {*}$launch]
+    set target   [expr {$earliest - $sram_clock_lead_ps}]
+
     set nearest ""
     set best    inf
-    foreach leaf [$block getInsts] {
-        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-        set leaf_net [[$leaf findITerm Y] getNet]
-        set clocks_registers 0
-        foreach sink [$leaf_net getITerms] {
-            if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
-                set clocks_registers 1
-                break
-            }
-        }
-        if {!$clocks_registers || [tree_source [[$leaf findITerm A] getNet]] ne $source} continue
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best    $distance
-            set nearest $leaf
+    foreach buffer [$block getInsts] {
+        if {![string match clkbuf_* [$buffer getName]]} continue
+        set output [$buffer findITerm Y]
+        set net    [$output getNet]
+        if {$net eq "NULL" || [tree_source [[$buffer findITerm A] getNet]] ne $source} continue
+        lassign [$output getAvgXY] found x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
+        set arrival  [expr {[clock_arrival [get_pins [$buffer getName]/Y]] + $sram_buffer_ps \
+                                + $distance * $clock_wire_ps_per_um}]
+        set cost     [expr {abs($arrival - $target)}]
+        if {$cost < $best} {
+            set best    $cost
+            set nearest [list $buffer $net $arrival $distance]
         }
     }
     if {$nearest eq ""} {
-        utl::error FLW 60 "cts: no leaf buffer of $source for [[$iterm getInst] getName]"
+        utl::error FLW 61 "cts: no tree buffer of $source for $sram"
     }
-    $iterm connect [[$nearest findITerm Y] getNet]
-    utl::info FLW 61 [format "cts: %s clocked from %s, %.1f um away" [[$iterm getInst] getName] \
-        [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+    lassign $nearest buffer net arrival distance
+
+    set name     clkbuf_sram_[incr sram_buffer_count]
+    set driver   [odb::dbInst_create $block $sram_buffer_master $name]
+    set sram_net [odb::dbNet_create $block ${name}_net]
+    $sram_net setSigType CLOCK
+    $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    utl::info FLW 62 [format "cts: %s clocked by %s from %s (%.1f um): estimate %.1f ps for a target of %.1f ps (earliest driving register %.1f ps)" \
+        $sram $name [$buffer getName] $distance $arrival $target $earliest]
+    lappend sram_clock_pins [list $sram $sram/$macro_clock_pin $target]
 }
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+if {[info exists sram_clock_pins]} {
+    foreach entry $sram_clock_pins {
+        lassign $entry sram pin target
+        utl::info FLW 63 [format "cts: %s clock arrival %.1f ps for a target of %.1f ps" \
+            $sram [clock_arrival [get_pins $pin]] $target]
+    }
+}
 
 write_report cts.tree.rpt {
     report_clock_skew
@@ -107,13 +164,7 @@ write_report cts.tree.rpt {
 # Post-tree repair
 # ------------------------------------------------------------------------------
 
-# The SDC is read again on the built tree, so that the port budgets count
-# from the registers' mean clock arrival as sign-off's do.
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
-
 repair_design
 repair_timing -setup -setup_margin $tree_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

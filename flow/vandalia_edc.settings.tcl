@@ -116,6 +116,16 @@ set clock_bottom_layer   M4
 set register_tree_macros {fakeram7_64x256 fakeram7_128x64}
 set macro_clock_pin      clk
 
+# Each SRAM is clocked this far ahead of the earliest register that drives
+# its inputs, by a buffer of its own. The SRAM models want 50 ps of hold and
+# 50 ps of setup and give read data 218 ps after the clock, so a lead of
+# 100 ps lets the registers' clock-to-output meet the hold window without
+# hold buffers, and still brings the read data after the hold window of the
+# registers that take them. The wire estimate is for M5.
+set sram_clock_lead_ps   100
+set sram_buffer_ps       20
+set clock_wire_ps_per_um 0.3
+
 # A buffer every 80 um along the trunk down the column. Closer buffers only
 # deepen a tree that is already balanced to the tiles' insertion delay.
 set tree_buffer_distance 80
@@ -126,9 +136,9 @@ set tree_margin_ps       20
 set route_margin_ps      10
 set hold_margin_ps       10
 
-# Every input port has a zero minimum delay against the mean arrival of a
-# tree that is balanced to the tiles' own, so hold repair may add buffers
-# for up to half the cell count.
+# Every input port has a zero minimum delay against the mean arrival of the
+# top's registers, and the port registers sit up to 50 ps either side of it,
+# so hold repair may add buffers for up to half the cell count.
 set hold_buffer_percent  50
 
 # ------------------------------------------------------------------------------
