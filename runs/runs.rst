@@ -21,7 +21,16 @@ sign-off's; the others are the flow's.
    top_place_1     e0d0b6c  placement  -185.6    -33,749    -         -         -      101,901 (die)
    tile_route_1    a30c24f  GDS        +7.1      0          +5.0      0         0      3,272 (60.3%)
    top_cts_1       a30c24f  tree       -50.6     -272       +6.4      -         -      102,680 (die)
+   tile_route_2    01e950b  GDS        +8.6      0          +5.1      0         0      3,272 (60.3%)
+   top_cts_3       01e950b  tree       -33.3     -178       +5.6      -         -      102,639 (die)
    ==============  =======  =========  ========  =========  ========  ========  =====  ===============
 
 Each run's record in this folder carries the run's name, and the trial
-synthesis that set the tap count has its own.
+synthesis that set the tap count has its own. Run tile_route_2 is the tile
+rebuilt from its floorplan with the scan-in allowance of commit 01e950b; its
+clock-tree script then differed from that commit's only in the SRAM branch
+code, which the tile, having no SRAMs, does not reach. Its views came out byte-identical in LEF, Liberty and GDS when built
+twice), signed off by ``signoff run signoff/edc_tile.toml --record`` with
+the twelve-run testbench: SIGNOFF PASS, 26 checks, setup +8.6 ps at SS,
+hold +5.1 ps at FF, IR drop 0.288%, 9.56 mW, no DRC. Its figures are in
+runs/signoff.csv.

@@ -6,10 +6,10 @@ edc_tile,core_area_um2,5454.9
 edc_tile,die_area_um2,6029.16
 edc_tile,excepted_endpoints,0
 edc_tile,exceptions,2
-edc_tile,hold_slack_ns,0.005002
+edc_tile,hold_slack_ns,0.005146
 edc_tile,period_ns,1
-edc_tile,power_mw,9.56203
-edc_tile,setup_slack_ns,0.00709
+edc_tile,power_mw,9.56214
+edc_tile,setup_slack_ns,0.00858
 edc_tile,synth_cells,23210
 edc_tile,timed_endpoints,7778
-edc_tile,wire_length_um,104341
+edc_tile,wire_length_um,104301

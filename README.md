@@ -17,9 +17,11 @@ packet unit and a sign-sign LMS trainer.
 The block is **not signed off**. The RTL, the Python reference model and the
 self-checking testbench are complete at full size and pass at both levels,
 with coverage and mutants. The tile is routed to GDS and its own sign-off run
-ended in SIGNOFF PASS (run tile_route_1). The top is placed at 1.0 ns on the routed tile, but its
-first clock tree missed (run top_cts_1) and it has no route, GDS or sign-off
-run yet. Open items are listed in `signoff/pending`. The RTL is not frozen.
+ended in SIGNOFF PASS with the twelve-run testbench (run tile_route_2). The
+top is placed at 1.0 ns on the routed tile and has a clock tree (run
+top_cts_3) that misses setup by 33.3 ps and clocks its SRAMs off their
+targets; it has no route, GDS or sign-off run yet. Open items are listed in
+`signoff/pending`. The RTL is not frozen.
 
 Known weaknesses: two top mutants survive. One inverts the enable of the
 trainer's latched commit mode; the packet unit holds the inbound stream from
@@ -45,10 +47,10 @@ estimates.
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench, workload run |
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the netlists | bench; latency check |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +7.1 ps (sign-off, routed) | tile_route_1 |
-| Tile hold at FF | slack >= 0 | +5.0 ps (sign-off, routed) | tile_route_1 |
-| Top setup at SS, 1.0 ns | slack >= 0 | +27.9 ps placed (ideal clock); -50.6 ps after the first tree | top_cts_1 |
-| Top hold at FF | slack >= 0 | +6.4 ps after the first tree, with 9,084 hold buffers | top_cts_1 |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2 |
+| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +27.9 ps placed (ideal clock); -33.3 ps after the tree | top_place_1, top_cts_3 |
+| Top hold at FF | slack >= 0 | +5.6 ps after the tree, with 8,514 hold buffers | top_cts_3 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1 |
 | Placed cells, whole block | about 397,000 | 406,554 (16 x 24,199 + 19,370) | tile_place_1, top_place_1 |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, tile_route_1 |
@@ -57,8 +59,8 @@ estimates.
 | SLVT share | at most 32% per level | tile 1.8% | tile_place_1 |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 4,039 to 4,056 through the tiles | scan shift simulation |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 17 (synthesized) | load check |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288% | tile_route_1 |
-| Tile DRC, LVS | clean | both passed | tile_route_1 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288% | tile_route_2 |
+| Tile DRC, LVS | clean | both passed | tile_route_2 |
 | Coverage, all runs | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 and 20; tile 30 and 16 | signoff mutants |
 
