@@ -60,12 +60,10 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ------------------------------------------------------------------------------
 
-# The propagated clock of the built tree is timed from here on, and the SDC
-# is read again so that the port budgets count from the registers' mean
-# clock arrival as sign-off's do.
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_max_fanout $max_fanout [current_design]
+# The built tree's propagated clock is timed from here on. The SDC is read
+# again once the SRAMs and port registers have their clock nets, so that the
+# port budgets count from the registers' mean clock arrival as sign-off's do.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock arrival at the slow corner, in ps
@@ -73,32 +71,83 @@ proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the tree
-# net that brings the clock there a lead ahead of the earliest register
-# that drives the SRAM's inputs. The SRAM's hold window is then met by the
-# registers' clock-to-output, and its read data reach their registers after
-# their hold window. Candidates are the outputs of the tree's buffers on the
-# net that the SRAM was on, none behind a clock gate; the estimate adds a
-# buffer's delay and the wire's over the Manhattan distance.
+# Each SRAM is clocked a lead ahead of the earliest register that drives its
+# inputs, so that the SRAM's hold window is met by the registers'
+# clock-to-output and its read data reach their registers after their hold
+# window. The tree has no net near the SRAMs that arrives that early: the
+# nearest within 60 um came 70 to 160 ps late, and an unbuffered wire from
+# further away came 100 to 190 ps later than its estimate (runs top_cts_3
+# and top_cts_4). So each SRAM gets a branch of its own: a chain of clock
+# buffers from the nearest tree net that arrives at least sram_chain_slack_ps
+# ahead of the target, spread evenly from that net's driver to the SRAM's
+# pin. The net is the one whose arrival, plus the chain's delay estimated
+# at sram_chain_ps_per_um, comes nearest the target from below. The chain's
+# length is searched with the arrival measured at the SRAM's pin, and the
+# length nearest the target is kept.
 set micron [$block getDbUnitsPerMicron]
 set detached_names {}
 foreach entry $detached {
     lappend detached_names [[[lindex $entry 0] getInst] getName]
 }
 set sram_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
-set sram_buffer_count  0
+
+# A chain of clock buffers one every 43 um took 0.8 ps a micron (run
+# top_cts_4: 170 ps over 214 um)
+set sram_chain_ps_per_um 0.8
+
+# A chain of count buffers named name_1 to name_count from net to iterm
+proc build_chain {net from_x from_y to_x to_y iterm count name} {
+    global block sram_buffer_master
+    set chain {}
+    set previous $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_net]
+        $output setSigType CLOCK
+        set x [expr {int($from_x + ($to_x - $from_x) * $index / double($count))}]
+        set y [expr {int($from_y + ($to_y - $from_y) * $index / double($count))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $output
+        lappend chain $buffer $output
+        set previous $output
+    }
+    $iterm connect $previous
+    return $chain
+}
+
+proc destroy_chain {chain iterm} {
+    $iterm disconnect
+    foreach {buffer output} $chain {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
+# Measured arrival at the SRAM's clock pin with a chain of count buffers
+proc chain_arrival {net from_x from_y to_x to_y iterm count name pin} {
+    set chain [build_chain $net $from_x $from_y $to_x $to_y $iterm $count $name]
+    estimate_parasitics -placement
+    set arrival [clock_arrival [get_pins $pin]]
+    destroy_chain $chain $iterm
+    return $arrival
+}
+
+set sram_count 0
 foreach entry $detached {
     lassign $entry iterm source
     set sram [[$iterm getInst] getName]
+    set pin  $sram/$macro_clock_pin
     lassign [$iterm getAvgXY] found pin_x pin_y
 
     set launch {}
-    foreach pin [get_fanin -to [get_pins -of_objects [get_cells $sram] -filter "direction == input"] \
-                     -startpoints_only -flat] {
+    foreach launch_pin [get_fanin -to [get_pins -of_objects [get_cells $sram] -filter "direction == input"] \
+                            -startpoints_only -flat] {
         # SRAMs that are off the clock net have no arrival yet and are left out
-        set owner [get_full_name [get_cells -of_objects $pin]]
-        if {[get_property $pin is_register_clock] && $owner ni $detached_names} {
-            lappend launch [clock_arrival $pin]
+        set owner [get_full_name [get_cells -of_objects $launch_pin]]
+        if {[get_property $launch_pin is_register_clock] && $owner ni $detached_names} {
+            lappend launch [clock_arrival $launch_pin]
         }
     }
     if {![llength $launch]} {
@@ -107,41 +156,238 @@ foreach entry $detached {
     set earliest [tcl::mathfunc::min {*}$launch]
     set target   [expr {$earliest - $sram_clock_lead_ps}]
 
-    set nearest ""
-    set best    inf
+    # The tree net whose estimate comes nearest the target from below, or
+    # else the one with the earliest estimate
+    set nearest {}
+    set earliest_net {}
     foreach buffer [$block getInsts] {
-        if {![string match clkbuf_* [$buffer getName]]} continue
+        set name [$buffer getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_sram_* $name]} continue
         set output [$buffer findITerm Y]
         set net    [$output getNet]
         if {$net eq "NULL" || [tree_source [[$buffer findITerm A] getNet]] ne $source} continue
         lassign [$output getAvgXY] found x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
-        set arrival  [expr {[clock_arrival [get_pins [$buffer getName]/Y]] + $sram_buffer_ps \
-                                + $distance * $clock_wire_ps_per_um}]
-        set cost     [expr {abs($arrival - $target)}]
-        if {$cost < $best} {
-            set best    $cost
-            set nearest [list $buffer $net $arrival $distance]
+        set arrival  [clock_arrival [get_pins $name/Y]]
+        set estimate [expr {$arrival + $distance * $sram_chain_ps_per_um}]
+        set candidate [list $net $x $y $distance $arrival $name $estimate]
+        if {$arrival <= $target - $sram_chain_slack_ps && $estimate <= $target
+            && (![llength $nearest] || $estimate > [lindex $nearest 6])} {
+            set nearest $candidate
+        }
+        if {![llength $earliest_net] || $estimate < [lindex $earliest_net 6]} {
+            set earliest_net $candidate
         }
     }
-    if {$nearest eq ""} {
-        utl::error FLW 61 "cts: no tree buffer of $source for $sram"
+    if {![llength $nearest]} {
+        if {![llength $earliest_net]} {
+            utl::error FLW 61 "cts: no tree buffer of $source for $sram"
+        }
+        set nearest $earliest_net
     }
-    lassign $nearest buffer net arrival distance
+    lassign $nearest net from_x from_y distance arrival from estimate
 
-    set name     clkbuf_sram_[incr sram_buffer_count]
-    set driver   [odb::dbInst_create $block $sram_buffer_master $name]
-    set sram_net [odb::dbNet_create $block ${name}_net]
-    $sram_net setSigType CLOCK
-    $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $net
-    [$driver findITerm Y] connect $sram_net
-    $iterm connect $sram_net
-    utl::info FLW 62 [format "cts: %s clocked by %s from %s (%.1f um): estimate %.1f ps for a target of %.1f ps (earliest driving register %.1f ps)" \
-        $sram $name [$buffer getName] $distance $arrival $target $earliest]
-    lappend sram_clock_pins [list $sram $sram/$macro_clock_pin $target]
+    # The shortest chain that reaches the target, or the one before it,
+    # whichever is nearer; arrival grows with the chain's length
+    set name   clkbuf_sram_[incr sram_count]
+    set low    [expr {max(1, int(ceil($distance / $sram_chain_spacing_um)))}]
+    set high   $sram_chain_max
+    set tried  {}
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        set measured [chain_arrival $net $from_x $from_y $pin_x $pin_y $iterm $middle $name $pin]
+        dict set tried $middle $measured
+        if {$measured >= $target} {
+            set high $middle
+        } else {
+            set low [expr {$middle + 1}]
+        }
+    }
+    foreach count [list [expr {$low - 1}] $low] {
+        if {$count >= 1 && ![dict exists $tried $count]} {
+            dict set tried $count [chain_arrival $net $from_x $from_y $pin_x $pin_y $iterm $count $name $pin]
+        }
+    }
+    set best {}
+    dict for {count measured} $tried {
+        if {![llength $best] || abs($measured - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $count $measured]
+        }
+    }
+    lassign $best count measured
+    build_chain $net $from_x $from_y $pin_x $pin_y $iterm $count $name
+    utl::info FLW 62 [format "cts: %s clocked through %d buffers from %s (%.1f ps, %.1f um away): %.1f ps measured for a target of %.1f ps (earliest driving register %.1f ps)" \
+        $sram $count $from $arrival $distance $measured $target $earliest]
+    lappend sram_clock_pins [list $sram $pin $target]
 }
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of the level's own
+# registers, and sign-off holds every register on a port path within 50 ps
+# of that mean at each corner. The tree put some port registers 62 ps past
+# it at the slow corner, and every input register past it costs hold
+# buffers, since the inputs' minimum delay is zero (run top_cts_3). An input
+# register is wanted between port_input_lead_ps ahead of the mean and the
+# mean, and an output register within port_register_window_ps of it, at both
+# corners; one outside moves to the leaf net within port_register_reach_um
+# whose registers lie nearest the middle of its band. Latencies are measured
+# as the SDC's port budgets measure them, midway between early and late at
+# each corner.
+proc register_latencies {} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set ps {}
+            dict for {corner seconds} $corners {
+                dict set ps $corner [expr {$seconds * 1e12}]
+            }
+            dict set found [get_full_name $pin] $ps
+            dict set ::latency_iterms [get_full_name $pin] [sta::sta_to_db_pin $pin]
+        }
+    }
+    return $found
+}
+
+proc latency_means {latencies} {
+    set sums {}
+    dict for {pin corners} $latencies {
+        dict for {corner ps} $corners {
+            dict lappend sums $corner $ps
+        }
+    }
+    return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# The largest distance over the corners from a point shift ps after the mean
+proc latency_offset {corners means {shift 0.0}} {
+    set offset 0.0
+    dict for {corner ps} $corners {
+        set offset [expr {max($offset, abs($ps - [dict get $means $corner] - $shift))}]
+    }
+    return $offset
+}
+
+# Clock pins of the registers that a port reaches (direction input) or that
+# reach a port (output), other than through the clock, the scan enable and
+# the reset synchronizer
+proc port_register_pins {direction} {
+    global asynchronous_inputs
+    set found {}
+    if {$direction eq "input"} {
+        set skipped [concat clk scan_en $asynchronous_inputs]
+        set from {}
+        foreach port [get_ports -filter "direction == input" *] {
+            if {[get_full_name $port] ni $skipped} {
+                lappend from $port
+            }
+        }
+        foreach pin [get_fanout -from $from -endpoints_only -flat] {
+            set clock [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+            if {[llength $clock] && [get_property $clock is_register_clock]} {
+                lappend found [get_full_name $clock]
+            }
+        }
+    } else {
+        foreach pin [get_fanin -to [get_ports -filter "direction == output" *] -startpoints_only -flat] {
+            if {[get_property $pin is_register_clock]} {
+                lappend found [get_full_name $pin]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+if {[info exists port_register_window_ps]} {
+    set latencies [register_latencies]
+    set means     [latency_means $latencies]
+
+    # Band centre and half-width by register, inputs first
+    set bands {}
+    foreach pin [port_register_pins output] {
+        dict set bands $pin [list 0.0 $port_register_window_ps]
+    }
+    foreach pin [port_register_pins input] {
+        dict set bands $pin [list [expr {-$port_input_lead_ps / 2.0}] [expr {$port_input_lead_ps / 2.0}]]
+    }
+
+    # The leaf nets: tree buffers of the clock net's source whose output
+    # drives registers, with those registers' mean latency at each corner
+    set leaves {}
+    dict for {pin corners} $latencies {
+        set iterm [dict get $::latency_iterms $pin]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        dict set leaves [$net getName] $pin $corners
+    }
+    set leaf_latency {}
+    dict for {name sinks} $leaves {
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        lassign [[$driver findITerm Y] getAvgXY] found bx by
+        dict set leaf_latency $name [list [latency_means $sinks] [tree_source [[$driver findITerm A] getNet]] $bx $by]
+    }
+
+    set moved 0
+    set added {}
+    set before {}
+    dict for {pin band} $bands {
+        if {![dict exists $latencies $pin]} continue
+        lassign $band centre half
+        set offset [latency_offset [dict get $latencies $pin] $means $centre]
+        lappend before [latency_offset [dict get $latencies $pin] $means]
+        if {$offset <= $half} continue
+        set iterm  [dict get $::latency_iterms $pin]
+        set net    [$iterm getNet]
+        set source [tree_source $net]
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        dict for {name entry} $leaf_latency {
+            lassign $entry corners leaf_source bx by
+            if {$leaf_source ne $source || $name eq [$net getName]} continue
+            if {[dict exists $added $name] && [dict get $added $name] >= $port_register_leaf_extra} continue
+            set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($micron)}]
+            if {$distance > $port_register_reach_um} continue
+            set cost [latency_offset $corners $means $centre]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost [$block findNet $name]]
+            }
+        }
+        if {![llength $best] || [lindex $best 0] >= $offset - 5.0} continue
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        dict incr added [[lindex $best 1] getName]
+        incr moved
+    }
+    estimate_parasitics -placement
+    set latencies [register_latencies]
+    set means     [latency_means $latencies]
+    set after   {}
+    set outside 0
+    set beyond  0
+    dict for {pin band} $bands {
+        if {![dict exists $latencies $pin]} continue
+        lassign $band centre half
+        lappend after [latency_offset [dict get $latencies $pin] $means]
+        if {[lindex $after end] > 50.0} {
+            incr beyond
+        }
+        if {[latency_offset [dict get $latencies $pin] $means $centre] > $half} {
+            incr outside
+        }
+    }
+    if {[llength $after]} {
+        utl::info FLW 66 [format "cts: %d port registers, %d moved to another leaf; largest offset from the mean %.1f ps before, %.1f ps after; %d still outside their band, %d more than 50 ps from the mean (means %s)" \
+            [dict size $bands] $moved [tcl::mathfunc::max {*}$before] [tcl::mathfunc::max {*}$after] $outside $beyond $means]
+    }
+}
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
 
 global_connect
 detailed_placement

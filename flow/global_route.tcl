@@ -12,8 +12,22 @@ set_max_fanout $max_fanout [current_design]
 # Global routing
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+# The global router gives the top routing layer far fewer tracks than it
+# has: with M7 the top layer, M7 counted 785,340 resources over the top's
+# die, and the top's vertical nets crossed the tiles on the blocked M3 and
+# M5 (total overflow 249,688 before any congestion iteration). With M8 in
+# the range at no capacity, M7 counted 1,823,266 and the overflow fell to
+# 29,959 (run top_cts_4). A level that names a guard layer routes globally
+# up to it with its capacity taken away, so that no guide uses it;
+# detailed routing stops at the level's top layer.
+if {[info exists route_guard_layer]} {
+    set_routing_layers -signal M2-$route_guard_layer -clock $clock_bottom_layer-$route_guard_layer
+    set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+    set_global_routing_layer_adjustment $route_guard_layer 1.0
+} else {
+    set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
+    set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
+}
 
 pin_access
 global_route \

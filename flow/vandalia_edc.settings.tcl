@@ -92,6 +92,13 @@ set sram_grid_halo       1.0
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHL* DLL*}
 set place_density        0.60
 set port_register_margin 0.5
+
+# smp_valid feeds 32 copies of the valid register, one for each 16-bit half
+# of a tile's word. Held beside the port, the copies take the port's budget
+# over a short wire and reach the west edge with the whole cycle; placed by
+# their loads, the copies far from the port missed setup by 33 ps (run
+# top_cts_3).
+set port_copy_ports      {smp_valid}
 set scan_chains          8
 set scan_column_width    4.0
 set scan_buffer          BUFx2_ASAP7_75t_L
@@ -121,10 +128,23 @@ set macro_clock_pin      clk
 # 50 ps of setup and give read data 218 ps after the clock, so a lead of
 # 100 ps lets the registers' clock-to-output meet the hold window without
 # hold buffers, and still brings the read data after the hold window of the
-# registers that take them. The wire estimate is for M5.
+# registers that take them. Each SRAM's branch is a chain of clock buffers,
+# at most 40, from the nearest tree net that arrives 40 ps ahead of the
+# target, at least one buffer every 40 um.
 set sram_clock_lead_ps   100
-set sram_buffer_ps       20
-set clock_wire_ps_per_um 0.3
+set sram_chain_slack_ps  40
+set sram_chain_spacing_um 40
+set sram_chain_max       40
+
+# Output registers are kept within 35 ps of the registers' mean clock
+# arrival at each corner, inside the 50 ps that sign-off allows, and input
+# registers up to 40 ps ahead of it, where the zero minimum input delay
+# needs no hold buffer. A register outside moves to a leaf net within 30 um,
+# each leaf taking at most 6 more.
+set port_register_window_ps 35
+set port_input_lead_ps      40
+set port_register_reach_um  30
+set port_register_leaf_extra 6
 
 # A buffer every 80 um along the trunk down the column. Closer buffers only
 # deepen a tree that is already balanced to the tiles' insertion delay.
@@ -146,6 +166,11 @@ set hold_buffer_percent  50
 # ------------------------------------------------------------------------------
 
 set route_adjustment     0.25
+
+# Global routing runs up to M8 with no capacity there, because the global
+# router counts its top layer's tracks short: with M7 on top, the top's
+# vertical nets were pushed onto the tiles' blocked M3 and M5.
+set route_guard_layer    M8
 
 # Slew is repaired to 10% inside the limit at global route, because the
 # extracted wires of the final database load some nets more than the
