@@ -672,3 +672,13 @@ must not change.
 
 The testbench prints the throughput figure over its sustained workload, swaps
 included, and the latency figure in each run that measures it.
+
+14. RTL Freeze
+==============
+
+The RTL is frozen at commit e1fcb18, the last commit that changed ``rtl/``;
+the freeze was declared after the tile's routed sign-off (run tile_route_2)
+and the top's third clock tree (run top_cts_3) had called for no further RTL
+change. The misses that those runs left are taken up by the floorplan, the
+placement and the clock tree. A later change to ``rtl/`` needs a reason from
+a report, a review or a failing test, named in its commit message.

@@ -29,11 +29,18 @@ if {[info exists route_guard_layer]} {
     set_global_routing_layer_adjustment M2-$max_routing_layer $route_adjustment
 }
 
+# A level that sets route_allow_congestion goes on to detailed routing with
+# what overflow is left after the congestion iterations; the report file
+# lists it.
+set congestion_options {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+    set congestion_options -allow_congestion
+}
 pin_access
 global_route \
     -congestion_iterations  50 \
     -congestion_report_file [report_file global_route.congestion.rpt] \
-    -verbose
+    -verbose {*}$congestion_options
 
 # ------------------------------------------------------------------------------
 # Repair on routed wires

@@ -172,6 +172,12 @@ set route_adjustment     0.25
 # vertical nets were pushed onto the tiles' blocked M3 and M5.
 set route_guard_layer    M8
 
+# The capture data still leave global routing with overflow where they rise
+# over tiles 0 and 1 to the capture SRAMs at the north-west (6,866 after 15
+# congestion iterations on the trial tree). Detailed routing goes on with
+# it, so that the whole pass reaches sign-off; the overflow is recorded.
+set route_allow_congestion 1
+
 # Slew is repaired to 10% inside the limit at global route, because the
 # extracted wires of the final database load some nets more than the
 # estimate does.

@@ -21,7 +21,9 @@ ended in SIGNOFF PASS with the twelve-run testbench (run tile_route_2). The
 top is placed at 1.0 ns on the routed tile and has a clock tree (run
 top_cts_3) that misses setup by 33.3 ps and clocks its SRAMs off their
 targets; it has no route, GDS or sign-off run yet. Open items are listed in
-`signoff/pending`. The RTL is not frozen.
+`signoff/pending`. The RTL is frozen at commit e1fcb18 (specification, section
+14); a later RTL change needs a reason from a report, a review or a failing
+test.
 
 Known weaknesses: two top mutants survive. One inverts the enable of the
 trainer's latched commit mode; the packet unit holds the inbound stream from
