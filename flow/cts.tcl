@@ -75,10 +75,10 @@ proc clock_arrival {pin} {
 # inputs, so that the SRAM's hold window is met by the registers'
 # clock-to-output and its read data reach their registers after their hold
 # window. The tree has no net near the SRAMs that arrives that early: the
-# nearest within 60 um came 70 to 160 ps late, and an unbuffered wire from
-# further away came 100 to 190 ps later than its estimate (runs top_cts_3
+# nearest within 60 um came 110 to 165 ps late, and an unbuffered wire from
+# further away came 100 to 245 ps later than its estimate (runs top_cts_3
 # and top_cts_4). So each SRAM gets a branch of its own: a chain of clock
-# buffers from the nearest tree net that arrives at least sram_chain_slack_ps
+# buffers from a tree net that arrives at least sram_chain_slack_ps
 # ahead of the target, spread evenly from that net's driver to the SRAM's
 # pin. The net is the one whose arrival, plus the chain's delay estimated
 # at sram_chain_ps_per_um, comes nearest the target from below. The chain's

@@ -129,7 +129,7 @@ set macro_clock_pin      clk
 # 100 ps lets the registers' clock-to-output meet the hold window without
 # hold buffers, and still brings the read data after the hold window of the
 # registers that take them. Each SRAM's branch is a chain of clock buffers,
-# at most 40, from the nearest tree net that arrives 40 ps ahead of the
+# at most 40, from a tree net that arrives 40 ps ahead of the
 # target, at least one buffer every 40 um.
 set sram_clock_lead_ps   100
 set sram_chain_slack_ps  40

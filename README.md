@@ -17,10 +17,16 @@ packet unit and a sign-sign LMS trainer.
 The block is **not signed off**. The RTL, the Python reference model and the
 self-checking testbench are complete at full size and pass at both levels,
 with coverage and mutants. The tile is routed to GDS and its own sign-off run
-ended in SIGNOFF PASS with the twelve-run testbench (run tile_route_2). The
-top is placed at 1.0 ns on the routed tile and has a clock tree (run
-top_cts_3) that misses setup by 33.3 ps and clocks its SRAMs off their
-targets; it has no route, GDS or sign-off run yet. Open items are listed in
+ended in SIGNOFF PASS with the twelve-run testbench (run tile_route_2,
+rebuilt and run again in this checkout with the same figures). The top, on
+the routed tile, meets setup (+5.6 ps) and hold (+5.0 ps) after its clock
+tree with its SRAMs clocked within 21 ps of their targets, and reaches
+global routing (run top_route_1), where 5,785 overflow is left where the
+capture data rise to the north-west SRAMs and detoured routes read
+-796.4 ps of setup; its repair on routed wires did not converge, so it has
+no detailed route, GDS or sign-off run yet (runs/top_route_1.rst). Port
+registers still lie up to 66.4 ps from the registers' mean clock arrival,
+more than sign-off's 50 ps. Open items are listed in
 `signoff/pending`. The RTL is frozen at commit e1fcb18 (specification, section
 14); a later RTL change needs a reason from a report, a review or a failing
 test.
@@ -51,8 +57,8 @@ estimates.
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the netlists | bench; latency check |
 | Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2 |
 | Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2 |
-| Top setup at SS, 1.0 ns | slack >= 0 | +27.9 ps placed (ideal clock); -33.3 ps after the tree | top_place_1, top_cts_3 |
-| Top hold at FF | slack >= 0 | +5.6 ps after the tree, with 8,514 hold buffers | top_cts_3 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +27.9 ps placed (ideal clock); +5.6 ps after the tree; -796.4 ps on global-route parasitics | top_place_1, top_route_1 |
+| Top hold at FF | slack >= 0 | +5.0 ps after the tree, with 3,953 hold buffers; -213.6 ps on global-route parasitics | top_route_1 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1 |
 | Placed cells, whole block | about 397,000 | 406,554 (16 x 24,199 + 19,370) | tile_place_1, top_place_1 |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, tile_route_1 |
@@ -60,7 +66,7 @@ estimates.
 | Channels between tiles | at most 10 um | 4.01 um | top_place_1 |
 | SLVT share | at most 32% per level | tile 1.8% | tile_place_1 |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 4,039 to 4,056 through the tiles | scan shift simulation |
-| Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 17 (synthesized) | load check |
+| Kernel, strobe, valid loads | at most 24 | tile 22 (routed, run again on this checkout's routed tile); top 17 (synthesized) | load check |
 | Static IR drop | 0.5% tile, 2.0% top | tile 0.288% | tile_route_2 |
 | Tile DRC, LVS | clean | both passed | tile_route_2 |
 | Coverage, all runs | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | signoff coverage |
