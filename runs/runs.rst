@@ -25,6 +25,7 @@ sign-off's; the others are the flow's.
    top_cts_3       01e950b  tree       -33.3     -178       +5.6      -         -      102,639 (die)
    top_cts_4       trial    tree       +1.2      0          +6.8      6,866     -      -
    top_route_1     2816711  glob. rt.  +5.6      0          +5.0      5,785     -      102,503 (die)
+   top_route_1t    2816711  GDS        -575.9    -28,740    -105.3    6,844     73,511 102,242 (die)
    ==============  =======  =========  ========  =========  ========  ========  =====  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -32,7 +33,11 @@ top_cts_4 holds trials of the clock-tree changes in a scratch folder, before
 they were committed; its overflow is that of a 15-iteration global route of
 its tree. Run top_route_1's slack figures are after its tree, since its
 repair on routed wires was stopped; on global-route parasitics its trial
-global route read -796.4 ps setup and -213.6 ps hold.
+global route read -796.4 ps setup and -213.6 ps hold. Run top_route_1t is
+that trial global route taken through detailed routing, GDS and a full
+sign-off run outside the flow, without the repair on routed wires; its
+figures are sign-off's (SIGNOFF FAIL), its DRC count the markers of the
+deck, and its router left 25 shorts.
 
 Each run's record in this folder carries the run's name, and the trial
 synthesis that set the tap count has its own. Run tile_route_2 is the tile

@@ -14,7 +14,8 @@ vandalia_edc.route`` at commit 2816711, eight threads, on the routed tile's
 views of run tile_route_2, rebuilt in this checkout with the same figures).
 It ends at global routing: the repair on routed wires did not converge and
 was stopped, so the top has no detailed route, GDS or sign-off run from
-the flow. A trial detailed route outside the flow is described at the end.
+the flow. A trial route of the same tree, taken through detailed routing,
+GDS and a full sign-off run outside the flow, is described at the end.
 
 Clock tree (top_cts_4 trials, then top_route_1)
 ================================================
@@ -115,14 +116,74 @@ two stages of the register tree take 168 and 162 ps each, wire and cell
 stages take 15 to 55 ps. Detoured routes around and over the tiles, not
 logic depth, set the timing at this stage.
 
-Trial detailed route
-====================
+Trial detailed route and sign-off (run top_route_1t)
+====================================================
 
 A trial global route of run top_route_1's tree (15 iterations, saved
-before repair; the first column of the table above) was detail-routed with
-the flow's detail_route.tcl in a scratch folder, to learn the router's
-time and violation count on this floorplan. Its outcome is given in the
-runs table as run top_route_1t.
+before repair; the first column of the table above) was taken on in a
+scratch checkout of commit 2816711 with the flow's own scripts: detailed
+routing (``detail_route.tcl``, eight threads), fill and extraction
+(``finish.tcl``), the GDS with the flow's ``gds.py`` and the tile merged,
+and then ``signoff run signoff/vandalia_edc.toml -j 12`` on it (about 18
+minutes). It skipped the repair on routed wires, so its timing is that of
+an unrepaired route; it is a trial of the whole path, not the flow's
+result.
+
+.. table:: Trial top route and its sign-off run
+
+   ================================  ===========================================
+   Item                              Result
+   ================================  ===========================================
+   Detailed routing                  64 iterations in 67 min 26 s; 25 shorts
+                                     left on M6 against the supply straps, 18
+                                     of them within 10 um of the west edge
+   Wire length, vias                 523,134 um (M7 153,026 um), 216,816
+   Setup WNS at SS / TT / FF         -575.9 / -492.9 / -449.1 ps (func);
+                                     worst tile 0 prev_field_early to
+                                     tile 15 next_field_in; 233 endpoints
+   Hold WNS at SS / TT / FF          -68.0 / -85.3 / -105.3 ps; worst
+                                     capture_data scan-in paths
+   Slew, capacitance                 563 pins over at SS (up to 1.212 ns);
+                                     1 pin over its capacitance
+   Port-register skew                154 ps at SS (50 allowed), 443 of 1,137
+                                     port registers over
+   Clock-pin slew at TT              311 ps (60 allowed), 53 pins
+   Power, workload at TT             184.1 mW, of which the 16 tiles and the
+                                     SRAMs 172.5 mW
+   Static IR drop                    1.22% (limit 2.0%)
+   DRC                               73,511 markers: M4.W.3 32,092, M4.S.1
+                                     12,148, M4.AUX.3 1,262 among them, and
+                                     the tile cell not drawn as in its library
+   LVS                               not traced, since the tile cell differs
+   Equivalence with the synthesised  open: the 8 scan inputs of tile 0 differ
+   netlist                           (the top's chains end there)
+   Equivalence with the RTL          open: 548 of 549 outputs differ; 2,221
+                                     RTL registers have no partner in the
+                                     layout netlist
+   Crossings                         rst_n to the reset synchronizer had no
+                                     [[crossing]] entry (added after the run;
+                                     crossings then passed)
+   Cells, all levels                 365,544
+   Verdict                           SIGNOFF FAIL, 9 checks passed
+   ================================  ===========================================
+
+Other checks passed on the trial where the top's pending rows still
+expected a miss: size, design, bench, coverage, mutants, structure,
+placement, macros, grid, corners, parasitics, power, gate simulation,
+constrained, exceptions, sdc and goals. The flow's GDS step warned that
+the tile's macro was not found in the LEFs it was given while reading
+the top's DEF, and that the DEF's units differ from the reader's; the tile
+cell in the GDS is the tile's own layout, yet sign-off finds it drawn
+unlike its library, which is the first thing to look at in the GDS step.
+The RTL comparison's unpartnered registers point at the top's register
+names in the layout netlist, which the tile's run matched without fault.
+
+The layout picture of the trial route (runs/top_route_1t.png, from
+``flow/image.tcl`` on its final database) shows M7 packed over the west two
+thirds of the tile column along its whole height, and little over the east
+third: the vertical traffic that the channels and strips cannot take runs
+over the tiles, and it runs where the capture data and the capture SRAMs
+are.
 
 Next changes
 ============
@@ -135,5 +196,10 @@ Next changes
   length before repair.
 - The tree across the north band and the strips, so that port registers
   lie within 50 ps of the mean.
+- The top's GDS step (the tile drawn unlike its library) and the register
+  names of the top's layout netlist against the RTL.
 - Then the repair on routed wires, detailed routing, GDS and the top's full
-  sign-off run.
+  sign-off run from the flow.
+- A probe of the alternative global router (``global_route -use_cugr``) on
+  the same tree gave 16,015 overflow, 621,307 um and -2.82 ns, with its
+  bottleneck in the north band at about x 74 um; it was not taken.

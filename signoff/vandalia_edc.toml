@@ -77,6 +77,20 @@ gds  = "$tile_views/edc_tile.gds"
 lib  = { slow = "$tile_views/edc_tile_ss.lib", typical = "$tile_views/edc_tile_tt.lib", fast = "$tile_views/edc_tile_ff.lib" }
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The interface specification calls rst_n asynchronous; it reaches only the
+# two-stage reset synchronizer. Found unlisted by the trial sign-off run of
+# run top_route_1.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1_n"]
+modes  = ["func"]
+reason = "asynchronous reset input, taken by the two-stage reset synchronizer only"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -24,9 +24,13 @@ tree with its SRAMs clocked within 21 ps of their targets, and reaches
 global routing (run top_route_1), where 5,785 overflow is left where the
 capture data rise to the north-west SRAMs and detoured routes read
 -796.4 ps of setup; its repair on routed wires did not converge, so it has
-no detailed route, GDS or sign-off run yet (runs/top_route_1.rst). Port
-registers still lie up to 66.4 ps from the registers' mean clock arrival,
-more than sign-off's 50 ps. Open items are listed in
+no detailed route, GDS or sign-off run from the flow yet
+(runs/top_route_1.rst). Port registers still lie up to 66.4 ps from the
+registers' mean clock arrival, more than sign-off's 50 ps. A trial route of
+the same tree, without that repair, was taken through detailed routing,
+GDS and a full sign-off run (run top_route_1t): SIGNOFF FAIL with 9 checks
+passed, -575.9 ps setup and -105.3 ps hold extracted, 25 router shorts,
+73,511 DRC markers, and its tile cell drawn unlike its library in the GDS. Open items are listed in
 `signoff/pending`. The RTL is frozen at commit e1fcb18 (specification, section
 14); a later RTL change needs a reason from a report, a review or a failing
 test.
@@ -67,7 +71,7 @@ estimates.
 | SLVT share | at most 32% per level | tile 1.8% | tile_place_1 |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 4,039 to 4,056 through the tiles | scan shift simulation |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed, run again on this checkout's routed tile); top 17 (synthesized) | load check |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288% | tile_route_2 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.22% on the trial route | tile_route_2, top_route_1t |
 | Tile DRC, LVS | clean | both passed | tile_route_2 |
 | Coverage, all runs | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 and 20; tile 30 and 16 | signoff mutants |
