@@ -4,8 +4,10 @@
 # ==============================================================================
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -26,10 +28,13 @@ args = parser.parse_args()
 
 # The LEFs are named in full, because the technology file's own LEF path is
 # taken from the DEF's folder and the vias would be lost without an error.
+# A relative LEF path counts from the DEF's folder too, so each is made
+# absolute: the top's tile LEF, given as build/views/edc_tile.lef, was not
+# found, and the tile became a dummy macro (run top_route_1t).
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
@@ -54,12 +59,24 @@ for cell in layout.each_cell():
 
 # Hardened blocks come first, each with the cells that it holds. The kit's
 # own cell layouts then replace every cell of the same name, so that a cell
-# that the block and the top both use is drawn once.
-for path in args.macro_gds:
-    layout.read(path)
-
+# that the block and the top both use is drawn once. A block's vias take
+# the block's name first: the top's DEF defines vias of the same names, one
+# of them drawn differently (VIA_VIA45_1_2_58_58), and merged into the top's
+# they drew the block unlike its own layout (run top_route_1t).
 replace = db.LoadLayoutOptions()
 replace.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for path in args.macro_gds:
+    block = db.Layout()
+    block.read(path)
+    block_top = block.top_cell().name
+    for cell in block.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{block_top}_{cell.name}"
+    with tempfile.TemporaryDirectory() as folder:
+        renamed = os.path.join(folder, os.path.basename(path))
+        block.write(renamed)
+        layout.read(renamed, replace)
+
 for path in args.cell_gds:
     layout.read(path, replace)
 

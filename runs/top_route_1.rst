@@ -178,6 +178,19 @@ unlike its library, which is the first thing to look at in the GDS step.
 The RTL comparison's unpartnered registers point at the top's register
 names in the layout netlist, which the tile's run matched without fault.
 
+The GDS step had two faults, both found on this trial and fixed in
+``flow/gds.py`` after the run. The tile's LEF, named by a relative path,
+was looked up from the DEF's folder and not found, so the tile entered as
+a dummy macro; LEF paths are now made absolute. And the top's DEF defines
+vias under the same names as the tile's GDS, one of them drawn differently
+(``VIA_VIA45_1_2_58_58``), so merging the two drew the tile unlike its own
+layout; replacing the top's instead lost 14,032 of the top's own via and
+pin shapes. The tile's vias now take the tile's name before the merge.
+Streamed again with the fixed step, the same trial database passed the
+cell comparison, and ``signoff run --only lvs`` then traced it: 6 of 7
+items passed, and the one left is the router's shorts (VDD to three nets,
+VSS to one, and one net touching the inside of tile 0).
+
 The layout picture of the trial route (runs/top_route_1t.png, from
 ``flow/image.tcl`` on its final database) shows M7 packed over the west two
 thirds of the tile column along its whole height, and little over the east
@@ -196,8 +209,8 @@ Next changes
   length before repair.
 - The tree across the north band and the strips, so that port registers
   lie within 50 ps of the mean.
-- The top's GDS step (the tile drawn unlike its library) and the register
-  names of the top's layout netlist against the RTL.
+- The register names of the top's layout netlist against the RTL, and the
+  scan inputs of tile 0 against the synthesised netlist.
 - Then the repair on routed wires, detailed routing, GDS and the top's full
   sign-off run from the flow.
 - A probe of the alternative global router (``global_route -use_cugr``) on

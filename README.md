@@ -30,7 +30,9 @@ registers' mean clock arrival, more than sign-off's 50 ps. A trial route of
 the same tree, without that repair, was taken through detailed routing,
 GDS and a full sign-off run (run top_route_1t): SIGNOFF FAIL with 9 checks
 passed, -575.9 ps setup and -105.3 ps hold extracted, 25 router shorts,
-73,511 DRC markers, and its tile cell drawn unlike its library in the GDS. Open items are listed in
+73,511 DRC markers, and its tile cell drawn unlike its library by the GDS
+step; with that step fixed, LVS of the same database is left with only the
+router's shorts. Open items are listed in
 `signoff/pending`. The RTL is frozen at commit e1fcb18 (specification, section
 14); a later RTL change needs a reason from a report, a review or a failing
 test.
