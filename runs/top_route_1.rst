@@ -189,7 +189,11 @@ pin shapes. The tile's vias now take the tile's name before the merge.
 Streamed again with the fixed step, the same trial database passed the
 cell comparison, and ``signoff run --only lvs`` then traced it: 6 of 7
 items passed, and the one left is the router's shorts (VDD to three nets,
-VSS to one, and one net touching the inside of tile 0).
+VSS to one, and one net touching the inside of tile 0). ``signoff run
+--only drc`` on that GDS left two rules of 73,511 markers: V6.S.1-2-3
+(V6 spacing, 28,003 markers, in via arrays of the power grid, the first
+at x 52 um in the north band), for which the deck's note asks a wider
+``add_pdn_connect -cut_pitch``, and M6.AUX.3 (6, at the router's shorts).
 
 The layout picture of the trial route (runs/top_route_1t.png, from
 ``flow/image.tcl`` on its final database) shows M7 packed over the west two
@@ -211,6 +215,7 @@ Next changes
   lie within 50 ps of the mean.
 - The register names of the top's layout netlist against the RTL, and the
   scan inputs of tile 0 against the synthesised netlist.
+- The grid's V6 cut pitch in the north band (28,003 V6.S.1-2-3 markers).
 - Then the repair on routed wires, detailed routing, GDS and the top's full
   sign-off run from the flow.
 - A probe of the alternative global router (``global_route -use_cugr``) on

@@ -32,7 +32,8 @@ GDS and a full sign-off run (run top_route_1t): SIGNOFF FAIL with 9 checks
 passed, -575.9 ps setup and -105.3 ps hold extracted, 25 router shorts,
 73,511 DRC markers, and its tile cell drawn unlike its library by the GDS
 step; with that step fixed, LVS of the same database is left with only the
-router's shorts. Open items are listed in
+router's shorts, and DRC with 28,003 V6 spacing markers in the grid's via
+arrays and 6 at those shorts. Open items are listed in
 `signoff/pending`. The RTL is frozen at commit e1fcb18 (specification, section
 14); a later RTL change needs a reason from a report, a review or a failing
 test.
