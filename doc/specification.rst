@@ -544,6 +544,26 @@ the input registers in the west strip on M7 and reach the registers' inputs
 from above. The kernel store's data registers are placed beside its pin
 edge in the same way.
 
+Each capture bit leaves the west strip through the sample gate that follows
+its input register (section 2.3), and that gate, with the inverter that
+drives the tile's pin, is held beside the register in the register's row.
+Placed freely, the gates were pulled toward their far capture registers and
+legalized into the west ends of the channels, where 700 of 2,352 overflow
+lay (run top_route_3r).
+
+The 256 bits of each SRAM rise over the column in a corridor of their own:
+SRAM A's at x 35.5 to 62.5 um, east of SRAM A itself, which covers the band
+over x 2 to 35 um, and SRAM B's at x 62.5 to 100 um, west of the kernel
+bus's centre. Each bit has a buffer in the channel above its tile (below it
+for tile 0) and one in the band's lowest rows, both at the bit's own x, so
+that it runs east in a channel, north along one M7 track and on in the band
+to its SRAM's channel. The highest register takes the corridor's west
+track. Left to repair, the bits took straight lines from the west strip
+toward their SRAM's channel: SRAM B's converged over tiles 0 to 4 at x 95
+to 140 um on the kernel bus (1,400 overflow, run top_route_3r), and with
+SRAM B's corridor alone SRAM A's converged over tile 0 at x 30 to 55 um
+(121 overflow, run top_route_4a).
+
 10.5 Pins
 ---------
 
@@ -593,11 +613,11 @@ north band, are counted in the following table.
    Total                                        703     26% of the signal tracks
    ===========================================  ======  ================================
 
-The capture data are the dense part. The 256 bits of SRAM A rise over the
-west 50 um, where 780 tracks less four strap pairs leave about 520 for
-signals, so they take half of them. The 256 bits of SRAM B rise over the
-stretch from the west strip to x 160 um, which leaves room for them beside
-the kernel bus.
+The capture data are the dense part. Each SRAM's 256 bits cross the
+column's top in their corridor (section 10.4): SRAM A's 27 um and SRAM B's
+37.5 um hold about 420 and 590 M7 tracks before their supply straps, one
+track for each bit and room beside it. The kernel bus's repeaters stand at
+x 75 to 120 um, so its wires share SRAM B's corridor's east part.
 
 10.7 Power Grid
 ---------------

@@ -95,7 +95,12 @@ set sram_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 # top_cts_4: 170 ps over 214 um)
 set sram_chain_ps_per_um 0.8
 
-# A chain of count buffers named name_1 to name_count from net to iterm
+# A chain of count buffers named name_1 to name_count from net to iterm. The
+# first stands at the tap, beside the driver of the tree net, and the others
+# evenly from there toward the pin, so that no stretch of the chain is left
+# to the tree net's own wire. With the first buffer one step from the tap,
+# SRAM B's tap wire of 167 um took 430 ps on global-route parasitics (run
+# top_route_3r).
 proc build_chain {net from_x from_y to_x to_y iterm count name} {
     global block sram_buffer_master
     set chain {}
@@ -104,8 +109,8 @@ proc build_chain {net from_x from_y to_x to_y iterm count name} {
         set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_$index]
         set output [odb::dbNet_create $block ${name}_${index}_net]
         $output setSigType CLOCK
-        set x [expr {int($from_x + ($to_x - $from_x) * $index / double($count))}]
-        set y [expr {int($from_y + ($to_y - $from_y) * $index / double($count))}]
+        set x [expr {int($from_x + ($to_x - $from_x) * ($index - 1) / double($count))}]
+        set y [expr {int($from_y + ($to_y - $from_y) * ($index - 1) / double($count))}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $previous

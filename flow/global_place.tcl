@@ -81,6 +81,7 @@ if {![info exists port_copy_ports]} {
     set port_copy_ports {}
 }
 set held   {}
+set input_held {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
     set pin [[lindex [$bterm getBPins] 0] getBBox]
@@ -97,9 +98,77 @@ foreach bterm [$block getBTerms] {
         $flop setLocation $x $y
         $flop setPlacementStatus FIRM
         lappend held $flop
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend input_held $flop
+        }
     }
 }
 utl::info FLW 40 "[llength $held] port registers held beside their pins"
+
+# ------------------------------------------------------------------------------
+# Gates between an input register and a block pin
+# ------------------------------------------------------------------------------
+
+# A level that sets hold_port_gates holds the gates that lie between an input
+# register and a hardened block's pin, at most two deep, beside the register
+# in the register's row. Placed freely, the sample gates of the west strip
+# were pulled toward their far capture registers, landed over the tiles and
+# were legalized into the west ends of two channels, where 700 of the 2,352
+# overflow lay (run top_route_3r).
+proc reaches_block {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            return 1
+        }
+        if {$depth > 0 && ![string match SDFH* [$master getName]] && ![$master isBlock]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_block [$output getNet] [expr {$depth - 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+if {[info exists hold_port_gates] && $hold_port_gates} {
+    set gates_held 0
+    foreach flop $input_held {
+        lassign [$flop getLocation] x y
+        set x [expr {$x + [[$flop getMaster] getWidth]}]
+        set frontier {}
+        foreach iterm [$flop getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
+            }
+        }
+        for {set depth 0} {$depth < 2} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set gate [$iterm getInst]
+                    set master [$gate getMaster]
+                    if {![$iterm isInputSignal] || [$master isBlock] || [string match SDFH* [$master getName]]} continue
+                    if {$gate in $held || [$gate getPlacementStatus] eq "FIRM"} continue
+                    foreach output [$gate getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        if {![reaches_block [$output getNet] [expr {1 - $depth}]]} continue
+                        $gate setLocation $x $y
+                        $gate setPlacementStatus FIRM
+                        lappend held $gate
+                        set x [expr {$x + [$master getWidth]}]
+                        incr gates_held
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    utl::info FLW 42 "$gates_held gates held beside their input registers"
+}
 
 # ------------------------------------------------------------------------------
 # SRAM registers
@@ -203,6 +272,115 @@ if {[info exists sram_register_columns]} {
         incr sram_held $index
     }
     utl::info FLW 41 "$sram_held SRAM data registers held beside their pin edges"
+}
+
+# ------------------------------------------------------------------------------
+# Capture corridors
+# ------------------------------------------------------------------------------
+
+# The block reached from a net through at most one gate, or NULL
+proc block_reached {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return $inst
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach sink [[$output getNet] getITerms] {
+                if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} {
+                    return [$sink getInst]
+                }
+            }
+        }
+    }
+    return "NULL"
+}
+
+# A buffer named name at x y between sink and the net that sink is on
+proc insert_waypoint {sink master name x y} {
+    global block
+    set net    [$sink getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $sink disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $sink connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    return $buffer
+}
+
+# A level that sets capture_corridors (SRAM instance, then the corridor's
+# west and east edge in um) takes the write bits of that SRAM that come
+# from a tile's input up one vertical corridor over the column. Each bit
+# gets a buffer in the channel above its tile (below it for the tile next
+# to the band) and one in the band's lowest rows, both at the bit's own x in the corridor, so that the bit runs east
+# in its tile's channel, north on one M7 track, and east again in the band.
+# Left to repair, the 256 bits of SRAM B took straight lines from the west
+# strip to SRAM B's channel, which converged over tiles 0 to 4 at x 95 to
+# 140 um, where the kernel bus rises at x 103 um; 1,400 of the 2,352
+# overflow lay there (run top_route_3r).
+if {[info exists capture_corridors]} {
+    set dbu        [$block getDbUnitsPerMicron]
+    set site_y     [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set waypoint   [[ord::get_db] findMaster $capture_corridor_buffer]
+    set band_y     [expr {[[$block getDieArea] yMax] - int($north_band * $dbu)}]
+    set waypoints  0
+    set corridor_index 0
+    dict for {sram_name corridor} $capture_corridors {
+        incr corridor_index
+        set sram [$block findInst $sram_name]
+        if {$sram eq "NULL"} {
+            utl::error FLW 43 "capture corridor: no instance $sram_name"
+        }
+        set bits {}
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+            set flop [sram_register $iterm]
+            if {$flop eq "NULL"} continue
+            set d [$flop findITerm D]
+            set tile [block_reached [$d getNet]]
+            if {$tile eq "NULL"} continue
+            lassign [$flop getLocation] fx fy
+            lappend bits [list $fy $fx $flop $tile [[$iterm getMTerm] getName]]
+        }
+        if {![llength $bits]} {
+            utl::error FLW 44 "capture corridor: no tile input reaches $sram_name"
+        }
+        # The highest register takes the corridor's west track, so that the
+        # bits turning east in the band do not cross
+        set bits [lsort -real -decreasing -index 0 $bits]
+        lassign $corridor west east
+        set step [expr {($east - $west) / [llength $bits]}]
+        set index 0
+        foreach bit $bits {
+            lassign $bit fy fx flop tile pin
+            set x    [expr {int(($west + ($index + 0.5) * $step) * $dbu)}]
+            set lane [expr {$index % 6}]
+            set tile_box [$tile getBBox]
+            if {[$tile_box yMax] < $band_y} {
+                set channel_row [expr {([$tile_box yMax] - $site_y + $row_height - 1) / $row_height + 4 + $lane}]
+            } else {
+                # The tile below the band uses the channel under it
+                set channel_row [expr {([$tile_box yMin] - $site_y) / $row_height - 5 - $lane}]
+            }
+            set band_row    [expr {($band_y - $site_y + $row_height - 1) / $row_height + 4 + $lane}]
+            set name [string map {[ _ ] _} capture_corridor_${corridor_index}_$pin]
+            set upper [insert_waypoint [$flop findITerm D] $waypoint ${name}_band $x [expr {$site_y + $band_row * $row_height}]]
+            set lower [insert_waypoint [$upper findITerm A] $waypoint ${name}_channel $x [expr {$site_y + $channel_row * $row_height}]]
+            lappend held $upper $lower
+            incr waypoints 2
+            incr index
+        }
+    }
+    utl::info FLW 45 "$waypoints capture corridor buffers placed"
 }
 
 # ------------------------------------------------------------------------------
