@@ -552,9 +552,9 @@ legalized into the west ends of the channels, where 700 of 2,352 overflow
 lay (run top_route_3r).
 
 The 256 bits of each SRAM rise over the column in a corridor of their own:
-SRAM A's at x 35.5 to 62.5 um, east of SRAM A itself, which covers the band
-over x 2 to 35 um, and SRAM B's at x 62.5 to 100 um, west of the kernel
-bus's centre. Each bit has a buffer in the channel above its tile (below it
+SRAM A's at x 35.5 to 75 um, east of SRAM A itself, which covers the band
+over x 2 to 35 um, and SRAM B's at x 120 to 160 um, between the kernel bus
+(repeaters at x 75 to 120 um) and SRAM B. Each bit has a buffer in the channel above its tile (below it
 for tile 0) and one in the band's lowest rows, both at the bit's own x, so
 that it runs east in a channel, north along one M7 track and on in the band
 to its SRAM's channel. The highest register takes the corridor's west
@@ -562,7 +562,9 @@ track. Left to repair, the bits took straight lines from the west strip
 toward their SRAM's channel: SRAM B's converged over tiles 0 to 4 at x 95
 to 140 um on the kernel bus (1,400 overflow, run top_route_3r), and with
 SRAM B's corridor alone SRAM A's converged over tile 0 at x 30 to 55 um
-(121 overflow, run top_route_4a).
+(121 overflow, run top_route_4a). With both corridors west of the kernel
+bus (27 and 37.5 um) 73 overflow was left, and with the corridors above 18
+(runs top_route_4d and 4f).
 
 10.5 Pins
 ---------
@@ -614,10 +616,12 @@ north band, are counted in the following table.
    ===========================================  ======  ================================
 
 The capture data are the dense part. Each SRAM's 256 bits cross the
-column's top in their corridor (section 10.4): SRAM A's 27 um and SRAM B's
-37.5 um hold about 420 and 590 M7 tracks before their supply straps, one
-track for each bit and room beside it. The kernel bus's repeaters stand at
-x 75 to 120 um, so its wires share SRAM B's corridor's east part.
+column's top in their corridor (section 10.4), SRAM A's 39.5 um wide and
+SRAM B's 40 um, with the kernel bus between them at x 75 to 120 um. At the
+64 nm pitch a corridor holds about 620 M7 tracks, but the global router
+counts 3 tracks in each 0.57 um gcell over the tiles, about 5.3 a micron,
+so in its count each corridor holds about 210 tracks for 256 bits, and the
+bits that do not fit spill beside it (18 overflow, run top_route_4f).
 
 10.7 Power Grid
 ---------------

@@ -58,12 +58,15 @@ set sram_register_pitch  1.62
 set sram_edge_margin     2.0
 
 # Each capture SRAM's 256 write bits rise over the column in a corridor of
-# their own. SRAM A's lies east of SRAM A itself, which covers the band over
-# x 2 to 35 um, so that its bits cross tile 0 where the band above has rows;
-# SRAM B's lies between it and the kernel bus's centre (x 100 um). With
-# SRAM B's corridor alone (x 58 to 96 um), SRAM A's bits converged over
-# tile 0 at x 30 to 55 um and left 121 overflow there (run top_route_4a).
-set capture_corridors    {u_capture.u_sram_a.u_macro {35.5 62.5} u_capture.u_sram_b.u_macro {62.5 100.0}}
+# their own, where the band above has rows for their upper buffers: SRAM A's
+# east of SRAM A itself, which covers the band over x 2 to 35 um, and SRAM
+# B's between the kernel bus (repeaters at x 75 to 120 um) and SRAM B. The
+# global router counts about 5.3 M7 tracks a micron over the tiles, so each
+# corridor is made as wide as the kernel bus leaves. Corridors of 27 and
+# 37.5 um west of the kernel bus left 73 overflow (run top_route_4d), these
+# 18 (run top_route_4f); corridors reaching under SRAM A left 252 (run
+# top_route_4e).
+set capture_corridors    {u_capture.u_sram_a.u_macro {35.5 75.0} u_capture.u_sram_b.u_macro {120.0 160.0}}
 set capture_corridor_buffer BUFx4f_ASAP7_75t_L
 set hold_port_gates      1
 set macro_row_halo       1.0

@@ -32,6 +32,12 @@ sign-off's; the others are the flow's.
    top_route_3e    trial    glob. rt.  -         -          -         8,223     -       -
    top_route_3r    c52b965  glob. rt.  -1,088.9  -92,552    -669.0    2,352     -       102,557 (die)
    top_route_3t    c52b965  GDS        -656.3    -26,580    -407.6    2,352     6       102,557 (die)
+   top_route_4a    trial    tree       -16.2     -144       -19.6     121       -       -
+   top_route_4b    trial    glob. rt.  -         -          -         302       -       -
+   top_route_4c    trial    glob. rt.  -         -          -         218       -       -
+   top_route_4d    de48a2b  tree       +9.8      0          -2.8      73        -       102,450 (die)
+   top_route_4e    trial    tree       -13.2     -13        -38.7     252       -       -
+   top_route_4f    e61f87a  tree       +24.0     0          -20.5     18        -       102,556 (die)
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -63,6 +69,12 @@ Run top_route_3t is that global route taken through detailed routing, GDS
 and a full sign-off run (``--record``) in a scratch copy, with the router told
 to go on with the overflow and without the ECO stage; its figures are
 sign-off's (SIGNOFF OPEN, 22 checks passed), and its router left 29 shorts.
+
+Runs top_route_4a to 4f are recorded in top_route_4.rst: capture corridors
+and sample gates held beside their registers, judged at global routing in
+scratch copies. The flow stops at global routing on their overflow, so
+their slack figures are the tree stage's on placement estimates; runs 4b
+and 4c share run 4a's tree.
 
 Each run's record in this folder carries the run's name, and the trial
 synthesis that set the tap count has its own. Run tile_route_2 is the tile

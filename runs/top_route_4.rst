@@ -1,0 +1,128 @@
+..
+   ============================================================================
+   top_route_4.rst    Capture corridors: top global routes 4a to 4f
+   ============================================================================
+
+##############################
+Run top_route_4: corridors
+##############################
+
+Runs top_route_4a to 4f take the committed floorplan of run top_route_3r
+(global-route overflow 2,352) and change how the capture bits cross the
+column, each judged at global routing with fifteen congestion iterations
+unless said otherwise. All ran in scratch copies of the checkout, from the
+same synthesis and power grid, at 8 threads.
+
+What was read in run top_route_3r
+=================================
+
+The congestion report and the placed database of run top_route_3r were
+read marker by marker and net by net.
+
+- Over tiles 0 to 4 at x 90 to 140 um (1,400 vertical overflow): the
+  repeater chains that repair had put on SRAM B's capture bits. Repair
+  placed each chain's repeaters on the straight line from the bit's sample
+  gate in the west strip to SRAM B's channel at x 150 um, one in each
+  channel, so the 256 lines converged toward the channel and lay side by
+  side over the kernel bus, whose repeaters stand at x 75 to 120 um. Repair
+  had inserted 3,560 buffers in 597 nets at placement.
+- At the west ends of the channels between tiles 6 and 7 and between tiles
+  1 and 2 (700 horizontal overflow, much of it in gcells of no capacity
+  over the tiles' west edge): the sample gates themselves. Global placement
+  had pulled each sample gate and its tile-pin inverter 10 to 16 um east of
+  its input register, over the tiles, toward its far capture register, and
+  legalization dropped them into the nearest channel rows.
+
+Changes
+=======
+
+- The sample gate and the tile-pin inverter of each input register are held
+  beside the register in its row during global placement (1,024 gates).
+- Capture corridors: each write bit of a capture SRAM gets one buffer in the
+  channel above its tile and one in the band's lowest rows, both at the bit's
+  own x in a corridor, so that the bit runs east in its tile's channel,
+  north along one M7 track and on in the band. Repair then places any further
+  repeaters on that vertical line.
+- The first buffer of each SRAM clock chain stands at the chain's tap,
+  beside the driver of the tree net, so that no stretch of the chain is left
+  to the tree net's wire (SRAM B's tap wire of 167 um took 430 ps on
+  global-route parasitics in run top_route_3r).
+
+Results
+=======
+
+.. table:: Global routes of the corridor runs (15 congestion iterations unless given)
+
+   ======  ================================================  ========  =========  ========  ===========
+   Run     Change against the run before                     Overflow  Wire (um)  Repair    Delay cells
+                                                                                  buffers   after tree
+   ======  ================================================  ========  =========  ========  ===========
+   3r      committed floorplan (commit c52b965)              2,352     -          3,560     2,757
+   4a      gates held, SRAM B corridor x 58 to 96 um,        121       698,568    2,088     2,877
+           chain buffer at the tap
+   4b      4a with 30 congestion iterations                  302       771,482    2,088     2,877
+   4c      4a with M7's global-route reserve 10% (not 25%)   218       -          2,088     2,877
+   4d      corridors x 35.5 to 62.5 (A) and 62.5 to 100 (B)  73        -          1,340     2,215
+   4e      corridors x 8 to 56 (A, part under SRAM A) and   252       -          1,299     2,288
+           56 to 104 (B)
+   4f      corridors x 35.5 to 75 (A) and 120 to 160 (B),   18        613,200    1,962     2,451
+           the kernel bus between them
+   ======  ================================================  ========  =========  ========  ===========
+
+Run top_route_4a left 121 overflow: 45 in one gcell column at x 33 um over
+tile 0, where SRAM A's bits, still on straight lines, converged toward SRAM
+A's channel (x 35 to 51 um), and the rest at the tiles' west edge and under
+SRAM A at the band's south-west corner. More congestion iterations (4b) let
+the router spread detours and raised both the overflow and the wire length,
+and a smaller M7 reserve (4c) moved the overflow to the west edge, so
+neither was kept. With a corridor for each SRAM (4d) the overflow fell to 73:
+about 20 in the channel between tiles 4 and 5 at x 39 to 42 um, where 32 of
+SRAM A's bits turn north within 3.4 um, and about 30 in gcells of no
+capacity at the tiles' west edge, on corridor nets that the router pushed
+out of SRAM A's corridor into the west strip.
+
+The reason is in the global router's count of M7 over the tiles: every
+vertical marker over a tile in run top_route_3r reads a capacity of 3 (or 0
+under a supply strap) for a gcell 0.57 um wide, about 5.3 tracks a micron,
+against 15.6 tracks a micron at the 64 nm pitch. A corridor of 27 um thus
+holds about 140 of SRAM A's 256 bits in the router's count. Corridors of
+48 um each (run top_route_4e, x 8 to 56 um for SRAM A, the part under SRAM
+A climbing over the SRAM on M7, and x 56 to 104 um for SRAM B) were sized
+from that count.
+
+Run top_route_4e left 252 overflow, nearly all in gcells of no capacity at
+the tiles' west edge over tiles 0 and 1 (x 5 to 15 um, y 410 to 440 um): the
+bits whose corridor track lies under SRAM A had their upper buffer in the
+channel under tile 0, and the router took them west into the strip, where
+M3 and M5 also run north, rather than over tile 0 and SRAM A on M7.
+
+Run top_route_4f keeps both corridors where the band has rows and gives
+each the width that the kernel bus leaves: SRAM A's x 35.5 to 75 um, SRAM
+B's x 120 to 160 um, east of the kernel bus and straight under SRAM B's
+channel. The overflow fell to 18 and the wire length to 613,200 um, the
+least of all runs. All 18 are on SRAM A's corridor nets pushed west into
+the strip over tiles 0 and 1, since the corridor holds about 210 tracks in
+the router's count for its 256 bits. After the tree: setup +24.0 ps, hold
+-20.5 ps on placement estimates, and 9 of the 1,137 port registers more
+than 50 ps from the mean. Hold repair stopped with -20.5 ps left
+(RSZ-0064), as it did in run top_route_4e with -38.7 ps. These are the committed corridors
+(commit given in runs.rst). Run top_route_4g widens SRAM A's corridor to x
+82 um, into the kernel bus's stretch, whose 106 nets use fewer than half of
+its tracks.
+
+For comparison, after the tree in run top_route_4d: setup +9.8 ps and hold -2.8 ps on
+placement estimates, 2,215 delay cells, and 31 of the 1,137 port registers
+more than 50 ps from the registers' mean arrival (153 in run top_route_3r).
+SRAM A, SRAM B and the kernel store are clocked within 11.5 ps of their
+targets through chains of 7, 8 and 4 buffers.
+
+The congestion picture of run top_route_4f is top_route_4_congestion.png
+(SRAMs and the tile column outlined in grey; each dot a gcell over
+capacity).
+
+The delay cells after the tree are counted as instances of the kit's HB
+cells in each tree database (run top_route_3r also has 13 hold buffers);
+the hold repair's own message counts fewer in some runs (837 in run
+top_route_4f), so it is not used here. The count stays between 2,215 and
+2,877 in every run: the port registers' hold needs, not the floorplan, set
+it.

@@ -15,13 +15,14 @@ packet unit and a sign-sign LMS trainer.
 ## Status
 
 The block is **not signed off**. The tile signs off: its sign-off run ended
-in SIGNOFF PASS (run tile_route_2). The top does not yet route. Its flow now
-stops at global routing when overflow is left, and the current floorplan
-leaves 2,352 (run top_route_3r). That global route, taken on through
-detailed routing and sign-off in a scratch copy without the ECO stage (run
-top_route_3t), gives SIGNOFF OPEN with 22 checks passed: routing, DRC, LVS,
-slack, clocks and electrical are open, each with its row in
-`signoff/pending`.
+in SIGNOFF PASS (run tile_route_2). The top does not yet route cleanly. Its
+flow stops at global routing when overflow is left, and the current
+floorplan, with a routing corridor for each capture SRAM's bits, leaves 18
+(run top_route_4f, from 2,352 in run top_route_3r). The last routed top
+(run top_route_3t, on the floorplan before the corridors, taken on through
+detailed routing and sign-off in a scratch copy without the ECO stage) gave
+SIGNOFF OPEN with 22 checks passed: routing, DRC, LVS, slack, clocks and
+electrical are open, each with its row in `signoff/pending`.
 
 Closed since run top_route_2:
 
@@ -41,18 +42,24 @@ Closed since run top_route_2:
   share of each level.
 - Hand-off: `make handoff`, the pin order tables in `doc/` with
   `make pin_order.check`, and the routed latency and fanout report.
+- The north band's congestion at its cause: the sample gates stay beside
+  their input registers, and each capture SRAM's bits rise in a corridor of
+  their own on either side of the kernel bus (runs/top_route_4.rst). Repair
+  buffers at placement fell from 3,560 to 1,962.
+- Each SRAM clock chain starts with a buffer at its tap.
 
 Open:
 
-- Global routing of the top: 2,352 overflow over tiles 2 to 4, where capture
-  SRAM B's bits and the kernel bus rise side by side, and at three rows of
-  the west strip. Five north-band floorplans were tried (runs/top_route_3.rst),
-  from 12,757 down to 2,352.
-- Hold repair after the tree adds 2,757 delay cells (run top_route_3r),
-  against a target of a few hundred, because the port registers need about
-  one each by design and many sit on leaves that arrive up to 60 ps late.
-  After the tree, 153 port registers lie more than 50 ps from the mean on
-  placement estimates.
+- Global routing of the top: 18 overflow, all on SRAM A's corridor nets
+  that the router pushes west into the strip over tiles 0 and 1, because it
+  counts about 5.3 M7 tracks a micron over the tiles and SRAM A's corridor
+  holds about 210 for 256 bits (run top_route_4f). Six corridor runs and
+  five floorplans before them are recorded in `runs/`.
+- Hold repair after the tree adds 2,451 delay cells (run top_route_4f)
+  against a target of a few hundred, and stops with -20.5 ps left
+  (RSZ-0064). The port registers need about one each by design. After the
+  tree, 9 port registers lie more than 50 ps from the mean on placement
+  estimates.
 - The trial route is unrepaired after routing: setup -656.3 ps, hold
   -407.6 ps (SRAM B's clock chain arrives late), 649 slew violations,
   port-register skew 141.5 ps, 29 router shorts, 6 DRC markers and one LVS
@@ -91,11 +98,11 @@ and are estimates.
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
 | Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b |
 | Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b |
-| Top setup at SS, 1.0 ns | slack >= 0 | +16.7 ps after the tree, -1,088.9 ps on global-route parasitics; routed, -656.3 ps unrepaired (sign-off) | top_route_3r, top_route_3t, c52b965 |
-| Top hold at FF | slack >= 0 | -22.3 ps after the tree with 2,757 delay cells; routed, -407.6 ps unrepaired (sign-off) | top_route_3r, top_route_3t, c52b965 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +24.0 ps after the tree (top_route_4f, e61f87a); earlier floorplan: -1,088.9 ps on global-route parasitics, routed -656.3 ps unrepaired (sign-off) | top_route_4f, e61f87a; top_route_3r, top_route_3t, c52b965 |
+| Top hold at FF | slack >= 0 | -20.5 ps after the tree with 2,451 delay cells (top_route_4f, e61f87a); earlier floorplan routed, -407.6 ps unrepaired (sign-off) | top_route_4f, e61f87a; top_route_3t, c52b965 |
 | Flat timing, both levels | slack >= 0 | setup -1,311.3 ps (func SS), hold -234.3 ps (func FF), routed, unrepaired | flat timing check, top_route_2, 5b92b64 |
-| Global routing of the top | no overflow | 2,352 | top_route_3r, c52b965 |
-| Port registers at the mean clock arrival | within 50 ps | 153 of 1,137 over after the tree (placement estimate); 646 of 1,136 over, 141.5 ps, routed (sign-off) | top_route_3r, top_route_3t, c52b965 |
+| Global routing of the top | no overflow | 18 | top_route_4f, e61f87a |
+| Port registers at the mean clock arrival | within 50 ps | 9 of 1,137 over after the tree (placement estimate, top_route_4f, e61f87a); earlier floorplan routed, 646 of 1,136 over, 141.5 ps (sign-off) | top_route_4f, e61f87a; top_route_3t, c52b965 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
 | Top cells | about 13,000 (plan) | 8,540 synthesized, 15,797 after the tree besides taps and macros | top_route_3, b9d4802 |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
