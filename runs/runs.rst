@@ -37,7 +37,7 @@ sign-off's; the others are the flow's.
    top_route_4c    trial    glob. rt.  -         -          -         218       -       -
    top_route_4d    de48a2b  tree       +9.8      0          -2.8      73        -       102,450 (die)
    top_route_4e    trial    tree       -13.2     -13        -38.7     252       -       -
-   top_route_4f    e61f87a  tree       +24.0     0          -20.5     18        -       102,556 (die)
+   top_route_4f    3d9316d  tree       +24.0     0          -20.5     18        -       102,556 (die)
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run

@@ -98,11 +98,11 @@ and are estimates.
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
 | Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b |
 | Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b |
-| Top setup at SS, 1.0 ns | slack >= 0 | +24.0 ps after the tree (top_route_4f, e61f87a); earlier floorplan: -1,088.9 ps on global-route parasitics, routed -656.3 ps unrepaired (sign-off) | top_route_4f, e61f87a; top_route_3r, top_route_3t, c52b965 |
-| Top hold at FF | slack >= 0 | -20.5 ps after the tree with 2,451 delay cells (top_route_4f, e61f87a); earlier floorplan routed, -407.6 ps unrepaired (sign-off) | top_route_4f, e61f87a; top_route_3t, c52b965 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +24.0 ps after the tree (top_route_4f, 3d9316d); earlier floorplan: -1,088.9 ps on global-route parasitics, routed -656.3 ps unrepaired (sign-off) | top_route_4f, 3d9316d; top_route_3r, top_route_3t, c52b965 |
+| Top hold at FF | slack >= 0 | -20.5 ps after the tree with 2,451 delay cells (top_route_4f, 3d9316d); earlier floorplan routed, -407.6 ps unrepaired (sign-off) | top_route_4f, 3d9316d; top_route_3t, c52b965 |
 | Flat timing, both levels | slack >= 0 | setup -1,311.3 ps (func SS), hold -234.3 ps (func FF), routed, unrepaired | flat timing check, top_route_2, 5b92b64 |
-| Global routing of the top | no overflow | 18 | top_route_4f, e61f87a |
-| Port registers at the mean clock arrival | within 50 ps | 9 of 1,137 over after the tree (placement estimate, top_route_4f, e61f87a); earlier floorplan routed, 646 of 1,136 over, 141.5 ps (sign-off) | top_route_4f, e61f87a; top_route_3t, c52b965 |
+| Global routing of the top | no overflow | 18 | top_route_4f, 3d9316d |
+| Port registers at the mean clock arrival | within 50 ps | 9 of 1,137 over after the tree (placement estimate, top_route_4f, 3d9316d); earlier floorplan routed, 646 of 1,136 over, 141.5 ps (sign-off) | top_route_4f, 3d9316d; top_route_3t, c52b965 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
 | Top cells | about 13,000 (plan) | 8,540 synthesized, 15,797 after the tree besides taps and macros | top_route_3, b9d4802 |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
