@@ -38,6 +38,7 @@ sign-off's; the others are the flow's.
    top_route_4d    de48a2b  tree       +9.8      0          -2.8      73        -       102,450 (die)
    top_route_4e    trial    tree       -13.2     -13        -38.7     252       -       -
    top_route_4f    3d9316d  tree       +24.0     0          -20.5     18        -       102,556 (die)
+   top_route_4g    trial    tree       +26.8     0          -45.5     38        -       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -70,7 +71,7 @@ and a full sign-off run (``--record``) in a scratch copy, with the router told
 to go on with the overflow and without the ECO stage; its figures are
 sign-off's (SIGNOFF OPEN, 22 checks passed), and its router left 29 shorts.
 
-Runs top_route_4a to 4f are recorded in top_route_4.rst: capture corridors
+Runs top_route_4a to 4g are recorded in top_route_4.rst: capture corridors
 and sample gates held beside their registers, judged at global routing in
 scratch copies. The flow stops at global routing on their overflow, so
 their slack figures are the tree stage's on placement estimates; runs 4b

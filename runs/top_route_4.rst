@@ -1,13 +1,13 @@
 ..
    ============================================================================
-   top_route_4.rst    Capture corridors: top global routes 4a to 4f
+   top_route_4.rst    Capture corridors: top global routes 4a to 4g
    ============================================================================
 
 ##############################
 Run top_route_4: corridors
 ##############################
 
-Runs top_route_4a to 4f take the committed floorplan of run top_route_3r
+Runs top_route_4a to 4g take the committed floorplan of run top_route_3r
 (global-route overflow 2,352) and change how the capture bits cross the
 column, each judged at global routing with fifteen congestion iterations
 unless said otherwise. All ran in scratch copies of the checkout, from the
@@ -67,6 +67,7 @@ Results
            56 to 104 (B)
    4f      corridors x 35.5 to 75 (A) and 120 to 160 (B),   18        613,200    1,962     2,451
            the kernel bus between them
+   4g      4f with SRAM A's corridor to x 82 um              38        629,302    1,961     2,271
    ======  ================================================  ========  =========  ========  ===========
 
 Run top_route_4a left 121 overflow: 45 in one gcell column at x 33 um over
@@ -106,9 +107,11 @@ the router's count for its 256 bits. After the tree: setup +24.0 ps, hold
 -20.5 ps on placement estimates, and 9 of the 1,137 port registers more
 than 50 ps from the mean. Hold repair stopped with -20.5 ps left
 (RSZ-0064), as it did in run top_route_4e with -38.7 ps. These are the committed corridors
-(commit given in runs.rst). Run top_route_4g widens SRAM A's corridor to x
-82 um, into the kernel bus's stretch, whose 106 nets use fewer than half of
-its tracks.
+(commit given in runs.rst). Run top_route_4g widened SRAM A's corridor to
+x 82 um, into the kernel bus's stretch, whose 106 nets use fewer than half
+of its tracks: the overflow rose to 38, again on SRAM A's corridor nets
+pushed west into the strip over tiles 0 and 1 and at the band's south-west
+corner, so it was not kept.
 
 For comparison, after the tree in run top_route_4d: setup +9.8 ps and hold -2.8 ps on
 placement estimates, 2,215 delay cells, and 31 of the 1,137 port registers
