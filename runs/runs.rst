@@ -39,6 +39,7 @@ sign-off's; the others are the flow's.
    top_route_4e    trial    tree       -13.2     -13        -38.7     252       -       -
    top_route_4f    3d9316d  tree       +24.0     0          -20.5     18        -       102,556 (die)
    top_route_4g    trial    tree       +26.8     0          -45.5     38        -       -
+   top_route_4t    de48a2b  GDS        -448.8    -26,230    -93.6     73        6       102,450 (die)
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -75,7 +76,10 @@ Runs top_route_4a to 4g are recorded in top_route_4.rst: capture corridors
 and sample gates held beside their registers, judged at global routing in
 scratch copies. The flow stops at global routing on their overflow, so
 their slack figures are the tree stage's on placement estimates; runs 4b
-and 4c share run 4a's tree.
+and 4c share run 4a's tree. Run top_route_4t is run 4d's global route taken
+through detailed routing, GDS and sign-off in a scratch copy with the router
+told to go on and without the ECO stage; its figures are sign-off's
+(SIGNOFF FAIL, 20 passed), and its router left 10 shorts.
 
 Each run's record in this folder carries the run's name, and the trial
 synthesis that set the tap count has its own. Run tile_route_2 is the tile

@@ -129,3 +129,68 @@ the hold repair's own message counts fewer in some runs (837 in run
 top_route_4f), so it is not used here. The count stays between 2,215 and
 2,877 in every run: the port registers' hold needs, not the floorplan, set
 it.
+
+Trial route of run top_route_4d
+===============================
+
+The global route of run top_route_4d (73 overflow, commit de48a2b) was
+taken through detailed routing, fill, GDS and a full sign-off run
+(``--record``) in a scratch copy, with the router told to go on with the
+overflow and the final stage taking the routed database without the ECO
+stage (run top_route_4t). It was started before run top_route_4f had
+finished, so it shows the corridors west of the kernel bus, not the
+committed ones. Detailed routing took 34 minutes and left 10 shorts, all on
+M6 at the tiles' west edge (x 6 to 8 um, tiles 1, 2, 3 and 6), on corridor
+and repeater nets that the global router had pushed into the west strip:
+such a net must cross the tile's edge on M6 to reach its M7 track, where
+the tile's own M6 lies. These are the gcells of no capacity at the west
+edge in the congestion report, so the 18 left in run top_route_4f are of
+the same kind.
+
+.. table:: Sign-off of the trial routes
+
+   ================================  ======================  ======================
+   Item                              top_route_3t            top_route_4t
+   ================================  ======================  ======================
+   Global route overflow             2,352                   73
+   Router shorts                     29                      10
+   Setup WNS at SS                   -656.3 ps               -448.8 ps
+   Hold WNS at FF                    -407.6 ps               -93.6 ps
+   Output hold at FF                 -51.3 ps (dac_data)     -55.2 ps (dac_data)
+   Port-register skew at SS          141.5 ps, 646 over      131.8 ps, 489 over
+   Clock-pin slew at TT              233.7 ps, 2 pins        208.1 ps, 10 pins
+   Slew violations at SS             649                     741
+   Static IR drop                    1.84%                   2.12% (fails 2.0%)
+   DRC markers                       6 (M6.AUX.3)            6 (M6.AUX.3)
+   LVS                               1 short                 2 shorts
+   Verdict                           SIGNOFF OPEN, 22 passed SIGNOFF FAIL, 20 passed
+   ================================  ======================  ======================
+
+Both routes are unrepaired after routing. The worst setup path now runs
+from a valid-register copy through the sample gates and SRAM B's corridor
+to a capture register (159 endpoints miss at SS), and the worst slews are
+on corridor repeaters (0.98 ns at ``wire1355``). The IR drop peak moved to
+the corridor repeaters in the channel between tiles 8 and 9 at x 71 um
+(14.8 mV), where about a thousand corridor and repeater cells now stand in
+the channels' rows, which the top's grid feeds only through the rails.
+
+Sign-off failed ``ir`` and ``levels`` and left routing, DRC, LVS, slack,
+clocks and electrical open. The ``levels`` failure and a power of 39.9 mW
+(192.5 mW in run top_route_3t) have one cause in the scratch copy: the tile
+had no sign-off run of its own there, so sign-off neither found the tile's
+GDS judged nor added the tiles' power. The IR drop was therefore computed
+without the tiles' current, and would read higher with it. These figures
+were not written to runs/signoff.csv, which keeps run top_route_3t's. The 6
+DRC markers and both LVS shorts (VDD and VSS to signal nets) lie at the
+router's shorts.
+
+Clock arrivals were compared between the tree's placement estimate and the
+extracted route for every port and capture register (SS): the input
+registers' mean rose from 527.4 to 633.6 ps and its spread from 19.9 to
+39.6 ps, the DAC registers' from 546.4 to 595.0 ps (25.3 to 42.4 ps), and
+the capture registers' from 537.5 to 725.4 ps (21.6 to 68.1 ps). The tree
+is balanced on an estimate that the routed clock nets do not keep, which is
+why port-register skew passes after the tree (31 registers over) and fails
+after routing (489 over).
+
+The layout picture of run top_route_4t is top_route_4t.png.

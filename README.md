@@ -10,7 +10,7 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level routed, tile 0 at the north (run top_route_2)](runs/top_route_2.png)
+![Top level routed, tile 0 at the north (trial route top_route_4t)](runs/top_route_4t.png)
 
 ## Status
 
@@ -19,10 +19,12 @@ in SIGNOFF PASS (run tile_route_2). The top does not yet route cleanly. Its
 flow stops at global routing when overflow is left, and the current
 floorplan, with a routing corridor for each capture SRAM's bits, leaves 18
 (run top_route_4f, from 2,352 in run top_route_3r). The last routed top
-(run top_route_3t, on the floorplan before the corridors, taken on through
-detailed routing and sign-off in a scratch copy without the ECO stage) gave
-SIGNOFF OPEN with 22 checks passed: routing, DRC, LVS, slack, clocks and
-electrical are open, each with its row in `signoff/pending`.
+(run top_route_4t: the corridors of run top_route_4d, 73 overflow, taken on
+through detailed routing and sign-off in a scratch copy without the ECO
+stage) gave SIGNOFF FAIL with 20 checks passed: IR drop failed (2.12%
+against 2.0%), `levels` failed only because the scratch copy had no tile
+sign-off run, and routing, DRC, LVS, slack, clocks and electrical are open,
+each with its row in `signoff/pending`.
 
 Closed since run top_route_2:
 
@@ -60,11 +62,18 @@ Open:
   (RSZ-0064). The port registers need about one each by design. After the
   tree, 9 port registers lie more than 50 ps from the mean on placement
   estimates.
-- The trial route is unrepaired after routing: setup -656.3 ps, hold
-  -407.6 ps (SRAM B's clock chain arrives late), 649 slew violations,
-  port-register skew 141.5 ps, 29 router shorts, 6 DRC markers and one LVS
-  short. The ECO stage has not been run on a routed top, and the own checks
-  and flat timing were not run on this route.
+- The trial route is unrepaired after routing: setup -448.8 ps, hold
+  -93.6 ps, DAC output hold -55.2 ps, 741 slew violations (corridor
+  repeaters), 10 router shorts on M6 at the tiles' west edge, 6 DRC markers
+  and two LVS shorts there, and a static IR drop of 2.12% at the corridor
+  repeaters in a channel (run top_route_4t). The ECO stage has not been run
+  on a routed top, and the own checks and flat timing were not run on this
+  route.
+- The clock tree is balanced on a placement estimate that the routed clock
+  nets do not keep: routed arrivals at the port and capture registers are
+  50 to 190 ps later and twice as spread, so port-register skew passes
+  after the tree (31 over) and fails after routing (131.8 ps, 489 of 1,136
+  over; run top_route_4t).
 - `make signoff` has not been run end to end in one clean checkout, and
   release 1.0 has not been made.
 
@@ -98,11 +107,11 @@ and are estimates.
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
 | Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b |
 | Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b |
-| Top setup at SS, 1.0 ns | slack >= 0 | +24.0 ps after the tree (top_route_4f, 3d9316d); earlier floorplan: -1,088.9 ps on global-route parasitics, routed -656.3 ps unrepaired (sign-off) | top_route_4f, 3d9316d; top_route_3r, top_route_3t, c52b965 |
-| Top hold at FF | slack >= 0 | -20.5 ps after the tree with 2,451 delay cells (top_route_4f, 3d9316d); earlier floorplan routed, -407.6 ps unrepaired (sign-off) | top_route_4f, 3d9316d; top_route_3t, c52b965 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +24.0 ps after the tree (top_route_4f, 3d9316d); routed, -448.8 ps unrepaired (sign-off, top_route_4t, de48a2b) | top_route_4f, 3d9316d; top_route_4t, de48a2b |
+| Top hold at FF | slack >= 0 | -20.5 ps after the tree with 2,451 delay cells (top_route_4f, 3d9316d); routed, -93.6 ps unrepaired (sign-off, top_route_4t, de48a2b) | top_route_4f, 3d9316d; top_route_4t, de48a2b |
 | Flat timing, both levels | slack >= 0 | setup -1,311.3 ps (func SS), hold -234.3 ps (func FF), routed, unrepaired | flat timing check, top_route_2, 5b92b64 |
 | Global routing of the top | no overflow | 18 | top_route_4f, 3d9316d |
-| Port registers at the mean clock arrival | within 50 ps | 9 of 1,137 over after the tree (placement estimate, top_route_4f, 3d9316d); earlier floorplan routed, 646 of 1,136 over, 141.5 ps (sign-off) | top_route_4f, 3d9316d; top_route_3t, c52b965 |
+| Port registers at the mean clock arrival | within 50 ps | 9 of 1,137 over after the tree (placement estimate, top_route_4f, 3d9316d); routed, 489 of 1,136 over, 131.8 ps (sign-off, top_route_4t, de48a2b) | top_route_4f, 3d9316d; top_route_4t, de48a2b |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
 | Top cells | about 13,000 (plan) | 8,540 synthesized, 15,797 after the tree besides taps and macros | top_route_3, b9d4802 |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
@@ -111,8 +120,8 @@ and are estimates.
 | SLVT share | at most 32% per level | tile 1.8%; top 8.4% after the tree | tile_route_2, 01e950b; top_route_3r, c52b965 |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.84% (sign-off, routed) | tile_route_2, 01e950b; top_route_3t, c52b965 |
-| DRC, LVS | clean | tile: both passed; top: 6 DRC markers, LVS with 1 short, both at the router's 29 shorts | tile_route_2, 01e950b; top_route_3t, c52b965 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 2.12% without the tiles' current (sign-off, routed; 1.84% with it before the corridors, top_route_3t, c52b965) | tile_route_2, 01e950b; top_route_4t, de48a2b |
+| DRC, LVS | clean | tile: both passed; top: 6 DRC markers, LVS with 2 shorts, both at the router's 10 shorts | tile_route_2, 01e950b; top_route_4t, de48a2b |
 | Power, workload at TT | (reported) | top 192.5 mW | top_route_3t, c52b965 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | sign-off coverage, CI at cc5417f |
 | Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, CI at cc5417f |
