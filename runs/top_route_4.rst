@@ -193,4 +193,14 @@ is balanced on an estimate that the routed clock nets do not keep, which is
 why port-register skew passes after the tree (31 registers over) and fails
 after routing (489 over).
 
+The ECO stage (flow/eco.tcl) was then run once on run top_route_4t's routed
+database in the same scratch copy, the first time on a routed top. It
+extracted the wires, and its design repair found 646 slew violations and
+repaired them, but its setup repair stopped at once with GRT-0703 ("No
+segment was found in the routing that connects to the pin position"), on
+the incremental global route that the stage starts ahead of any edit. No
+8_eco database was written. The cause has not been found; the trap noted
+for detailed routing in an ECO (DRT-1231, a pin without access) is of a
+different stage.
+
 The layout picture of run top_route_4t is top_route_4t.png.

@@ -55,7 +55,7 @@ Open:
 - Global routing of the top: 18 overflow, all on SRAM A's corridor nets
   that the router pushes west into the strip over tiles 0 and 1, because it
   counts about 5.3 M7 tracks a micron over the tiles and SRAM A's corridor
-  holds about 210 for 256 bits (run top_route_4f). Six corridor runs and
+  holds about 210 for 256 bits (run top_route_4f). Seven corridor runs and
   five floorplans before them are recorded in `runs/`.
 - Hold repair after the tree adds 2,451 delay cells (run top_route_4f)
   against a target of a few hundred, and stops with -20.5 ps left
@@ -66,9 +66,10 @@ Open:
   -93.6 ps, DAC output hold -55.2 ps, 741 slew violations (corridor
   repeaters), 10 router shorts on M6 at the tiles' west edge, 6 DRC markers
   and two LVS shorts there, and a static IR drop of 2.12% at the corridor
-  repeaters in a channel (run top_route_4t). The ECO stage has not been run
-  on a routed top, and the own checks and flat timing were not run on this
-  route.
+  repeaters in a channel (run top_route_4t). The ECO stage, run once on that
+  routed database, stopped in its setup repair with GRT-0703 on the
+  incremental global route; the own checks and flat timing were not run on
+  this route.
 - The clock tree is balanced on a placement estimate that the routed clock
   nets do not keep: routed arrivals at the port and capture registers are
   50 to 190 ps later and twice as spread, so port-register skew passes
