@@ -48,6 +48,82 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 
 # ------------------------------------------------------------------------------
+# Relays on long tree nets
+# ------------------------------------------------------------------------------
+
+# A tree buffer whose sinks lie far from it drives them over one long wire.
+# In run top_route_5d one buffer in the channel between tiles 1 and 2 drove
+# 17 leaf buffers and 13 capture registers over 90 um into SRAM A's channel:
+# 275.6 ps of clock slew at TT at those registers and 8 slew misses at the
+# leaf buffers' inputs. A level that names clock_relay_distance_um gives
+# each tree net whose sinks' centre lies further than that from its driver
+# and that has at least clock_relay_min_sinks sinks, none of them a macro,
+# a relay buffer at the centre of its sinks beyond half that distance, which
+# then drives them. The tree's own balance of those sinks is then measured
+# again by the steps below (SRAM branches, port registers, hold repair).
+if {[info exists clock_relay_distance_um]} {
+    set relay_master [[ord::get_db] findMaster $clock_root_buffer]
+    set relay_micron [$block getDbUnitsPerMicron]
+    set relays 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set sinks {}
+        set sum_x 0.0
+        set sum_y 0.0
+        set macro_sink 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_sink 1
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        # The macro tree, balanced to the tiles' insertion delay, and nets
+        # with few sinks keep their wires.
+        if {$macro_sink || [llength $sinks] < $clock_relay_min_sinks} continue
+        set centre_x [expr {$sum_x / [llength $sinks]}]
+        set centre_y [expr {$sum_y / [llength $sinks]}]
+        set reach [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($relay_micron)}]
+        if {$reach <= $clock_relay_distance_um} continue
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($relay_micron) > $clock_relay_distance_um / 2.0} {
+                lappend far $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        set relay_x [expr {int($sum_x / [llength $far])}]
+        set relay_y [expr {int($sum_y / [llength $far])}]
+        incr relays
+        set relay  [odb::dbInst_create $block $relay_master clkbuf_relay_$relays]
+        set output [odb::dbNet_create $block clknet_relay_$relays]
+        $output setSigType CLOCK
+        $relay setLocation $relay_x $relay_y
+        $relay setPlacementStatus PLACED
+        [$relay findITerm A] connect $net
+        [$relay findITerm Y] connect $output
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        utl::info FLW 64 [format "cts: relay clkbuf_relay_%d on %s at (%.1f, %.1f) um drives %d of its %d sinks, whose centre lay %.1f um from the driver" \
+            $relays [$net getName] [expr {$relay_x / double($relay_micron)}] [expr {$relay_y / double($relay_micron)}] \
+            [llength $far] [llength $sinks] $reach]
+    }
+    global_connect
+}
+
+# ------------------------------------------------------------------------------
 # SRAMs on the register tree
 # ------------------------------------------------------------------------------
 

@@ -88,7 +88,45 @@ repair_timing -setup -setup_margin $route_margin_ps -repair_tns 100 -skip_buffer
 if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
 }
+# Hold into a hardened block reads worse on the flat netlist than through
+# the block's timing model. A level that names such a margin repairs the
+# paths into the blocks' pins to that much more: their clock pins take the
+# SDC's hold uncertainty plus the margin, which replaces the clock's own
+# uncertainty there. The uncertainty is set for repair only; sign-off reads
+# the SDC alone.
+if {[info exists block_hold_margin_ps]} {
+    set sdc_file [open $func_sdc]
+    set sdc_text [read $sdc_file]
+    close $sdc_file
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
+        utl::error FLW 82 "eco: no hold uncertainty in $func_sdc"
+    }
+    set block_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $block_hold_masters} {
+            lappend block_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
+        }
+    }
+    if {![llength $block_clock_pins]} {
+        utl::error FLW 83 "eco: no instance of $block_hold_masters"
+    }
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $block_hold_margin_ps}] $block_clock_pins
+    utl::info FLW 84 [format "eco: hold into %d block clock pins repaired with %.1f ps of uncertainty" \
+        [llength $block_clock_pins] [expr {$sdc_hold_uncertainty + $block_hold_margin_ps}]]
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[info exists block_hold_margin_ps]} {
+    set block_inputs {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $block_clock_pins] -filter "direction == input"] {
+        if {[get_name $pin] ne $macro_clock_pin} {
+            lappend block_inputs $pin
+        }
+    }
+    write_report eco.blocks.rpt {
+        report_checks -path_delay min -scenes ff -to $block_inputs -group_path_count 5 -fields {slew cap} -digits 1
+    }
+    unset_clock_uncertainty -hold $block_clock_pins
+}
 repair_design -slew_margin $slew_margin_pct {*}$wire_options
 
 # Cells that kept their master stay where they are routed; new and resized

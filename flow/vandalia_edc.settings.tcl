@@ -198,6 +198,14 @@ set route_balance_leaves    0
 # deepen a tree that is already balanced to the tiles' insertion delay.
 set tree_buffer_distance 80
 
+# A tree net of at least four sinks whose sinks' centre lies more than
+# 60 um from its driver gets a relay buffer among its far sinks (cts.tcl):
+# the 90 um net into SRAM A's channel read 275.6 ps of clock-pin slew at TT
+# (run top_route_5d). Bounding every clock wire at 60 um instead
+# unbalanced the tree (run top_route_5f).
+set clock_relay_distance_um 60
+set clock_relay_min_sinks   4
+
 # Leaf clusters of at most 10 registers within 15 um. With 16 within 25 um,
 # 133 port registers stayed more than 50 ps from the mean after the tree,
 # against 12 with the smaller clusters (run top_route_3).
@@ -207,6 +215,14 @@ set tree_cluster_span    15
 set tree_margin_ps       20
 set route_margin_ps      10
 set hold_margin_ps       10
+
+# Hold into the tiles read 7.9 ps worse on the flat netlist than through the
+# tile's timing model (flat timing of run top_route_5d: -7.2 ps at FF into
+# tile 0's mapper register intensity[3], +0.7 ps through the model), and
+# -3.4 ps flat on tile-to-tile links. The ECO stage repairs the paths into
+# the tiles' pins with 8 ps more (eco.tcl).
+set block_hold_masters   {edc_tile}
+set block_hold_margin_ps 8
 
 # Hold repair may add buffers for up to 35% of the cells, about 4,500.
 # Before repair the tree leaves 1,256 hold endpoints at FF: 482 input
