@@ -91,7 +91,7 @@ build/$(1)/8_route.odb: build/$(1)/stamps/route
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/8_route.log flow/detail_route.tcl
 
 build/$(1)/stamps/eco: FORCE build/$(1)/8_route.odb
-	@$(STAMP) $$@ build/$(1)/8_route.odb flow/eco.tcl flow/$(1).settings.tcl $(COMMON) $(3)
+	@$(STAMP) $$@ build/$(1)/8_route.odb flow/eco.tcl flow/$(1).settings.tcl $(wildcard flow/$(1).eco.tcl) $(COMMON) $(3)
 
 build/$(1)/8_eco.odb: build/$(1)/stamps/eco
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/8_eco.log flow/eco.tcl

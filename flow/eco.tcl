@@ -3,6 +3,10 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/clock_balance.tcl
+if {[file exists flow/$level.eco.tcl]} {
+    source flow/$level.eco.tcl
+}
 load_stage 8_route.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -63,13 +67,175 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers on the extracted wires
+# ------------------------------------------------------------------------------
+
+# The port registers are balanced a last time on the routed clock nets: after
+# the balance on global-route parasitics, sign-off found 81 port registers
+# beyond 50 ps of the mean (run top_route_6a). A moved register's clock pin
+# is routed again with every other net below; until then the timer reads
+# its new leaf's extracted wire without it.
+proc eco_parasitics {} {
+    global build_dir
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/8_route.spef
+    }
+}
+# Then a leaf whose port registers all come early is delayed by a chain of
+# buffers ahead of its leaf buffer: sign-off found the DAC registers of run
+# top_route_6a up to 74.8 ps ahead of the mean, on leaves with no later leaf
+# within reach, and 27 of them missed output hold. The chain's length is
+# set from the delay of its first buffer, from its input to the leaf
+# buffer's, so that the leaf's earliest port register reaches its band and
+# its latest stays inside it at the slow corner. The extracted wire of the
+# leaf's parent net no longer reaches the moved pin, so the timer's
+# latencies of a delayed leaf read early until the ECO's reroute, and the
+# chain is not measured again.
+proc leaf_port_offsets {bands latencies means} {
+    set found {}
+    dict for {pin band} $bands {
+        if {![dict exists $latencies $pin]} continue
+        set net [[dict get $::latency_iterms $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+        lassign $band centre half
+        dict lappend found [$net getName] [list [expr {[dict get $latencies $pin ss] - [dict get $means ss]}] $centre $half]
+    }
+    return $found
+}
+
+proc leaf_mean_offset {entries} {
+    set sum 0.0
+    foreach entry $entries {
+        set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    return [expr {$sum / [llength $entries]}]
+}
+
+proc pad_leaf {block leaf count master} {
+    global pad_count
+    set input [$leaf findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    lassign [$leaf getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        incr pad_count
+        set buffer [odb::dbInst_create $block $master clkbuf_pad_$pad_count]
+        set output [odb::dbNet_create $block clknet_pad_$pad_count]
+        $output setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $output
+        set previous $output
+    }
+    $input connect $previous
+}
+
+proc pad_early_leaves {stage remeasure} {
+    global port_register_window_ps port_input_lead_ps clock_pad_buffer clock_pad_min_ps clock_pad_max pad_count
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $clock_pad_buffer]
+    set pad_count 0
+    set bands {}
+    foreach pin [port_register_pins output] {
+        dict set bands $pin [list 0.0 $port_register_window_ps]
+    }
+    foreach pin [port_register_pins input] {
+        dict set bands $pin [list [expr {-$port_input_lead_ps / 2.0}] [expr {$port_input_lead_ps / 2.0}]]
+    }
+    set latencies [register_latencies]
+    set means     [latency_means $latencies]
+    set offsets   [leaf_port_offsets $bands $latencies $means]
+
+    # The shift wanted by each early leaf at the slow corner
+    set wanted {}
+    dict for {name entries} $offsets {
+        set need -1e9
+        set room 1e9
+        foreach entry $entries {
+            lassign $entry offset centre half
+            set need [expr {max($need, $centre - $half - $offset)}]
+            set room [expr {min($room, $centre + $half - $offset)}]
+        }
+        set shift [expr {min($need, $room)}]
+        if {$shift >= $clock_pad_min_ps} {
+            dict set wanted $name [list $shift [leaf_mean_offset $entries]]
+        }
+    }
+    if {![dict size $wanted]} {
+        utl::info FLW 85 "$stage: no leaf of port registers is early"
+        return
+    }
+
+    # One buffer on each, measured, then the rest of each chain
+    dict for {name entry} $wanted {
+        pad_leaf $block [[[$block findNet $name] getFirstOutput] getInst] 1 $master
+    }
+    uplevel #0 $remeasure
+    set total 0
+    dict for {name entry} $wanted {
+        lassign $entry shift before
+        set leaf [[[$block findNet $name] getFirstOutput] getInst]
+        set pad  [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+        set step [expr {[get_property [get_pins [$leaf getName]/A] arrival_max_rise] - [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+        set count 1
+        if {$step > 1.0} {
+            set count [expr {min($clock_pad_max, max(1, int(round($shift / $step))))}]
+        }
+        if {$count > 1} {
+            pad_leaf $block [[[$block findNet $name] getFirstOutput] getInst] [expr {$count - 1}] $master
+        }
+        incr total $count
+        utl::info FLW 86 [format "%s: leaf %s %.1f ps early at SS, %d pad buffers of %.1f ps" $stage $name $shift $count $step]
+    }
+    utl::info FLW 87 [format "%s: %d early leaves delayed by %d pad buffers" $stage [dict size $wanted] $total]
+}
+
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# The global router is started in incremental mode ahead of any edit, so
+# The global router is started in incremental mode ahead of repair, so
 # that it keeps the routed nets' guides and takes up only the changed ones.
+# The port-register moves and leaf delays come first, so that repair sees
+# them. They are made before the incremental router starts, whose start
+# would otherwise leave the timer's parasitics in a state that repair
+# refuses (EST-0104), and each net they changed is disconnected from one
+# pin and connected again once it has started, so that the router gives it
+# a new guide.
+if {[info exists port_register_window_ps] && [info exists eco_balance_ports] && $eco_balance_ports} {
+    balance_port_registers eco eco_parasitics
+}
+if {[info exists port_register_window_ps] && [info exists clock_pad_buffer]} {
+    pad_early_leaves eco eco_parasitics
+}
+set clock_edits {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_snapshot $net]} {
+        lappend clock_edits $net
+    }
+}
+
 set_global_route_layers
 global_route -start_incremental
+foreach net $clock_edits {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+utl::info FLW 88 "eco: [llength $clock_edits] nets changed by the clock edits"
+# Repair refuses the edited nets' parasitics (EST-0104) until they are
+# estimated again.
+if {[llength $clock_edits]} {
+    eco_parasitics
+}
 
 # Long wires get repeaters whatever their slew, since timing repair could not
 # buffer a wire between two tiles' pins (RSZ-0075).
