@@ -200,40 +200,27 @@ proc pad_early_leaves {stage remeasure} {
 
 # The global router is started in incremental mode ahead of repair, so
 # that it keeps the routed nets' guides and takes up only the changed ones.
+set_global_route_layers
+global_route -start_incremental
+
 # The port-register moves and leaf delays come first, so that repair sees
-# them. They are made before the incremental router starts, whose start
-# would otherwise leave the timer's parasitics in a state that repair
-# refuses (EST-0104), and each net they changed is disconnected from one
-# pin and connected again once it has started, so that the router gives it
-# a new guide.
+# them, inside the incremental route as on the global routes
+# (global_route.tcl), so that the router gives each changed net a new
+# guide. Made ahead of the incremental start, each changed net then
+# disconnected from one pin and connected again, nine leaf buffers' outputs
+# were left off their nets' guides and detailed routing stopped (DRT-0222,
+# run top_route_6d). Repair refuses the edited nets'
+# parasitics (EST-0104) until they are estimated again.
+set clock_edits 0
 if {[info exists port_register_window_ps] && [info exists eco_balance_ports] && $eco_balance_ports} {
     balance_port_registers eco eco_parasitics
+    set clock_edits 1
 }
 if {[info exists port_register_window_ps] && [info exists clock_pad_buffer]} {
     pad_early_leaves eco eco_parasitics
+    set clock_edits 1
 }
-set clock_edits {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_snapshot $net]} {
-        lappend clock_edits $net
-    }
-}
-
-set_global_route_layers
-global_route -start_incremental
-foreach net $clock_edits {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-utl::info FLW 88 "eco: [llength $clock_edits] nets changed by the clock edits"
-# Repair refuses the edited nets' parasitics (EST-0104) until they are
-# estimated again.
-if {[llength $clock_edits]} {
+if {$clock_edits} {
     eco_parasitics
 }
 
