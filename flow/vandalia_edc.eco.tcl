@@ -16,3 +16,11 @@ set eco_balance_ports       1
 set clock_pad_buffer        BUFx4f_ASAP7_75t_L
 set clock_pad_min_ps        8
 set clock_pad_max           6
+
+# Setup is repaired 40 ps inside the limit and slew 20% inside it, because
+# the ECO's full reroute took up to 29 ps from the repaired setup slack
+# (run top_route_6c: +13.6 ps on the extracted wires before the reroute,
+# -15.3 ps at sign-off, from pkt_out_ready into the packet unit's output
+# registers) and left 12 pins up to 16% over the slew limit.
+set route_margin_ps         40
+set slew_margin_pct         20
