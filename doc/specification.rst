@@ -422,12 +422,14 @@ derived in the following table.
    ==========================================  =======  ===========  ==========
 
 The plan gave the top about 13,000 cells besides its three SRAMs, and the
-block about 16 x 24,000 + 13,000 = 397,000 placed cells. The top synthesizes
-to 8,540 cells, because its logic is the port registers, the packet unit,
-the trainer and the SRAM access, with no arithmetic of the datapath. After
-placement, the tree and hold repair it holds 15,797 cells besides its 8,983
-tap cells and its macros (run top_route_3), of which 6,901 are repair and
-hold buffers. No logic was added or removed to meet the estimate.
+block about 16 x 24,000 + 13,000 = 397,000 placed cells. The measured size
+replaces the plan's: the top synthesizes to 8,521 cells, because its logic
+is the port registers, the packet unit, the trainer and the SRAM access,
+with no arithmetic of the datapath, and its final database holds 16,103
+cells besides taps, fill and macros, of which the rest are repair, clock
+and hold buffers (release run release_1_0). The block then holds about
+16 x 24,200 + 16,100 = 403,000 placed cells. No logic was added or removed
+to meet the estimate.
 
 10.2 Outline
 ------------
@@ -652,12 +654,13 @@ drops at the TT supply of 0.70 V.
 The top grid reaches the tile supply pins through M7. The top's own rows in the
 band, the strips and the channels get followpin rails on M1 and M2, which the
 M7 straps (21 pairs at a pitch of 12.44 um) feed where they cross them. The
-drop peaks where the band's lowest rows end against SRAM B's west edge, 8 um
-from the nearest pair, among the capture corridor's band buffers and three
-tree buffers: 2.25% (VDD) and 2.92% (VSS) (run top_route_5c), over the
-top's share. An extra pair beside that edge was tried (runs top_route_5g and
-5h) and is not part of the grid, because the ECO stage's incremental global
-route did not end in either run; this is open. M5 and M6 straps over each
+drop peaks where repeaters or tree buffers cluster, and the place moves with
+the placement: in run top_route_5d it was where the band's lowest rows end
+against SRAM B's west edge (2.29% VDD, 2.92% VSS); in runs top_route_6a, 6c
+and 6f and the release run, with the same grid, the peak stayed under 2.0%
+(release run: 1.54% VDD, 1.87% VSS; run 6a: 1.92% in a cluster of repeaters
+in the channel between tiles 4 and 5). An extra M7 pair beside SRAM B was
+tried in runs top_route_5g and 5h and is not part of the grid. M5 and M6 straps over each
 SRAM reach its M4 supply pins.
 The IR analysis counts 4 mW for each 64x256 SRAM and 3 mW for the 128x64
 SRAM.
@@ -683,6 +686,22 @@ placement estimate by a spread of 68 ps and from the global routes' by
 buffer 130 um away, whose registers came 60 ps late on the global routes
 (run top_route_5c).
 
+A tree net of at least four sinks, none of them a tile, whose sinks' centre
+lies more than 60 um from its driver gets a relay buffer at the centre of its
+far sinks, which then drives them. One tree buffer in the channel between
+tiles 1 and 2 drove 17 leaf buffers and 13 capture registers over 90 um
+(run top_route_5d, 275.6 ps of clock-pin slew at TT). On run top_route_6a's
+placement the relays left 26 hold buffers to the tree's repair against
+2,349 without them, and no leaf input over the slew limit on global-route
+parasitics (trial top_route_6b).
+
+In the ECO stage the port registers are balanced a last time on the
+extracted wires, and a leaf whose port registers all come at least 8 ps
+before their band at SS is delayed by a chain of up to six buffers ahead of
+its leaf buffer, its length set from the measured delay of its first
+buffer. Without these, sign-off found DAC registers up to 74.8 ps ahead of
+the mean on leaves with no later leaf within reach (run top_route_6a).
+
 Each SRAM is clocked 100 ps ahead of the earliest register that drives its
 inputs, measured at SS, by a buffer chain of its own. The SRAM models want 50 ps of setup and hold, so
 the lead lets the registers beside the SRAM meet its hold time with their
@@ -694,8 +713,8 @@ The port registers need about one hold buffer each by design, because the
 inputs have no minimum delay and the tile inputs must change at least 40 ps
 after the mean arrival, which together fix about 1,000 buffers. The rest
 come from port registers on leaves that arrive up to 60 ps after the mean,
-which the tree does not yet avoid. In run top_route_5d the tree's hold repair
-reported 762 buffers, and the ECO stage added 191 on the extracted wires.
+which the tree does not yet avoid. In the release run the tree's hold repair
+added 1,076 buffers and the ECO stage 88 on the extracted wires.
 
 10.9 Timing Budgets
 -------------------
@@ -737,7 +756,10 @@ window inside the tile cannot hold both setup and hold on its port paths, so
 every tile input changes no earlier than 40 ps after the mean clock arrival,
 and the kernel bus and ``krn_swap`` no earlier than 100 ps, because the shadow
 registers' clock branch runs late. The top meets these floors with its own
-clock-to-output and hold repair.
+clock-to-output and hold repair. Its ECO stage repairs hold into the tiles'
+pins with 8 ps more than elsewhere, because flat timing read hold into tile
+0 7.9 ps worse than the tile's timing model did (run top_route_5d: -7.2 ps
+flat, +0.7 ps through the model).
 
 11. Cell Limits
 ===============

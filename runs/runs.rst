@@ -48,6 +48,13 @@ sign-off's; the others are the flow's.
    top_route_5f    trial    tree       -         -          -         -         -       -
    top_route_5g    trial    ECO        -0.9      -2         -57.8     0         0       -
    top_route_5h    trial    ECO        +3.1      0          -45.4     0         0       -
+   top_route_6a    2b23194  GDS        -8.4      -28        -4.8      0         0       102,453 (die)
+   top_route_6b    trial    glob. rt.  -         -          -         0         -       -
+   top_route_6c    c1e20af  GDS        -15.3     -46        passed    0         -       -
+   top_route_6d    1917a1f  ECO        stopped   -          -         0         -       -
+   top_route_6e    1636f97  ECO        +13.6     0          +9.3      0         -       -
+   top_route_6f    5ee4a2d  GDS        -10.7     -24        -6.7      0         0       102,425 (die)
+   release_1_0     5ee4a2d  GDS        +4.5      0          -4.4      0         0       102,366 (die)
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -98,6 +105,16 @@ in full; runs 5g's and 5h's figures are their ECO's before repair, since
 that stage was stopped. DRC there counts the
 detailed router's violations, and sign-off's deck where the run was signed
 off.
+
+Runs top_route_6a to 6f and the release run release_1_0 are recorded in
+top_route_6.rst. Each ran ``make signoff`` in a clean clone; runs 6d to 6f
+took the tile and the top's stages up to detailed routing from run 6c's
+build and ran the ECO stage and what follows, while the release run built
+everything from an empty build folder. Their figures are sign-off's, but
+for run 6c, whose sign-off was stopped before its DRC (DRC column empty,
+hold passed at every corner), and runs 6d and 6e, whose ECO stages were
+stopped; run 6e's figures are its ECO's after repair on the extracted
+wires, before the reroute.
 
 Each run's record in this folder carries the run's name, and the trial
 synthesis that set the tap count has its own. Run tile_route_2 is the tile

@@ -10,22 +10,16 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level routed, tile 0 at the north (run top_route_5d)](runs/top_route_5d.png)
+![Top level routed, tile 0 at the north (release run release_1_0)](runs/release_1_0.png)
 
 ## Status
 
-The block is **not signed off**. The tile signs off: its sign-off run ended
-in SIGNOFF PASS (run tile_route_2). The top now routes: global routing ends
-with no overflow, detailed routing and the ECO stage with no violation, and
-its sign-off run (run top_route_5d, the committed flow run in a scratch copy)
-passes routing, DRC, LVS and slack; its verdict read SIGNOFF FAIL only
-because the pending rows for those four checks had nothing left under
-them, and those rows are now removed. Open at the top, each with its row in
-`signoff/pending`: static IR drop (2.29% VDD and 2.92% VSS against 2.0%, at
-the end of the band's lowest rows against SRAM B), port-register skew
-(50.3 ps against 50, 4 registers over), clock-pin slew (275.6 ps against 60
-at 13 pins) and 8 slew violations, both on one 90 um tree net into SRAM A's
-capture channel, and flat timing.
+The block is **not signed off**; release 1.0 delivers it with its open
+items listed (doc/release_notes.rst). The release run (release_1_0, commit
+5ee4a2d) was `make signoff` and then `make handoff` in a clean clone with
+an empty build folder. The tile signed off there (SIGNOFF PASS, 26 checks).
+The top's sign-off read SIGNOFF FAIL with 24 checks passed: the rows for IR drop and electrical had nothing left under them (both passed) and are now removed, slack failed on one hold path of 4.4 ps, and clocks stayed open. `signoff run --release` read SIGNOFF PASS for the tile and {TOP_RELEASE} for the top. Open at the top, each with its
+row in `signoff/pending`: port-register skew (68.7 ps at SS against 50, 4 registers over), one scan hold path (-4.4 ps at FF), and flat timing.
 
 Closed since run top_route_2:
 
@@ -54,37 +48,38 @@ Closed since run top_route_2:
   about 42% of its tracks, so M7 keeps no reserve (18 overflow to 0, a
   fifth less wire; runs/top_route_5.rst).
 - The ECO stage runs on the routed top: setup repair skips buffer removal
-  (GRT-0703), and every net is routed again on its guides. Setup +9.4 ps
-  and hold +0.7 ps after it, with 191 hold buffers (run top_route_5d).
-- Port registers are balanced again on global-route parasitics, whole
-  leaves at the tree and single registers after global routing: skew from
-  131.8 ps (489 over) to 50.3 ps (4 over).
+  (GRT-0703), and every net is routed again on its guides.
+- Long tree nets get a relay buffer among their far sinks at the tree
+  (runs/top_route_6.rst). The 90 um net into SRAM A's channel that read
+  275.6 ps of clock-pin slew at 13 pins (run top_route_5d) is gone; the
+  tree's hold repair fell from 2,349 buffers to 1,385 (runs top_route_6a
+  and 6c). Clock-pin slew passed in the release run (52.9 ps against 60 at TT), and so did slew, capacitance and fanout.
+- The ECO stage balances the port registers a last time on the extracted
+  wires and delays leaves whose port registers all come early: port-register
+  skew from 74.8 ps (81 over, run top_route_6a) to 47.7 ps, passed, in run top_route_6f; the release run of the same commit read 68.7 ps (4 over) on a late register, which the ECO cannot delay.
+- Hold into the tiles is repaired with 8 ps more at the top: flat hold from
+  the top into the tiles and between tiles from -7.2 and -3.4 ps (run
+  top_route_5d) to +1.0 and -2.0 ps in the release run (+1.3 and +1.8 ps in run top_route_6f).
+- Static IR drop: 1.54% (VDD) and 1.87% (VSS) against 2.0% in the release run, and under 2.0% in runs top_route_6a, 6c and 6f. The peak of run 5d (2.92% at the band's row ends against SRAM B) moves with the placement; the grid is unchanged.
 
 Open:
 
-- Static IR drop at the top, 2.29% (VDD) and 2.92% (VSS) against 2.0%, where
-  the band's lowest rows end against SRAM B's west edge 8 um from the
-  nearest M7 pair (run top_route_5d). An extra M7 pair there was tried twice
-  (runs top_route_5g and 5h); in both the ECO stage's incremental global
-  route did not end, for a reason not found, so it is not in the grid.
-- One tree buffer in the channel between tiles 1 and 2 drives 17 leaf
-  buffers and a few capture-channel registers over a 90 um wire: 13 clock
-  pins at 275.6 ps of slew (60 allowed) and 8 to 16 slew violations at the
-  leaf inputs. Bounding clock wires at 60 um unbalanced the tree (run
-  top_route_5f) and was not kept.
-- Port-register skew 50.3 ps at SS, 4 registers over 50 ps (run
-  top_route_5d). The leaf moves on global-route parasitics removed the rest
-  there (run top_route_5e) but came with 1,495 ECO hold buffers in run
-  top_route_5g and are off.
-- Hold buffers: 2,533 of the kit's delay cells after the tree and 3,209 in
-  the final database (run top_route_5d, counted by master; the hold
-  repair's own messages report 762 and 191), against the few hundred aimed
-  at.
-- Flat timing of the routed netlists: setup +3.4 ps passes at SS, and hold
-  reads -7.2 ps at FF on a top-to-tile path, against +0.7 ps through the
-  tile's model (run top_route_5d).
-- `make signoff` has not been run end to end in one clean checkout, and
-  release 1.0 has not been made.
+- Port-register skew 68.7 ps at SS (60.1 at TT, 54.7 at FF), 4 of 1,136
+  registers over 50 ps, the worst the DAC register `dac_data[357]` late
+  (release run). Run top_route_6f of the same commit passed at 47.7 ps: the
+  top's placement and tree do not repeat from run to run with the same
+  inputs, and a late leaf cannot be delayed.
+- Hold -4.4 ps at FF on one scan path into `pkt_out_data[20]` (release
+  run): the ECO's hold repair comes before its full reroute.
+- Flat timing: hold -4.4 ps on that path and -2.0 ps between tiles at FF,
+  and setup -17.2 ps at SS on `pkt_out_ready` into the packet unit, which
+  sign-off through the tile's model reads +4.5 ps; the setup difference is
+  not explained.
+- The top's flow does not repeat exactly: the placement stage wrote three
+  different databases from identical inputs (runs top_route_6a, 6c and the
+  release run), so the top's figures vary between runs of one commit.
+- Hold buffers: 1,076 at the tree and 88 in the ECO (release run), against
+  the few hundred aimed at.
 
 Known weaknesses of the testbench: the tile bench counts toward mutants and
 coverage outside a release only, and the proof of the FIR mutant is the
@@ -114,25 +109,25 @@ and are estimates.
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench workload, CI at cc5417f |
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b |
-| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b |
-| Top setup at SS, 1.0 ns | slack >= 0 | +9.4 ps (sign-off, routed, after the ECO stage) | top_route_5d, 3da9b16 |
-| Top hold at FF | slack >= 0 | +0.7 ps (sign-off, routed), 191 ECO hold buffers | top_route_5d, 3da9b16 |
-| Flat timing, both levels | slack >= 0 | setup +3.4 ps (func SS), hold -7.2 ps (func and shift FF, top to tile 0), routed, after the ECO stage | flat timing check, top_route_5d, 3da9b16 |
-| Global routing of the top | no overflow | 0 (from 18 in top_route_4f) | top_route_5d, 3da9b16 |
-| Port registers at the mean clock arrival | within 50 ps | 50.3 ps at SS, 4 of 1,136 over (sign-off, routed) | top_route_5d, 3da9b16 |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 275.6 ps at 13 clock pins; 8 pins over at SS, worst 334 ps (sign-off, routed) | top_route_5d, 3da9b16 |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_0, 5ee4a2d |
+| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_0, 5ee4a2d |
+| Top setup at SS, 1.0 ns | slack >= 0 | +4.5 ps (sign-off, routed, after the ECO stage) | release_1_0, 5ee4a2d |
+| Top hold at FF | slack >= 0 | -4.4 ps on one scan path (sign-off, routed), 88 ECO hold buffers: open | release_1_0, 5ee4a2d |
+| Flat timing, both levels | slack >= 0 | setup -17.2 ps (func SS, inside the top); hold -4.4 ps (func FF, inside the top), +1.0 ps top to tile, -2.0 ps tile to tile: open | flat timing check, release_1_0, 5ee4a2d |
+| Global routing of the top | no overflow | 0 (from 18 in top_route_4f) | release_1_0, 5ee4a2d |
+| Port registers at the mean clock arrival | within 50 ps | 68.7 ps at SS, 4 of 1,136 over (sign-off, routed): open; 47.7 ps in top_route_6f of the same commit | release_1_0, 5ee4a2d |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 52.9 ps; no pin over (sign-off, routed) | release_1_0, 5ee4a2d |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
-| Top cells | about 13,000 (plan) | 8,540 synthesized, 15,797 after the tree besides taps and macros | top_route_3, b9d4802 |
+| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,521 synthesized, 16,103 placed after the ECO stage besides taps and macros | release_1_0, 5ee4a2d |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
 | Outline | twice as tall as wide; tile at most 6,030 um2, top at most 129,800 um2 | 254.72 x 509.44 um (129,764.6 um2); tile 242.72 x 24.84 um (6,029.2 um2) | top_route_3, b9d4802; tile_route_2, 01e950b |
 | Channels between tiles | at most 10 um | 4.01 um | floorplan check, CI at cc5417f |
-| SLVT share | at most 32% per level | tile 1.8%; top 8.4% after the tree | tile_route_2, 01e950b; top_route_3r, c52b965 |
+| SLVT share | at most 32% per level | tile 1.8%; top 0.5% (final databases) | floorplan and scan check, release_1_0, 5ee4a2d |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 2.29% (VDD) and 2.92% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; top_route_5d, 3da9b16 |
-| DRC, LVS | clean | tile: both passed; top: no DRC marker, LVS clean | tile_route_2, 01e950b; top_route_5d, 3da9b16 |
-| Power, workload at TT | (reported) | top 190.3 mW with the tiles | top_route_5d, 3da9b16 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.54% (VDD) and 1.87% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; release_1_0, 5ee4a2d |
+| DRC, LVS | clean | tile: both passed; top: no DRC marker, LVS clean | release_1_0, 5ee4a2d (both levels) |
+| Power, workload at TT | (reported) | top 190.2 mW with the tiles | release_1_0, 5ee4a2d |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | sign-off coverage, CI at cc5417f |
 | Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, CI at cc5417f |
 
