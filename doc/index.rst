@@ -17,3 +17,4 @@ ASAP7 at 1.0 GHz as 16 tiles and a top with three SRAMs.
    interface
    integration
    design_review
+   release_notes

@@ -18,7 +18,7 @@ The block is **not signed off**; release 1.0 delivers it with its open
 items listed (doc/release_notes.rst). The release run (release_1_0, commit
 5ee4a2d) was `make signoff` and then `make handoff` in a clean clone with
 an empty build folder. The tile signed off there (SIGNOFF PASS, 26 checks).
-The top's sign-off read SIGNOFF FAIL with 24 checks passed: the rows for IR drop and electrical had nothing left under them (both passed) and are now removed, slack failed on one hold path of 4.4 ps, and clocks stayed open. `signoff run --release` read SIGNOFF PASS for the tile and {TOP_RELEASE} for the top. Open at the top, each with its
+The top's sign-off read SIGNOFF FAIL with 24 checks passed: the rows for IR drop and electrical had nothing left under them (both passed) and are now removed, slack failed on one hold path of 4.4 ps, and clocks stayed open. `signoff run --release` read SIGNOFF PASS for the tile and SIGNOFF FAIL (25 checks passed; failed: slack and clocks, which are open, and ir and electrical, whose pending rows had nothing left under them) for the top. Open at the top, each with its
 row in `signoff/pending`: port-register skew (68.7 ps at SS against 50, 4 registers over), one scan hold path (-4.4 ps at FF), and flat timing.
 
 Closed since run top_route_2:
