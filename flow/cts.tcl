@@ -346,7 +346,12 @@ if {[info exists hold_cells]} {
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_connect
 detailed_placement
-optimize_mirroring
+# A level can leave mirroring out: at the top, it mirrored 4,209 cells in
+# one build and 4,208 in another from the same database, so that the
+# top's runs of one commit differed from the placement on.
+if {![info exists mirror_cells] || $mirror_cells} {
+    optimize_mirroring
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -31,7 +31,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
 global_connect
 detailed_placement
-optimize_mirroring
+# A level can leave mirroring out: at the top, it mirrored 4,209 cells in
+# one build and 4,208 in another from the same database, so that the
+# top's runs of one commit differed from the placement on.
+if {![info exists mirror_cells] || $mirror_cells} {
+    optimize_mirroring
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

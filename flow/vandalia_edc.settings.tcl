@@ -180,6 +180,13 @@ set port_input_lead_ps      40
 set port_register_reach_um  30
 set port_register_leaf_extra 6
 
+# Cells are not mirrored after placement and the tree (place.tcl, cts.tcl):
+# the mirroring pass gave this level different databases from identical
+# inputs (4,209 cells mirrored in one build, 4,208 in another), and with
+# them a different tree, port skew and hold in each build of one commit
+# (runs top_route_6f and release_1_0: port skew 47.7 and 68.7 ps).
+set mirror_cells 0
+
 # The port registers are balanced again on the global routes' parasitics
 # (global_route.tcl).
 set route_balance_ports     1
