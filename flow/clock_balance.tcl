@@ -94,6 +94,7 @@ proc port_register_pins {direction} {
 # keeps.
 proc balance_port_registers {stage remeasure} {
     global port_register_window_ps port_input_lead_ps port_register_reach_um port_register_leaf_extra
+    global port_register_leaf_max
     set block  [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set latencies [register_latencies]
@@ -119,10 +120,12 @@ proc balance_port_registers {stage remeasure} {
         dict set leaves [$net getName] $pin $corners
     }
     set leaf_latency {}
+    set leaf_sinks {}
     dict for {name sinks} $leaves {
         set driver [[[$block findNet $name] getFirstOutput] getInst]
         lassign [[$driver findITerm Y] getAvgXY] found bx by
         dict set leaf_latency $name [list [latency_means $sinks] [tree_source [[$driver findITerm A] getNet]] $bx $by]
+        dict set leaf_sinks $name [dict size $sinks]
     }
 
     set moved 0
@@ -142,7 +145,10 @@ proc balance_port_registers {stage remeasure} {
         dict for {name entry} $leaf_latency {
             lassign $entry corners leaf_source bx by
             if {$leaf_source ne $source || $name eq [$net getName]} continue
-            if {[dict exists $added $name] && [dict get $added $name] >= $port_register_leaf_extra} continue
+            set extra [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+            if {$extra >= $port_register_leaf_extra} continue
+            # A level that names a leaf size fills a leaf up to it at most
+            if {[info exists port_register_leaf_max] && [dict get $leaf_sinks $name] + $extra >= $port_register_leaf_max} continue
             set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($micron)}]
             if {$distance > $port_register_reach_um} continue
             set cost [latency_offset $corners $means $centre]

@@ -73,13 +73,77 @@ foreach inst [$block getInsts] {
 # The port registers are balanced a last time on the routed clock nets: after
 # the balance on global-route parasitics, sign-off found 81 port registers
 # beyond 50 ps of the mean (run top_route_6a). A moved register's clock pin
-# is routed again with every other net below; until then the timer reads
-# its new leaf's extracted wire without it.
+# is routed again with every other net below. Until then, a net whose pins
+# changed is estimated from its placement, and the others keep their
+# extracted wires: read from the extraction as a whole, the new leaf's wire
+# left out the moved pin, the timer read its clock as early as the leaf
+# buffer's output, and a moved register, pkt_out_data[20], 28 um from its
+# new leaf buffer, missed hold by 4.4 ps at sign-off after hold repair had
+# left every path 10 ps inside the limit (release run release_1_0).
+proc changed_nets {} {
+    global snapshot
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $snapshot $name]} continue
+        if {[dict get $snapshot $name] ne [net_snapshot $net]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# A copy of an extraction without the nets named: their sections are left
+# out, found through the name map.
+proc spef_without {source target names} {
+    set skip [dict create]
+    foreach name $names {
+        dict set skip $name 1
+    }
+    set in [open $source]
+    set text [read $in]
+    close $in
+    set out [open $target.tmp w]
+    set indices [dict create]
+    set section header
+    set dropping 0
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {$section eq "header" && $line eq "*NAME_MAP"} {
+            set section map
+        } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+            set name [string map {\\ {}} $name]
+            if {[dict exists $skip $name]} {
+                dict set indices $index 1
+            }
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
+            set section nets
+            set dropping [dict exists $indices $index]
+            incr dropped $dropping
+        }
+        if {!$dropping} {
+            puts $out $line
+        } elseif {$line eq "*END"} {
+            set dropping 0
+        }
+    }
+    close $out
+    file rename -force $target.tmp $target
+    if {$dropped != [dict size $indices]} {
+        utl::error FLW 88 "eco: [dict size $indices] nets to leave out of $source, $dropped sections found"
+    }
+    return $dropped
+}
+
 proc eco_parasitics {} {
     global build_dir
+    set changed [changed_nets]
+    set dropped [spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $changed]
+    utl::info FLW 89 "eco: [llength $changed] changed nets estimated from placement, $dropped of them extracted before"
     estimate_parasitics -placement
     foreach corner {ss ff} {
-        read_spef -corner $corner $build_dir/8_route.spef
+        read_spef -corner $corner $build_dir/8_route.eco.spef
     }
 }
 # Then a leaf whose port registers all come early is delayed by a chain of
