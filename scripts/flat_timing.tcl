@@ -61,7 +61,76 @@ if {$top_parasitics eq "none" && $tile_parasitics eq "none"} {
 # Constraints
 # ------------------------------------------------------------------------------
 
-read_sdc constraints/vandalia_edc.$mode.sdc
+# The port budgets count from the clock arrival of the register nearest the
+# mean arrival of the top's own registers, as in the top's sign-off, where
+# the tiles are blocks whose registers the mean leaves out. Read flat, the
+# SDC's reference would take the tiles' registers into the mean as well,
+# 57 ps later at SS than the top's own (release run release_1_0), and every
+# port path would move by as much against the top's sign-off. The SDC is
+# read with that one reference replaced.
+proc clock_pin_arrival {pin} {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+        return ""
+    }
+    return [expr {($late + $early) / 2.0}]
+}
+
+proc top_port_reference {clock} {
+    global port_reference
+    if {!$::clock_tree_built} {
+        set port_reference "none (ideal clock)"
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set top {}
+    set all {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        if {[string match fakeram7_* [get_property $cell ref_name]]} continue
+        set arrival [clock_pin_arrival $pin]
+        if {$arrival eq ""} continue
+        lappend all $arrival
+        if {[string match g_tile* $name]} continue
+        lappend top [list $name $arrival]
+    }
+    if {![llength $top]} {
+        error "no top register with a clock arrival"
+    }
+    set sum 0.0
+    foreach entry $top {
+        set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $top]}]
+    set flat_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set best {}
+    foreach entry [lsort -index 0 $top] {
+        lassign $entry name arrival
+        set off [expr {abs($arrival - $mean)}]
+        if {![llength $best] || $off < [lindex $best 0]} {
+            set best [list $off $name $arrival]
+        }
+    }
+    lassign $best off name arrival
+    set port_reference [format "%s at %.1f ps; mean of %d top registers %.1f ps, of all %d registers %.1f ps" \
+        $name $arrival [llength $top] $mean [llength $all] $flat_mean]
+    return [list -clock $clock -reference_pin [get_pins $name]]
+}
+
+set sdc_file [open constraints/vandalia_edc.$mode.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set replaced [regsub -all {\[at_mean_arrival clk\]} $sdc_text {[top_port_reference clk]} sdc_text]
+if {$replaced != 1} {
+    error "constraints/vandalia_edc.$mode.sdc: $replaced port references found, 1 expected"
+}
+set sdc_copy [file rootname $report].sdc
+set sdc_file [open $sdc_copy w]
+puts -nonewline $sdc_file $sdc_text
+close $sdc_file
+read_sdc $sdc_copy
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -113,6 +182,8 @@ puts $out "Flat timing, mode $mode, corner $corner"
 puts $out "top        $top_netlist"
 puts $out "tile       $tile_netlist"
 puts $out "parasitics $top_parasitics $tile_parasitics"
+puts $out "port budgets from $port_reference"
+puts "note: port budgets from $port_reference"
 close $out
 
 set setup_all [worst max all]
