@@ -168,12 +168,14 @@ proc balance_port_registers {stage remeasure} {
     set after   {}
     set outside 0
     set beyond  0
+    set beyond_pins {}
     dict for {pin band} $bands {
         if {![dict exists $latencies $pin]} continue
         lassign $band centre half
         lappend after [latency_offset [dict get $latencies $pin] $means]
         if {[lindex $after end] > 50.0} {
             incr beyond
+            lappend beyond_pins [format "%s %.1f" $pin [lindex $after end]]
         }
         if {[latency_offset [dict get $latencies $pin] $means $centre] > $half} {
             incr outside
@@ -182,6 +184,9 @@ proc balance_port_registers {stage remeasure} {
     if {[llength $after]} {
         utl::info FLW 66 [format "%s: %d port registers, %d moved to another leaf; largest offset from the mean %.1f ps before, %.1f ps after; %d still outside their band, %d more than 50 ps from the mean (means %s)" \
             $stage [dict size $bands] $moved [tcl::mathfunc::max {*}$before] [tcl::mathfunc::max {*}$after] $outside $beyond $means]
+        foreach entry [lrange $beyond_pins 0 9] {
+            utl::info FLW 69 "$stage: beyond 50 ps of the mean: $entry ps"
+        }
     }
 }
 
