@@ -12,13 +12,14 @@
 set eco_balance_ports       1
 
 # On the extracted wires a leaf may take up to 12 more port registers, and
-# fill to 24 registers at most: with the 6 of the earlier stages, leaf 210
-# in the east strip took six registers of a late leaf and refused the last
-# four of another, which sign-off then found 68.7 ps after the mean, the only
-# port registers beyond 50 ps (release run release_1_0). The tree's leaves
-# hold up to 28 registers.
+# fill to 28 registers, as many as the tree's largest leaf holds: with the 6
+# of the earlier stages, leaf 210 in the east strip took six registers of a
+# late leaf and refused the last four of another, which sign-off then found
+# 68.7 ps after the mean, the only port registers beyond 50 ps (release run
+# release_1_0). Filling to 24, the same ECO on that run's routed database
+# left two of the four there (65.3 ps).
 set port_register_leaf_extra 12
-set port_register_leaf_max   24
+set port_register_leaf_max   28
 
 # Then a leaf whose port registers all come at least 8 ps before their band
 # at SS is delayed by up to six buffers ahead of its leaf buffer (eco.tcl).
