@@ -34,3 +34,20 @@ set clock_pad_max           6
 # registers) and left 12 pins up to 16% over the slew limit.
 set route_margin_ps         40
 set slew_margin_pct         20
+
+# Hold into the tiles reads worse on the flat netlist than through the
+# tile's timing model, and the ECO stage repairs the paths into the tiles'
+# pins with a margin for it (eco.tcl). With 8 ps, flat timing of the release
+# run release_1_0 read +1.0 ps from the top into the tiles and -2.0 ps on
+# the link from tile 4's next_field[18] into tile 5, which the model read
+# +18.0 ps: 20 ps apart. Of those, about 6 ps are the launch, whose single
+# clock-to-output table in the model is the late one (158.9 ps at FF against
+# 153 ps flat before derates), about 8 ps the 5% derates on the tile's own
+# clock and data paths, which the model's scalar hold check does not carry,
+# and about 7 ps the capture tile's own clock and data paths before
+# derates, which the model reads shorter (not broken down further; the model
+# is written with an ideal clock edge at the tile's pin). With 16 ps,
+# about 330 of the 3,152 tile input pins of that run fall below the repair's
+# target, against 85 with 8 ps.
+set block_hold_masters   {edc_tile}
+set block_hold_margin_ps 16

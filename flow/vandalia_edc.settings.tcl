@@ -223,14 +223,6 @@ set tree_margin_ps       20
 set route_margin_ps      10
 set hold_margin_ps       10
 
-# Hold into the tiles read 7.9 ps worse on the flat netlist than through the
-# tile's timing model (flat timing of run top_route_5d: -7.2 ps at FF into
-# tile 0's mapper register intensity[3], +0.7 ps through the model), and
-# -3.4 ps flat on tile-to-tile links. The ECO stage repairs the paths into
-# the tiles' pins with 8 ps more (eco.tcl).
-set block_hold_masters   {edc_tile}
-set block_hold_margin_ps 8
-
 # Hold repair may add buffers for up to 35% of the cells, about 4,500.
 # Before repair the tree leaves 1,256 hold endpoints at FF: 482 input
 # registers and 389 DAC registers, many on leaves that arrive up to 60 ps
