@@ -288,6 +288,38 @@ if {$clock_edits} {
     eco_parasitics
 }
 
+# Registers whose clock passes a net that the clock edits changed are timed
+# on that net's placement estimate until the reroute. In run top_route_7a
+# the leaf of sample_raw[460], which took 12 more registers, came 11 ps
+# later once routed, and the scan path into it missed hold by 1.2 ps after
+# repair had left it 10 ps inside the limit. A level that names a margin for
+# them repairs hold into those registers with that much more, in the same
+# way as into the blocks below.
+set estimated_clock_pins {}
+if {$clock_edits && [info exists edited_clock_hold_margin_ps]} {
+    set changed [dict create]
+    foreach name [changed_nets] {
+        dict set changed $name 1
+    }
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        if {[info exists block_hold_masters] && [[[$iterm getInst] getMaster] getName] in $block_hold_masters} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            if {[dict exists $changed [$net getName]]} {
+                lappend estimated_clock_pins $pin
+                break
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+}
+
 # Long wires get repeaters whatever their slew, since timing repair could not
 # buffer a wire between two tiles' pins (RSZ-0075).
 set wire_options {}
@@ -311,13 +343,20 @@ if {[info exists hold_cells]} {
 # SDC's hold uncertainty plus the margin, which replaces the clock's own
 # uncertainty there. The uncertainty is set for repair only; sign-off reads
 # the SDC alone.
-if {[info exists block_hold_margin_ps]} {
+if {[info exists block_hold_margin_ps] || [llength $estimated_clock_pins]} {
     set sdc_file [open $func_sdc]
     set sdc_text [read $sdc_file]
     close $sdc_file
     if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
         utl::error FLW 82 "eco: no hold uncertainty in $func_sdc"
     }
+}
+if {[llength $estimated_clock_pins]} {
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $edited_clock_hold_margin_ps}] $estimated_clock_pins
+    utl::info FLW 90 [format "eco: hold into %d registers on edited clock nets repaired with %.1f ps of uncertainty" \
+        [llength $estimated_clock_pins] [expr {$sdc_hold_uncertainty + $edited_clock_hold_margin_ps}]]
+}
+if {[info exists block_hold_margin_ps]} {
     set block_clock_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] in $block_hold_masters} {
@@ -343,6 +382,9 @@ if {[info exists block_hold_margin_ps]} {
         report_checks -path_delay min -scenes ff -to $block_inputs -group_path_count 5 -fields {slew cap} -digits 1
     }
     unset_clock_uncertainty -hold $block_clock_pins
+}
+if {[llength $estimated_clock_pins]} {
+    unset_clock_uncertainty -hold $estimated_clock_pins
 }
 repair_design -slew_margin $slew_margin_pct {*}$wire_options
 

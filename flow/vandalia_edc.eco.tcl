@@ -27,13 +27,20 @@ set clock_pad_buffer        BUFx4f_ASAP7_75t_L
 set clock_pad_min_ps        8
 set clock_pad_max           6
 
-# Setup is repaired 40 ps inside the limit and slew 20% inside it, because
+# Setup is repaired 40 ps inside the limit and slew 30% inside it, because
 # the ECO's full reroute took up to 29 ps from the repaired setup slack
 # (run top_route_6c: +13.6 ps on the extracted wires before the reroute,
 # -15.3 ps at sign-off, from pkt_out_ready into the packet unit's output
-# registers) and left 12 pins up to 16% over the slew limit.
+# registers) and left 12 pins up to 16% over the slew limit; at 20%, run
+# top_route_7a left 2 pins 1% over it, on a hold buffer's wire into tile 0.
 set route_margin_ps         40
-set slew_margin_pct         20
+set slew_margin_pct         30
+
+# Hold into the registers below the clock nets that the ECO's clock edits
+# changed is repaired with 12 ps more (eco.tcl): such a net is timed on its
+# placement estimate until the reroute, and in run top_route_7a one came
+# 11 ps later routed, leaving a scan path 1.2 ps short of hold.
+set edited_clock_hold_margin_ps 12
 
 # Hold into the tiles reads worse on the flat netlist than through the
 # tile's timing model, and the ECO stage repairs the paths into the tiles'
