@@ -258,6 +258,76 @@ proc pad_early_leaves {stage remeasure} {
 }
 
 
+# Register clock pins whose slew on the extracted wires passes
+# clock_slew_relay_ps at SS get a relay: on the net that reaches them, the
+# sinks at least half as far from its driver as the farthest such pin move
+# to a buffer at their centre. The tree built a leaf of the kernel staging
+# registers' gated clock whose driver sat among six of its registers and
+# reached four more 28 to 55 um away, the farthest pin 65.9 ps at SS and
+# 60.8 ps at TT, against 60 allowed at TT (run top_route_7a); the tree's
+# relays look at the centre of a net's sinks only, which lay 17 um from the
+# driver.
+proc relay_slow_clock_pins {stage master_name} {
+    global clock_slew_relay_ps
+    set block  [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set worst {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $clock_slew_relay_ps} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set name [$net getName]
+        if {![dict exists $worst $name] || [lindex [dict get $worst $name] 0] < $distance} {
+            dict set worst $name [list $distance $slew [get_full_name $pin]]
+        }
+    }
+    set relays 0
+    dict for {name entry} $worst {
+        lassign $entry distance slew pin
+        set net [$block findNet $name]
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) >= $distance / 2.0} {
+                lappend far $iterm
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        incr relays
+        set relay  [odb::dbInst_create $block $master clkbuf_eco_relay_$relays]
+        set output [odb::dbNet_create $block clknet_eco_relay_$relays]
+        $output setSigType CLOCK
+        set relay_x [expr {int($sum_x / [llength $far])}]
+        set relay_y [expr {int($sum_y / [llength $far])}]
+        $relay setLocation $relay_x $relay_y
+        $relay setPlacementStatus PLACED
+        [$relay findITerm A] connect $net
+        [$relay findITerm Y] connect $output
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        utl::info FLW 91 [format "%s: relay clkbuf_eco_relay_%d on %s at (%.1f, %.1f) um drives %d sinks, for %s at %.1f ps, %.1f um from the driver" \
+            $stage $relays $name [expr {$relay_x / double($micron)}] [expr {$relay_y / double($micron)}] \
+            [llength $far] $pin $slew [expr {$distance / double($micron)}]]
+    }
+    utl::info FLW 92 "$stage: [dict size $worst] clock nets with a register clock pin over $clock_slew_relay_ps ps at SS, $relays relays"
+    return $relays
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -283,6 +353,14 @@ if {[info exists port_register_window_ps] && [info exists eco_balance_ports] && 
 if {[info exists port_register_window_ps] && [info exists clock_pad_buffer]} {
     pad_early_leaves eco eco_parasitics
     set clock_edits 1
+}
+if {[info exists clock_slew_relay_ps]} {
+    if {$clock_edits} {
+        eco_parasitics
+    }
+    if {[relay_slow_clock_pins eco $clock_root_buffer]} {
+        set clock_edits 1
+    }
 }
 if {$clock_edits} {
     eco_parasitics

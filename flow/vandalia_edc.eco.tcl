@@ -42,6 +42,11 @@ set slew_margin_pct         30
 # 11 ps later routed, leaving a scan path 1.2 ps short of hold.
 set edited_clock_hold_margin_ps 12
 
+# A register clock pin over 55 ps at SS on the extracted wires gets a relay
+# over the far sinks of its net (eco.tcl): 60 ps are allowed at TT, which
+# ran 8% below SS on the pins of run top_route_7a.
+set clock_slew_relay_ps 55
+
 # Hold into the tiles reads worse on the flat netlist than through the
 # tile's timing model, and the ECO stage repairs the paths into the tiles'
 # pins with a margin for it (eco.tcl). With 8 ps, flat timing of the release
