@@ -68,11 +68,15 @@ if {$top_parasitics eq "none" && $tile_parasitics eq "none"} {
 # 57 ps later at SS than the top's own (release run release_1_0), and every
 # port path would move by as much against the top's sign-off. The SDC is
 # read with that one reference replaced.
+# A clock pin that no rising clock edge reaches (in shift mode, behind a
+# gate that the mode holds) reads infinite arrivals and has none.
 proc clock_pin_arrival {pin} {
     set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} {
-        return ""
+    foreach time [list $late $early] {
+        if {![string is double -strict $time] || abs($time) > 1e9} {
+            return ""
+        }
     }
     return [expr {($late + $early) / 2.0}]
 }
