@@ -10,11 +10,14 @@ Vandalia-EDC Integration Notes
 Vandalia-EDC (``vandalia_edc``) is a hard macro of 254.72 x 509.44 um, placed
 once for each of the eight lanes. It contains 16 instances of the hardened
 tile ``edc_tile`` and three SRAMs, and has one clock, ``clk``, and one supply
-pair, ``VDD`` and ``VSS``. The block is not signed off; release 1.0 and its
-open items are described in the Vandalia-EDC Release Notes 1.0. Each figure
-below names the run that gave it (the release run release_1_0, and runs
-tile_route_2 and top_route_2 where the release run did not measure it), and
-figures that rest on the SRAM models are marked as estimates.
+pair, ``VDD`` and ``VSS``. Both levels are signed off by run top_route_7b
+(SIGNOFF PASS for the tile and the top), whose views ``make handoff``
+delivers; release 1.0, made earlier with the top not signed off, is
+described in the Vandalia-EDC Release Notes 1.0. Each figure below names the
+run that gave it (run top_route_7b, the release run release_1_0 where run
+7b did not change it, and runs tile_route_2 and top_route_2 where neither
+measured it), and figures that rest on the SRAM models are marked as
+estimates.
 
 1. Hand-off Views
 =================
@@ -89,17 +92,17 @@ The tile's pins matter only inside the block and are listed in
 but ``rst_n`` is synchronous to its rising edge. Port budgets count from the
 mean clock arrival at the block's registers, so the chip times a port against
 a clock edge that is later than the edge at ``clk`` by that insertion delay.
-The delivered SDC computes it from the parasitics. Its value in the release
-run is given in the following table (sign-off, estimate).
+The delivered SDC computes it from the parasitics. Its value in run
+top_route_7b is given in the following table (sign-off, estimate).
 
-.. table:: Mean clock arrival at the registers, release run release_1_0
+.. table:: Mean clock arrival at the registers, run top_route_7b
 
    ======  ==========
    Corner  Delay (ps)
    ======  ==========
-   SS      488.4
-   TT      380.1
-   FF      321.7
+   SS      479.2
+   TT      370.8
+   FF      311.9
    ======  ==========
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with
@@ -207,7 +210,7 @@ ends at ``scan_out[c]``. Clock gates are open while ``scan_en`` is high. The
 lengths traced by the scan shift simulation are given in the following table.
 A chain marked inverting delivers the complement of the bit shifted in.
 
-.. table:: Scan chains, release run release_1_0 (the same in run top_route_2)
+.. table:: Scan chains, run top_route_7b (the same in the release run release_1_0 and run top_route_2)
 
    =====  ======  ===========  ==========
    Chain  Flops   Tile chain   Inverting
@@ -242,10 +245,10 @@ The static IR limit of 2.5% per rail is shared between the levels, 2.0% for
 the top's grid and 0.5% inside each tile, counted from the block's M9 pins at
 the TT supply of 0.70 V. The chip's own drop up to those pins is outside these
 shares. The analysis counts 4 mW for each 64x256 SRAM and 3 mW for the 128x64
-SRAM. The worst drops were 1.87% on VSS in the top (release run
-release_1_0) and 0.288% in the tile (run tile_route_2), both from sign-off
-with ideal supplies at the M9 pins. The top's peak moves with its placement:
-run top_route_5d read 2.92%.
+SRAM. The worst drops were 1.92% on VSS in the top (run top_route_7b) and
+0.288% in the tile (run tile_route_2), both from sign-off with ideal
+supplies at the M9 pins. The top's peak moves with its placement: run
+top_route_5d read 2.92%, the release run 1.87%.
 
 9. Blockages
 ============
@@ -265,16 +268,17 @@ The kit has no layout for them, so the block's GDS carries them as abstracts,
 and memories of the same footprint and pins must be substituted before
 tape-out.
 
-The chip team must also allow for the following, all from the sign-off run of
-the release run release_1_0 (SIGNOFF FAIL, 24 checks passed):
+The chip team must also allow for the following, from run top_route_7b
+(SIGNOFF PASS at both levels):
 
-- Port registers lie up to 68.7 ps from the registers' mean clock arrival at
-  SS (4 of 1,136 over 50 ps, the worst ``dac_data[357]``, late), so the port
-  budgets of those outputs are short by up to 18.7 ps.
-- One scan shift path into ``pkt_out_data[20]`` misses hold by 4.4 ps at FF.
-- Flat timing of the routed netlists reads setup -17.2 ps at SS on
-  ``pkt_out_ready`` into the packet unit, where sign-off through the tile's
-  model reads +4.5 ps.
+- Port registers lie within 38.0 ps of the registers' mean clock arrival at
+  SS (32.3 ps at TT, 29.7 ps at FF), inside the 50 ps that the port budgets
+  assume.
+- Flat timing of the routed netlists reads hold -1.6 ps at FF from the input
+  register ``sample_raw[60]`` into tile 1, which sign-off through the tile's
+  timing model reads +10.8 ps: the tile's model reads hold across its
+  boundary 12 to 20 ps better than the flat netlist. A chip that times the
+  block flat sees that miss. Flat setup equals sign-off's (+7.7 ps at SS).
 - The chains hold no lockup latch between the top's segment and the tiles.
 - ``scan_en`` is timed as a static signal in each mode, so the tester must
   let it settle over a full shift cycle before and after each capture.

@@ -14,6 +14,14 @@ handoff``, at the flow's 8 threads. The run is recorded in
 runs/top_route_6.rst, and the sign-off figures of both levels in
 runs/signoff.csv, which ``signoff run --record`` wrote.
 
+These notes describe release 1.0 as it was made. After it, run
+top_route_7b (commit 6f0ac47, runs/top_route_7.rst) signed off both levels,
+SIGNOFF PASS for the tile and the top; its figures stand in the README and
+in runs/signoff.csv. Of the open items of section 2, port-register skew,
+hold and the flow's repeatability are closed there, and flat timing (hold
+-1.6 ps at FF from the top into the tiles), the hold-buffer count and the
+SRAM models stay open.
+
 1. What Is Signed Off
 =====================
 

@@ -427,8 +427,8 @@ replaces the plan's: the top synthesizes to 8,521 cells, because its logic
 is the port registers, the packet unit, the trainer and the SRAM access,
 with no arithmetic of the datapath, and its final database holds 16,103
 cells besides taps, fill and macros, of which the rest are repair, clock
-and hold buffers (release run release_1_0). The block then holds about
-16 x 24,200 + 16,100 = 403,000 placed cells. No logic was added or removed
+and hold buffers (release run release_1_0; 16,959 in run top_route_7b). The
+block then holds about 16 x 24,200 + 16,100 = 403,000 placed cells. No logic was added or removed
 to meet the estimate.
 
 10.2 Outline
@@ -656,10 +656,10 @@ band, the strips and the channels get followpin rails on M1 and M2, which the
 M7 straps (21 pairs at a pitch of 12.44 um) feed where they cross them. The
 drop peaks where repeaters or tree buffers cluster, and the place moves with
 the placement: in run top_route_5d it was where the band's lowest rows end
-against SRAM B's west edge (2.29% VDD, 2.92% VSS); in runs top_route_6a, 6c
-and 6f and the release run, with the same grid, the peak stayed under 2.0%
-(release run: 1.54% VDD, 1.87% VSS; run 6a: 1.92% in a cluster of repeaters
-in the channel between tiles 4 and 5). An extra M7 pair beside SRAM B was
+against SRAM B's west edge (2.29% VDD, 2.92% VSS); in runs top_route_6a, 6c,
+6f and 7b and the release run, with the same grid, the peak stayed under
+2.0% (release run: 1.54% VDD, 1.87% VSS; runs 6a and 7b: 1.92% at
+repeaters in the channel between tiles 4 and 5). An extra M7 pair beside SRAM B was
 tried in runs top_route_5g and 5h and is not part of the grid. M5 and M6 straps over each
 SRAM reach its M4 supply pins.
 The IR analysis counts 4 mW for each 64x256 SRAM and 3 mW for the 128x64
@@ -701,6 +701,22 @@ before their band at SS is delayed by a chain of up to six buffers ahead of
 its leaf buffer, its length set from the measured delay of its first
 buffer. Without these, sign-off found DAC registers up to 74.8 ps ahead of
 the mean on leaves with no later leaf within reach (run top_route_6a).
+There a leaf may take up to 12 more port registers and fill to 28, the
+tree's largest leaf: with 6 more, four DAC registers stayed 68.7 ps late
+beside a full leaf 7 um away (release run). The nets that these edits
+change are timed on their placement estimates until the ECO's reroute,
+and the other nets on their extracted wires; hold into the registers below
+a changed clock net is repaired with 12 ps more, since a leaf that took 12
+registers came 11 ps later routed than estimated (run top_route_7a). A
+register clock pin over 55 ps at SS then gets a relay over the sinks of its
+net at least half as far from the driver (run top_route_7a: four kernel
+staging registers 28 to 55 um from their gated leaf's driver, 60.8 ps at
+TT).
+
+The top's placement and tree leave out the mirroring pass, which mirrored
+4,209 cells in one build and 4,208 in another from the same database, so
+that builds of one commit differed from the placement on. Without it, two
+builds wrote the same placement and tree (runs top_route_7a and 7b).
 
 Each SRAM is clocked 100 ps ahead of the earliest register that drives its
 inputs, measured at SS, by a buffer chain of its own. The SRAM models want 50 ps of setup and hold, so
@@ -714,7 +730,8 @@ inputs have no minimum delay and the tile inputs must change at least 40 ps
 after the mean arrival, which together fix about 1,000 buffers. The rest
 come from port registers on leaves that arrive up to 60 ps after the mean,
 which the tree does not yet avoid. In the release run the tree's hold repair
-added 1,076 buffers and the ECO stage 88 on the extracted wires.
+added 1,076 buffers and the ECO stage 88 on the extracted wires; in run
+top_route_7b, 2,495 and 32.
 
 10.9 Timing Budgets
 -------------------
@@ -757,9 +774,18 @@ every tile input changes no earlier than 40 ps after the mean clock arrival,
 and the kernel bus and ``krn_swap`` no earlier than 100 ps, because the shadow
 registers' clock branch runs late. The top meets these floors with its own
 clock-to-output and hold repair. Its ECO stage repairs hold into the tiles'
-pins with 8 ps more than elsewhere, because flat timing read hold into tile
-0 7.9 ps worse than the tile's timing model did (run top_route_5d: -7.2 ps
-flat, +0.7 ps through the model).
+pins with 16 ps more than elsewhere, because flat timing reads hold across
+the tiles' boundary worse than the tile's timing model does: 7.9 ps into
+tile 0 (run top_route_5d) and 20 ps on a link from tile 4 into tile 5 (the
+release run, with 8 ps more). The model's one clock-to-output table is the
+late one, and its scalar hold checks carry none of the 5% derates on the
+tile's own clock and data paths (runs/top_route_7.rst).
+
+Flat timing counts the port budgets from the register nearest the mean
+clock arrival of the top's own registers, as the top's sign-off does with
+the tiles as blocks. Read flat, the SDC's reference would take in the tiles'
+registers, whose clocks come later, and move every port path against the
+top's sign-off (57 ps at SS in the release run).
 
 11. Cell Limits
 ===============

@@ -55,6 +55,8 @@ sign-off's; the others are the flow's.
    top_route_6e    1636f97  ECO        +13.6     0          +9.3      0         -       -
    top_route_6f    5ee4a2d  GDS        -10.7     -24        -6.7      0         0       102,425 (die)
    release_1_0     5ee4a2d  GDS        +4.5      0          -4.4      0         0       102,366 (die)
+   top_route_7a    trial    GDS        +4.9      0          -1.2      0         -       102,418 (die)
+   top_route_7b    6f0ac47  GDS        +7.7      0          +1.1      0         0       102,456 (die)
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -115,6 +117,13 @@ for run 6c, whose sign-off was stopped before its DRC (DRC column empty,
 hold passed at every corner), and runs 6d and 6e, whose ECO stages were
 stopped; run 6e's figures are its ECO's after repair on the extracted
 wires, before the reroute.
+
+Runs top_route_7a and 7b are recorded in top_route_7.rst. Run 7a took the
+release run's tile and the top's stages up to global placement and ran the
+rest by hand in a scratch clone, and was signed off without DRC and the
+function checks (DRC column empty); run 7b ran ``make signoff`` in a clean
+clone with an empty build folder, brought to later commits between its
+stages, and signed off both levels in full (SIGNOFF PASS).
 
 Each run's record in this folder carries the run's name, and the trial
 synthesis that set the tap count has its own. Run tile_route_2 is the tile

@@ -10,16 +10,24 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level routed, tile 0 at the north (release run release_1_0)](runs/release_1_0.png)
+![Top level routed, tile 0 at the north (run top_route_7b)](runs/top_route_7b.png)
 
 ## Status
 
-The block is **not signed off**; release 1.0 delivers it with its open
-items listed (doc/release_notes.rst). The release run (release_1_0, commit
-5ee4a2d) was `make signoff` and then `make handoff` in a clean clone with
-an empty build folder. The tile signed off there (SIGNOFF PASS, 26 checks).
-The top's sign-off read SIGNOFF FAIL with 24 checks passed: the rows for IR drop and electrical had nothing left under them (both passed) and are now removed, slack failed on one hold path of 4.4 ps, and clocks stayed open. `signoff run --release` read SIGNOFF PASS for the tile and SIGNOFF FAIL (25 checks passed; failed: slack and clocks, which are open, and ir and electrical, whose pending rows had nothing left under them) for the top. Open at the top, each with its
-row in `signoff/pending`: port-register skew (68.7 ps at SS against 50, 4 registers over), one scan hold path (-4.4 ps at FF), and flat timing.
+Both levels are **signed off** by run top_route_7b: `make signoff` in a
+clean clone with an empty build folder, brought from commit bfd312e to
+6f0ac47 between its stages, whose content-stamped stages then reran only
+what those commits change (runs/top_route_7.rst). `signoff run` read
+SIGNOFF PASS for the tile (26 checks) and for the top (28 checks), and
+wrote their figures to runs/signoff.csv. `make handoff` passed.
+
+One own check fails: flat timing reads hold -1.6 ps at FF from the top
+into the tiles (input register `sample_raw[60]` into tile 1), which
+sign-off through the tile's timing model reads +10.8 ps; its row is in
+`signoff/pending`. Every other own check passed in that run.
+
+Release 1.0 (doc/release_notes.rst) was made before this run, from commit
+5ee4a2d, with the top not signed off.
 
 Closed since run top_route_2:
 
@@ -50,36 +58,47 @@ Closed since run top_route_2:
 - The ECO stage runs on the routed top: setup repair skips buffer removal
   (GRT-0703), and every net is routed again on its guides.
 - Long tree nets get a relay buffer among their far sinks at the tree
-  (runs/top_route_6.rst). The 90 um net into SRAM A's channel that read
-  275.6 ps of clock-pin slew at 13 pins (run top_route_5d) is gone; the
-  tree's hold repair fell from 2,349 buffers to 1,385 (runs top_route_6a
-  and 6c). Clock-pin slew passed in the release run (52.9 ps against 60 at TT), and so did slew, capacitance and fanout.
-- The ECO stage balances the port registers a last time on the extracted
-  wires and delays leaves whose port registers all come early: port-register
-  skew from 74.8 ps (81 over, run top_route_6a) to 47.7 ps, passed, in run top_route_6f; the release run of the same commit read 68.7 ps (4 over) on a late register, which the ECO cannot delay.
-- Hold into the tiles is repaired with 8 ps more at the top: flat hold from
-  the top into the tiles and between tiles from -7.2 and -3.4 ps (run
-  top_route_5d) to +1.0 and -2.0 ps in the release run (+1.3 and +1.8 ps in run top_route_6f).
-- Static IR drop: 1.54% (VDD) and 1.87% (VSS) against 2.0% in the release run, and under 2.0% in runs top_route_6a, 6c and 6f. The peak of run 5d (2.92% at the band's row ends against SRAM B) moves with the placement; the grid is unchanged.
+  (runs/top_route_6.rst); the 90 um net into SRAM A's channel that read
+  275.6 ps of clock-pin slew at 13 pins (run top_route_5d) is gone.
+- The top's runs repeat: the placement and tree leave out the mirroring
+  pass, which mirrored 4,209 cells in one build and 4,208 in another of the
+  same commit. Runs top_route_7a and 7b then wrote the same placement and
+  tree (runs/top_route_7.rst).
+- Port-register skew at its causes: the ECO's last balance lets a leaf take
+  up to 12 more port registers and fill to 28, and the nets that its clock
+  edits change are timed on their placement estimates instead of an
+  extraction that lacks their new pins. Skew from 68.7 ps at SS, 4
+  registers over (release run) to 38.0 ps, none over (run top_route_7b).
+- Hold at its causes: registers below a clock net that the ECO's clock
+  edits changed are repaired with 12 ps more, and the ECO's slew repair
+  stays 30% inside the limit. Hold from -4.4 ps (release run) to +1.1 ps at
+  FF, slew from 2 pins over (run 7a) to none.
+- Clock-pin slew: a register clock pin over 55 ps at SS on the extracted
+  wires gets a relay in the ECO over its net's far sinks (four kernel
+  staging registers 28 to 55 um from their gated leaf's driver, 60.8 ps at
+  TT in run 7a); 44.3 ps at TT in run 7b.
+- Flat timing explained: its port budgets now count from the top registers'
+  mean clock arrival, as the top's sign-off does; read flat, the tiles'
+  registers had moved the reference 57 ps later at SS, which was the
+  -17.2 ps of the release run. Flat setup now equals sign-off's (+7.7 ps,
+  same path), and tile-to-tile hold went from -2.0 to +8.0 ps with 16 ps
+  more hold repair into the tiles' pins.
 
 Open:
 
-- Port-register skew 68.7 ps at SS (60.1 at TT, 54.7 at FF), 4 of 1,136
-  registers over 50 ps, the worst the DAC register `dac_data[357]` late
-  (release run). Run top_route_6f of the same commit passed at 47.7 ps: the
-  top's placement and tree do not repeat from run to run with the same
-  inputs, and a late leaf cannot be delayed.
-- Hold -4.4 ps at FF on one scan path into `pkt_out_data[20]` (release
-  run): the ECO's hold repair comes before its full reroute.
-- Flat timing: hold -4.4 ps on that path and -2.0 ps between tiles at FF,
-  and setup -17.2 ps at SS on `pkt_out_ready` into the packet unit, which
-  sign-off through the tile's model reads +4.5 ps; the setup difference is
-  not explained.
-- The top's flow does not repeat exactly: the placement stage wrote three
-  different databases from identical inputs (runs top_route_6a, 6c and the
-  release run), so the top's figures vary between runs of one commit.
-- Hold buffers: 1,076 at the tree and 88 in the ECO (release run), against
-  the few hundred aimed at.
+- Flat timing: hold -1.6 ps at FF from the top into the tiles (both modes).
+  The tile's timing model reads hold across its boundary 12 to 20 ps better
+  than the flat netlist: its one clock-to-output table is the late one, and
+  its scalar hold checks carry none of the 5% derates inside the tile. The
+  ECO repairs hold into the tiles' pins with 16 ps more, but its full
+  reroute took about 15 ps back on that path.
+- In shift mode the flat sessions leave the 104 registers behind the clock
+  gates that the mode holds untimed (OpenSTA passes no edge through a gate
+  whose test enable is held high); sign-off times them.
+- Hold buffers: 2,495 at the tree and 32 in the ECO (run top_route_7b),
+  against the few hundred aimed at; the release run's tree took 1,076.
+- Static IR drop at the top is 1.92% (VSS) against 2.0%, at repeaters in
+  the channel between tiles 4 and 5 (run top_route_7b).
 
 Known weaknesses of the testbench: the tile bench counts toward mutants and
 coverage outside a release only, and the proof of the FIR mutant is the
@@ -109,25 +128,25 @@ and are estimates.
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench workload, CI at cc5417f |
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_0, 5ee4a2d |
-| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_0, 5ee4a2d |
-| Top setup at SS, 1.0 ns | slack >= 0 | +4.5 ps (sign-off, routed, after the ECO stage) | release_1_0, 5ee4a2d |
-| Top hold at FF | slack >= 0 | -4.4 ps on one scan path (sign-off, routed), 88 ECO hold buffers: open | release_1_0, 5ee4a2d |
-| Flat timing, both levels | slack >= 0 | setup -17.2 ps (func SS, inside the top); hold -4.4 ps (func FF, inside the top), +1.0 ps top to tile, -2.0 ps tile to tile: open | flat timing check, release_1_0, 5ee4a2d |
-| Global routing of the top | no overflow | 0 (from 18 in top_route_4f) | release_1_0, 5ee4a2d |
-| Port registers at the mean clock arrival | within 50 ps | 68.7 ps at SS, 4 of 1,136 over (sign-off, routed): open; 47.7 ps in top_route_6f of the same commit | release_1_0, 5ee4a2d |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 52.9 ps; no pin over (sign-off, routed) | release_1_0, 5ee4a2d |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in top_route_7b, 6f0ac47 |
+| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in top_route_7b, 6f0ac47 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +7.7 ps (sign-off, routed, after the ECO stage) | top_route_7b, 6f0ac47 |
+| Top hold at FF | slack >= 0 | +1.1 ps (sign-off, routed), 32 ECO hold buffers | top_route_7b, 6f0ac47 |
+| Flat timing, both levels | slack >= 0 | setup +7.7 ps (func SS); hold -1.6 ps top to tile at FF (both modes), +4.2 ps tile to top, +8.0 ps tile to tile: open | flat timing check, top_route_7b, 6f0ac47 (shift sessions by the script of b6dd630) |
+| Global routing of the top | no overflow | 0 (from 18 in top_route_4f), 493,165 um | top_route_7b, 6f0ac47 |
+| Port registers at the mean clock arrival | within 50 ps | 38.0 ps at SS, 32.3 at TT, 29.7 at FF, none over (sign-off, routed) | top_route_7b, 6f0ac47 |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 44.3 ps; no pin over, worst 308 ps (sign-off, routed) | top_route_7b, 6f0ac47 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
-| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,521 synthesized, 16,103 placed after the ECO stage besides taps and macros | release_1_0, 5ee4a2d |
+| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,521 synthesized, 16,959 placed after the ECO stage besides taps and macros | top_route_7b, 6f0ac47 |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
 | Outline | twice as tall as wide; tile at most 6,030 um2, top at most 129,800 um2 | 254.72 x 509.44 um (129,764.6 um2); tile 242.72 x 24.84 um (6,029.2 um2) | top_route_3, b9d4802; tile_route_2, 01e950b |
 | Channels between tiles | at most 10 um | 4.01 um | floorplan check, CI at cc5417f |
-| SLVT share | at most 32% per level | tile 1.8%; top 0.5% (final databases) | floorplan and scan check, release_1_0, 5ee4a2d |
+| SLVT share | at most 32% per level | tile 1.8%; top 0.4% (final databases) | floorplan and scan check, top_route_7b, 6f0ac47 |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.54% (VDD) and 1.87% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; release_1_0, 5ee4a2d |
-| DRC, LVS | clean | tile: both passed; top: no DRC marker, LVS clean | release_1_0, 5ee4a2d (both levels) |
-| Power, workload at TT | (reported) | top 190.2 mW with the tiles | release_1_0, 5ee4a2d |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.92% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; top_route_7b, 6f0ac47 |
+| DRC, LVS | clean | both levels: sign-off's DRC and LVS passed; its deck ran on 36 of the tile's 75 windows and 266 of the top's 1,326 | top_route_7b, 6f0ac47 (both levels) |
+| Power, workload at TT | (reported) | top 190.3 mW with the tiles | top_route_7b, 6f0ac47 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | sign-off coverage, CI at cc5417f |
 | Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, CI at cc5417f |
 
