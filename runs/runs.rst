@@ -57,6 +57,7 @@ sign-off's; the others are the flow's.
    release_1_0     5ee4a2d  GDS        +4.5      0          -4.4      0         0       102,366 (die)
    top_route_7a    trial    GDS        +4.9      0          -1.2      0         -       102,418 (die)
    top_route_7b    6f0ac47  GDS        +7.7      0          +1.1      0         0       102,456 (die)
+   top_route_7c    trial    GDS        +5.6      0          -1.0      0         0       102,489 (die)
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -123,7 +124,10 @@ release run's tile and the top's stages up to global placement and ran the
 rest by hand in a scratch clone, and was signed off without DRC and the
 function checks (DRC column empty); run 7b ran ``make signoff`` in a clean
 clone with an empty build folder, brought to later commits between its
-stages, and signed off both levels in full (SIGNOFF PASS).
+stages, and signed off both levels in full (SIGNOFF PASS). Run 7c ran
+``make signoff`` on a copy of run 7b's build with one more commit on a
+scratch branch (the ECO's hold margin into the tiles at 24 ps), which was
+not taken: its top read SIGNOFF FAIL on slew and hold.
 
 Each run's record in this folder carries the run's name, and the trial
 synthesis that set the tap count has its own. Run tile_route_2 is the tile

@@ -13,7 +13,7 @@ at the top: port-register skew (68.7 ps, 4 registers over 50 ps), one scan
 hold path (-4.4 ps at FF) and flat timing (setup -17.2 ps at SS, hold
 -2.0 ps between tiles at FF); and two builds of one commit differed (runs
 6f and release_1_0: 47.7 and 68.7 ps of port skew). This record reads
-their causes on the release run's databases and reports two runs:
+their causes on the release run's databases and reports three runs:
 
 .. table:: Runs of this record
 
@@ -25,6 +25,8 @@ their causes on the release run's databases and reports two runs:
                    ECO settings of cf67e5f, in a scratch clone at 8 threads
    7b     6f0ac47  ``make signoff`` and ``make handoff`` in a clean clone with an empty
                    build folder
+   7c     trial    run 7b's build with the ECO's hold margin into the tiles at 24 ps
+                   (commit fe3f874 of a scratch branch, not taken), ``make signoff``
    =====  =======  ====================================================================
 
 Causes read on the release run
@@ -173,7 +175,9 @@ Run 7a's power (37.2 mW) was read by ``signoff run --only`` without the
 bench and design checks, and leaves out the tiles' power, which sign-off
 takes from the tile's own run; it is not comparable. ``signoff run``
 read SIGNOFF PASS for the tile (26 checks) and for the top (28 checks)
-and wrote their figures to runs/signoff.csv.
+and wrote their figures to runs/signoff.csv. On the same build,
+``signoff run --release -j 4`` read SIGNOFF PASS for the top (29 checks)
+and for the tile (27 checks).
 
 ``make signoff`` ended with exit status 2, on flat timing alone. The own
 checks passed: loads (``PASS loads`` at both levels), latency (13 stages),
@@ -223,3 +227,33 @@ shift mode the flat sessions time 2,163 of the top's 2,267 registers: the
 in OpenSTA, so their paths are not timed there (sign-off times them).
 
 The layout picture of run top_route_7b is top_route_7b.png.
+
+Run top_route_7c: 24 ps of hold margin into the tiles (not taken)
+=================================================================
+
+A clone of main at run 7b's records with one more commit on a scratch
+branch, which raises the ECO's hold margin into the tiles' pins from 16 to
+24 ps, ran ``make signoff`` on a copy of run 7b's build: the ECO stage and
+what follows ran again, the stages before it were kept. Its ECO put 77 hold
+buffers (32 in run 7b) with 32 ps of uncertainty at the tiles' clock pins,
+and changed 3,477 nets.
+
+Sign-off of the top read SIGNOFF FAIL (26 checks passed; failed: slack and
+electrical): 25 pins over the slew limit at SS, worst 0.494 ns at tile 0's
+``prev_x_in[1]``, the wrap link from tile 15, and the hold buffer ahead of
+it (0.489 ns), with one hold buffer's output 25.9 fF against 23.04; hold
+-1.0 ps at FF on the scan path from ``field_from_north[9]`` into
+``field_from_north[15]``, which read +1.1 ps in run 7b; setup +5.6 ps;
+port-register skew 38.2 ps and clock-pin slew 44.3 ps, both passed; IR drop
+1.93% (VSS). The pins over the limit are hold buffers and the tile pins
+they drive on the wrap links into tile 0 (``prev_x_in[0]`` to ``[5]``)
+and on the kernel bus into tiles 0 and 1 (``krn_data[5]``, ``[14]``,
+``[53]``, ``[55]``): with the larger margin, hold repair slowed those long
+nets beyond what the slew repair after it, on placement estimates, left
+within the limit once routed. Flat timing (func; shift SS passed as well,
+shift FF was not run, since the run was stopped there) read hold +17.3 ps
+at FF from the top into the tiles and +15.5 ps between tiles, so 24 ps
+cover what the tile's model hides on this build, but -1.5 ps at FF inside
+the top, on the scan path of its sign-off miss; setup +5.6 ps at SS.
+The margin stays at 16 ps, since the larger one breaks the slew limit and
+sign-off, and the flat-timing row stays open.

@@ -19,7 +19,9 @@ clean clone with an empty build folder, brought from commit bfd312e to
 6f0ac47 between its stages, whose content-stamped stages then reran only
 what those commits change (runs/top_route_7.rst). `signoff run` read
 SIGNOFF PASS for the tile (26 checks) and for the top (28 checks), and
-wrote their figures to runs/signoff.csv. `make handoff` passed.
+wrote their figures to runs/signoff.csv. `make handoff` passed. On the
+same build, `signoff run --release` read SIGNOFF PASS for the tile (27
+checks) and for the top (29 checks).
 
 One own check fails: flat timing reads hold -1.6 ps at FF from the top
 into the tiles (input register `sample_raw[60]` into tile 1), which
@@ -91,7 +93,15 @@ Open:
   than the flat netlist: its one clock-to-output table is the late one, and
   its scalar hold checks carry none of the 5% derates inside the tile. The
   ECO repairs hold into the tiles' pins with 16 ps more, but its full
-  reroute took about 15 ps back on that path.
+  reroute took about 15 ps back on that path. With 24 ps (run top_route_7c,
+  not taken) flat hold across the boundary passed (+17.3 ps into the tiles,
+  +15.5 ps between them), but hold buffers on the wrap links into tile 0
+  and on the kernel bus into tiles 0 and 1 broke the slew limit at 25 pins
+  (0.494 ns) and a scan path inside the top missed hold by 1.0 ps at
+  sign-off. Attempts on this row: the model's input slew (run
+  top_route_3), 8 ps more hold repair into the tiles (runs 6c to the release
+  run), 16 ps with the flat check's port reference (run 7b), 24 ps (run
+  7c).
 - In shift mode the flat sessions leave the 104 registers behind the clock
   gates that the mode holds untimed (OpenSTA passes no edge through a gate
   whose test enable is held high); sign-off times them.
