@@ -26,7 +26,9 @@ checks) and for the top (29 checks).
 One own check fails: flat timing reads hold -1.6 ps at FF from the top
 into the tiles (input register `sample_raw[60]` into tile 1), which
 sign-off through the tile's timing model reads +10.8 ps; its row is in
-`signoff/pending`. Every other own check passed in that run.
+`signoff/pending`. Every other own check passed in that run. Its flat
+shift sessions stopped on a fault of the check's new port reference and
+were run again by hand with the fixed script (commit b6dd630).
 
 Release 1.0 (doc/release_notes.rst) was made before this run, from commit
 5ee4a2d, with the top not signed off.
