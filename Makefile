@@ -183,7 +183,7 @@ $(eval $(call stage_rules,vandalia_edc,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS),$(TOP
 define view_rules
 
 build/$(1)/stamps/views: FORCE build/$(1)/9_final.odb
-	@$(STAMP) $$@ build/$(1)/9_final.odb build/$(1)/9_final.spef flow/views.tcl flow/$(1).settings.tcl $(COMMON)
+	@$(STAMP) $$@ build/$(1)/9_final.odb build/$(1)/9_final.spef flow/views.tcl flow/model_tables.py flow/$(1).settings.tcl $(COMMON)
 
 $(VIEW_DIR)/$(1).lef: build/$(1)/stamps/views
 	LEVEL=$(1) VIEW=lef $(OPENROAD) -log build/$(1)/logs/views.lef.log flow/views.tcl
