@@ -142,13 +142,18 @@ FLAT_TILE_RUN := build/signoff/edc_tile
 FLAT_TOP_RUN  := build/signoff/vandalia_edc
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
 
-# flat_sessions TILE TOP TILE_PARASITICS TOP_PARASITICS REPORTS
+# flat_sessions TILE TOP TILE_PARASITICS TOP_PARASITICS REPORTS [MODEL_SUFFIX]
+# With a sixth argument, each session times the top through the tile's
+# timing model of its corner (TILE_VIEW_DIR/edc_tile_CORNER.MODEL_SUFFIX lib)
+# instead of the tile's netlist.
 define flat_sessions
 @mkdir -p $(5)
 @failed=0; \
 for session in $(FLAT_SESSIONS); do \
-    MODE=$${session%.*} CORNER=$${session#*.} TILE_NETLIST=$(1) TOP_NETLIST=$(2) \
+    corner=$${session#*.}; \
+    MODE=$${session%.*} CORNER=$$corner TILE_NETLIST=$(1) TOP_NETLIST=$(2) \
     TILE_PARASITICS=$(3) TOP_PARASITICS=$(4) REPORT=$(5)/$$session.rpt \
+    $(if $(6),TILE_MODEL=$(TILE_VIEW_DIR)/edc_tile_$${corner,,}$(6)) \
         $(CHECK_STA) scripts/flat_timing.tcl > $(5)/$$session.log 2>&1 || failed=1; \
     grep -E "^(func|shift|mode|note|PASS|FAIL|Error)" $(5)/$$session.log; \
 done; \
@@ -158,12 +163,34 @@ endef
 FLAT_TILE := $(FLAT_TILE_RUN)/layout/final.v
 FLAT_TOP  := $(FLAT_TOP_RUN)/layout/final.v
 
+# Flat timing of both levels, the same sessions through the tile's views,
+# and their comparison by boundary class (scripts/model_compare.py). Each
+# part runs even when an earlier one fails.
 flat_timing:
 	@for file in $(FLAT_TILE) $(FLAT_TOP) $(foreach corner,SS FF,$(FLAT_TILE_RUN)/parasitics/$(corner).spef \
-	             $(FLAT_TOP_RUN)/parasitics/$(corner).spef); do \
+	             $(FLAT_TOP_RUN)/parasitics/$(corner).spef) $(foreach corner,ss ff,$(TILE_VIEW_DIR)/edc_tile_$(corner).lib); do \
 	    test -f $$file || { echo "FAIL flat timing: $$file is missing"; exit 1; }; \
 	done
+	@status=0; \
+	$(MAKE) --no-print-directory flat_timing.flat || status=1; \
+	$(MAKE) --no-print-directory flat_timing.model || status=1; \
+	$(MAKE) --no-print-directory flat_timing.compare || status=1; \
+	exit $$status
+
+.PHONY: flat_timing.flat flat_timing.model flat_timing.compare
+flat_timing.flat:
 	$(call flat_sessions,$(FLAT_TILE),$(FLAT_TOP),$(FLAT_TILE_RUN)/parasitics,$(FLAT_TOP_RUN)/parasitics,$(CHECKS)/flat)
+
+# MODEL_SUFFIX=.raw.lib takes the model as write_timing_model gives it,
+# before flow/model_tables.py, which the comparison fails.
+MODEL_SUFFIX ?= .lib
+MODEL_REPORTS = $(CHECKS)/model$(subst .lib,,$(MODEL_SUFFIX))
+flat_timing.model:
+	$(call flat_sessions,$(FLAT_TILE),$(FLAT_TOP),none,$(FLAT_TOP_RUN)/parasitics,$(MODEL_REPORTS),$(MODEL_SUFFIX))
+
+flat_timing.compare:
+	$(PYTHON) scripts/model_compare.py --flat $(CHECKS)/flat --model $(MODEL_REPORTS) \
+	    --sessions $(FLAT_SESSIONS) --report $(MODEL_REPORTS)/compare.rpt
 
 flat_timing.placed: $(CHECKS)/edc_tile.v $(CHECKS)/vandalia_edc.v
 	$(call flat_sessions,$(CHECKS)/edc_tile.v,$(CHECKS)/vandalia_edc.v,none,none,$(CHECKS)/flat_placed)

@@ -11,6 +11,13 @@ set tile_netlist    $::env(TILE_NETLIST)
 set tile_parasitics $::env(TILE_PARASITICS)
 set top_parasitics  $::env(TOP_PARASITICS)
 set report          $::env(REPORT)
+# A session reads the tiles either as their netlist and parasitics (flat) or
+# as the timing model of this corner (TILE_MODEL), as the top's sign-off
+# does, so that the two can be compared by boundary class.
+set tile_model      ""
+if {[info exists ::env(TILE_MODEL)]} {
+    set tile_model  $::env(TILE_MODEL)
+}
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -37,7 +44,11 @@ foreach sram {fakeram7_128x64 fakeram7_64x256} {
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
 
-read_verilog $tile_netlist
+if {$tile_model ne ""} {
+    read_liberty $tile_model
+} else {
+    read_verilog $tile_netlist
+}
 read_verilog $top_netlist
 link_design vandalia_edc
 
@@ -51,8 +62,10 @@ if {$top_parasitics eq "none" && $tile_parasitics eq "none"} {
     set ::clock_tree_built 0
 } else {
     read_spef $top_parasitics/$corner.spef
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $tile_parasitics/$corner.spef
+    if {$tile_model eq ""} {
+        foreach tile $tiles {
+            read_spef -path [get_full_name $tile] $tile_parasitics/$corner.spef
+        }
     }
     set ::clock_tree_built 1
 }
@@ -123,6 +136,26 @@ proc top_port_reference {clock} {
     return [list -clock $clock -reference_pin [get_pins $name]]
 }
 
+# Shift mode holds the scan enable at 1, and with it the test enable (SE)
+# of every integrated clock gate, which then passes its clock unchanged.
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+# the registers behind the gates would have no clock and their paths would
+# go untimed: in shift mode, on the top's placed netlist and the routed
+# tile of a clean build of commit 8d4011f, 104 of the top's 2,270 registers
+# and 9,088 of the tiles' 30,112 had no clock arrival. The clock reaches
+# them through the same CLK to GCLK arc whatever SE holds, so each gate's
+# SE pin alone is held at 0 here, which lets the clock through as in
+# silicon; the gates' enable checks are then those of func mode. In func
+# mode SE is 0 already. A register with no clock arrival after that fails
+# the session. They are held before the SDC is read, since its port
+# reference takes the registers' clock arrivals.
+suppress_msg 1521
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+if {[llength $gate_enables]} {
+    set_case_analysis 0 $gate_enables
+}
+puts "note: [llength $gate_enables] clock gates' test enables held at 0"
+
 set sdc_file [open constraints/vandalia_edc.$mode.sdc]
 set sdc_text [read $sdc_file]
 close $sdc_file
@@ -137,7 +170,17 @@ close $sdc_file
 read_sdc $sdc_copy
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {[clock_pin_arrival $pin] eq ""} {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    if {[llength $unclocked]} {
+        error "[llength $unclocked] register clock pins have no clock arrival, first: [lrange $unclocked 0 4]"
+    }
 }
+
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -162,10 +205,20 @@ foreach cell [all_registers -cells] {
 set srams      [get_cells -filter "ref_name =~ fakeram7_*" *]
 set top_starts [concat $top_registers $srams [all_inputs -no_clocks]]
 set top_ends   [concat $top_registers $srams [all_outputs]]
-set crossings [dict create \
-    "top to tile"  [list -from $top_starts -through $tile_inputs] \
-    "tile to top"  [list -from $tile_registers -through $tile_outputs -to $top_ends] \
-    "tile to tile" [list -from $tile_registers -through $tile_inputs]]
+if {$tile_model eq ""} {
+    set crossings [dict create \
+        "top to tile"  [list -from $top_starts -through $tile_inputs] \
+        "tile to top"  [list -from $tile_registers -through $tile_outputs -to $top_ends] \
+        "tile to tile" [list -from $tile_registers -through $tile_inputs]]
+} else {
+    # Through the model, a tile's inputs are endpoints and its clock pin
+    # starts the paths from its outputs.
+    set tile_clocks [get_pins -of_objects $tiles -filter "name == clk"]
+    set crossings [dict create \
+        "top to tile"  [list -from $top_starts -to $tile_inputs] \
+        "tile to top"  [list -from $tile_clocks -through $tile_outputs -to $top_ends] \
+        "tile to tile" [list -from $tile_clocks -to $tile_inputs]]
+}
 
 proc worst {delay name args} {
     set worst ""
@@ -176,16 +229,36 @@ proc worst {delay name args} {
         }
     }
     if {$worst eq ""} {
+        # Through the model, a class can have no path in shift mode: the
+        # tile's views carry the arcs of func mode (scan enable held at 0),
+        # so its scan inputs and outputs have none. Flat, every class has.
+        if {$::tile_model ne "" && $name ne "all"} {
+            return none
+        }
         error "no $delay path found, $name"
     }
     return $worst
 }
 
+proc slack_text {value} {
+    if {$value eq "none"} {
+        return [format "%10s" none]
+    }
+    return [format "%10.1f" $value]
+}
+
 set out [open $report w]
-puts $out "Flat timing, mode $mode, corner $corner"
-puts $out "top        $top_netlist"
-puts $out "tile       $tile_netlist"
-puts $out "parasitics $top_parasitics $tile_parasitics"
+if {$tile_model eq ""} {
+    puts $out "Flat timing, mode $mode, corner $corner"
+    puts $out "top        $top_netlist"
+    puts $out "tile       $tile_netlist"
+    puts $out "parasitics $top_parasitics $tile_parasitics"
+} else {
+    puts $out "Timing through the tile's model, mode $mode, corner $corner"
+    puts $out "top        $top_netlist"
+    puts $out "tile model $tile_model"
+    puts $out "parasitics $top_parasitics"
+}
 puts $out "port budgets from $port_reference"
 puts "note: port budgets from $port_reference"
 close $out
@@ -200,8 +273,8 @@ set lines [list \
     [format "%-6s %-6s %-14s %10.1f %10.1f" $mode $corner all $setup_all $hold_all]]
 
 dict for {name through} $crossings {
-    lappend lines [format "%-6s %-6s %-14s %10.1f %10.1f" $mode $corner $name \
-        [worst max $name {*}$through] [worst min $name {*}$through]]
+    lappend lines [format "%-6s %-6s %-14s %s %s" $mode $corner $name \
+        [slack_text [worst max $name {*}$through]] [slack_text [worst min $name {*}$through]]]
     set out [open $report a]
     puts $out "\nWorst paths $name"
     close $out
@@ -219,5 +292,6 @@ foreach line $lines {
 close $out
 
 set failed [expr {$setup_all < 0 || $hold_all < 0}]
-puts [expr {$failed ? "FAIL flat timing $mode $corner" : "PASS flat timing $mode $corner"}]
+set what [expr {$tile_model eq "" ? "flat timing" : "timing through the model"}]
+puts [expr {$failed ? "FAIL $what $mode $corner" : "PASS $what $mode $corner"}]
 exit $failed
