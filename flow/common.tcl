@@ -216,3 +216,90 @@ proc set_global_route_layers {} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Hold delay at a block's input
+# ------------------------------------------------------------------------------
+
+# Names of the instances in the database, to tell the cells that a repair
+# adds from the rest
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# The place for a cell of MASTER just outside a block, beside the block's
+# pin ITERM, on the edge nearest the pin
+proc beside_block_pin {iterm master} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set sides [list \
+        [expr {abs($pin_x - [$box xMin])}] west \
+        [expr {abs($pin_x - [$box xMax])}] east \
+        [expr {abs($pin_y - [$box yMin])}] south \
+        [expr {abs($pin_y - [$box yMax])}] north]
+    switch [lindex [lsort -real -stride 2 -index 0 $sides] 1] {
+        west  { set x [expr {[$box xMin] - [$master getWidth]}]; set y $pin_y }
+        east  { set x [$box xMax];                               set y $pin_y }
+        south { set x $pin_x; set y [expr {[$box yMin] - [$master getHeight]}] }
+        north { set x $pin_x; set y [$box yMax] }
+    }
+    return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+# Delay cells that hold repair put on a net into a hardened block's input
+# go beside that pin, outside the block, so that the net's own driver, and
+# not a delay cell, drives the long wire. Hold repair places its cells near
+# the driver: in run top_route_7c, delay cells drove the wrap links into
+# tile 0 and the kernel bus into tiles 0 and 1, and 25 pins broke the slew
+# limit once routed. A chain is the run of cells new since BEFORE (a dict
+# of names), each with one load, that ends at the block's pin; it moves
+# when its first cell lies more than REACH_UM from the pin. Returns the
+# number of chains and of cells moved.
+proc hold_cells_to_block_pins {before block_masters reach_um} {
+    set block  [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set chains 0
+    set moved  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $block_masters} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} continue
+            set chain {}
+            while {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set cell [$driver getInst]
+                if {[dict exists $before [$cell getName]]} break
+                set input {}
+                foreach cell_iterm [$cell getITerms] {
+                    if {[$cell_iterm isInputSignal]} {
+                        lappend input $cell_iterm
+                    }
+                }
+                if {[llength $input] != 1} break
+                lappend chain $cell
+                set net [[lindex $input 0] getNet]
+            }
+            if {![llength $chain]} continue
+            lassign [[lindex $chain end] getLocation] first_x first_y
+            set reach [expr {(abs($first_x - $pin_x) + abs($first_y - $pin_y)) / double($micron)}]
+            if {$reach <= $reach_um} continue
+            foreach cell $chain {
+                lassign [beside_block_pin $iterm [$cell getMaster]] x y
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+            }
+            incr chains
+            incr moved [llength $chain]
+        }
+    }
+    return [list $chains $moved]
+}

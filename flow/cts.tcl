@@ -295,6 +295,122 @@ foreach entry $detached {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Tile clock pins at one arrival
+# ------------------------------------------------------------------------------
+
+# The tiles are identical and stand in one column, and the tree gave their
+# clock pins 231.8 to 279.9 ps at SS once routed (48.1 ps apart, a clean
+# build of the release run's commit): every link between tiles, the wrap
+# link and each path from the top's registers into a tile then saw that
+# skew, and the tile whose pin came late took the tightest hold. Each pin
+# is brought to one target by a chain of clock buffers beside the pin,
+# whose length is searched with the arrival measured at the pin, as for the
+# SRAMs. The target is the later of the latest pin and the arrival that
+# brings the tile's registers, by the insertion delay that its slow view
+# carries (midway between its shortest and longest clock tree path), to the
+# mean arrival of the top's registers: a clock pin cannot be made earlier,
+# and the tiles' setup across the boundary had 287 to 509 ps to spare at
+# SS (run top_route_7b), so no deliberate offset is taken.
+proc view_insertion_ps {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+        if {![regexp $pattern $text -> value]} {
+            utl::error FLW 95 "cts: no $type in $liberty"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc block_chain_arrival {net iterm count name pin} {
+    global sram_buffer_master
+    lassign [beside_block_pin $iterm $sram_buffer_master] x y
+    $iterm disconnect
+    set chain [build_chain $net $x $y $x $y $iterm $count $name]
+    estimate_parasitics -placement
+    set arrival [clock_arrival [get_pins $pin]]
+    destroy_chain $chain $iterm
+    $iterm connect $net
+    return $arrival
+}
+
+if {[info exists block_balance_masters]} {
+    set block_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $block_balance_masters} continue
+        set iterm [$inst findITerm $macro_clock_pin]
+        set pin [$inst getName]/$macro_clock_pin
+        lappend block_pins [list $iterm $pin [clock_arrival [get_pins $pin]]]
+    }
+    if {![llength $block_pins]} {
+        utl::error FLW 96 "cts: no instance of $block_balance_masters"
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $block_pins {lindex $entry 2}]]
+    set earliest [tcl::mathfunc::min {*}[lmap entry $block_pins {lindex $entry 2}]]
+    set top_arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in [concat $register_tree_macros $block_balance_masters]} continue
+        lappend top_arrivals [clock_arrival $pin]
+    }
+    set top_mean  [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    set insertion [view_insertion_ps [dict get $macros [lindex $block_balance_masters 0] liberty SS]]
+    set aligned   [expr {$top_mean - $insertion}]
+    set target    [expr {max($latest, $aligned)}]
+    utl::info FLW 97 [format "cts: %d block clock pins from %.1f to %.1f ps at SS; top registers' mean %.1f ps, view insertion %.1f ps, aligned target %.1f ps; target %.1f ps" \
+        [llength $block_pins] $earliest $latest $top_mean $insertion $aligned $target]
+    # A chain moves the other pins on its tree net too (in trial top_cts_8,
+    # one pass left the pins 329.8 to 352.6 ps apart, each within 7 ps of
+    # the target when measured alone), so the pins are measured again and
+    # balanced in up to block_balance_passes passes. A pass adds buffers
+    # only: a pin past the target keeps its chain.
+    set block_count 0
+    for {set pass 1} {$pass <= $block_balance_passes} {incr pass} {
+        estimate_parasitics -placement
+        set short {}
+        foreach entry $block_pins {
+            lassign $entry iterm pin
+            set arrival [clock_arrival [get_pins $pin]]
+            if {$arrival < $target - $block_balance_tolerance_ps} {
+                lappend short [list $iterm $pin $arrival]
+            }
+        }
+        if {![llength $short]} break
+        foreach entry $short {
+            lassign $entry iterm pin arrival
+            set net  [$iterm getNet]
+            set name clkbuf_block_[incr block_count]
+            # Arrival grows with the chain's length: the first length that
+            # reaches the target, or the one before it, whichever is nearer
+            set best [list 0 $arrival]
+            for {set count 1} {$count <= $block_balance_max} {incr count} {
+                set measured [block_chain_arrival $net $iterm $count $name $pin]
+                if {abs($measured - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $count $measured]
+                }
+                if {$measured >= $target} break
+            }
+            lassign $best count measured
+            if {$count > 0} {
+                lassign [beside_block_pin $iterm $sram_buffer_master] x y
+                $iterm disconnect
+                build_chain $net $x $y $x $y $iterm $count $name
+            }
+            utl::info FLW 98 [format "cts: pass %d, %s %.1f ps, %d clock buffers ahead of it, %.1f ps measured for a target of %.1f ps" \
+                $pass $pin $arrival $count $measured $target]
+        }
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap entry $block_pins {clock_arrival [get_pins [lindex $entry 1]]}]
+    utl::info FLW 99 [format "cts: block clock pins from %.1f to %.1f ps at SS after the chains" \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# ------------------------------------------------------------------------------
 # Port registers near the mean arrival
 # ------------------------------------------------------------------------------
 
@@ -343,7 +459,12 @@ repair_timing -setup -setup_margin $tree_margin_ps -repair_tns 100
 if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
 }
+set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_block_masters]} {
+    lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
+    utl::info FLW 100 "cts: $moved hold cells on $chains nets into block pins moved beside the pins"
+}
 global_connect
 detailed_placement
 # A level can leave mirroring out: at the top, it mirrored 4,209 cells in

@@ -448,7 +448,13 @@ if {[info exists block_hold_margin_ps]} {
     utl::info FLW 84 [format "eco: hold into %d block clock pins repaired with %.1f ps of uncertainty" \
         [llength $block_clock_pins] [expr {$sdc_hold_uncertainty + $block_hold_margin_ps}]]
 }
+set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {[info exists hold_block_masters]} {
+    lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
+    utl::info FLW 93 "eco: $moved hold cells on $chains nets into block pins moved beside the pins"
+    eco_parasitics
+}
 if {[info exists block_hold_margin_ps]} {
     set block_inputs {}
     foreach pin [get_pins -of_objects [get_cells -of_objects $block_clock_pins] -filter "direction == input"] {

@@ -47,19 +47,18 @@ set edited_clock_hold_margin_ps 12
 # ran 8% below SS on the pins of run top_route_7a.
 set clock_slew_relay_ps 55
 
-# Hold into the tiles reads worse on the flat netlist than through the
-# tile's timing model, and the ECO stage repairs the paths into the tiles'
-# pins with a margin for it (eco.tcl). With 8 ps, flat timing of the release
-# run release_1_0 read +1.0 ps from the top into the tiles and -2.0 ps on
-# the link from tile 4's next_field[18] into tile 5, which the model read
-# +18.0 ps: 20 ps apart. Of those, about 6 ps are the launch, whose single
-# clock-to-output table in the model is the late one (158.9 ps at FF against
-# 153 ps flat before derates), about 8 ps the 5% derates on the tile's own
-# clock and data paths, which the model's scalar hold check does not carry,
-# and about 7 ps the capture tile's own clock and data paths before
-# derates, which the model reads shorter (not broken down further; the model
-# is written with an ideal clock edge at the tile's pin). With 16 ps,
-# about 330 of the 3,152 tile input pins of that run fall below the repair's
-# target, against 85 with 8 ps.
+# Hold into the tiles is repaired with 16 ps more (eco.tcl) for the loss
+# of the full reroute that follows the repair, not for the tile's model:
+# the model read hold across the boundary 12 to 20 ps better than flat
+# timing until its views took the tile's derates, the clock pin's slew and,
+# at FF, the early clock-to-output (views.tcl; on the routed tile of a clean
+# build of commit 8d4011f at FF, the derates add about 7 ps to each input's
+# hold margin, 30 ps of clock slew about 3.5 ps more, and the early
+# clock-to-output comes 7 ps before the late one). In run top_route_7b the
+# ECO repaired the path from sample_raw[60] into tile 1 to +26 ps with the
+# SDC's 8 ps of uncertainty on its estimates, and sign-off read +10.8 ps on
+# the routed database: about 15 ps lost in the reroute. Flat timing
+# compares the model with the netlist by boundary class (scripts/
+# model_compare.py), which judges whether this margin may come down.
 set block_hold_masters   {edc_tile}
 set block_hold_margin_ps 16

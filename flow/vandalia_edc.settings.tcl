@@ -223,6 +223,22 @@ set tree_margin_ps       20
 set route_margin_ps      10
 set hold_margin_ps       10
 
+# The tiles' clock pins are brought to one arrival at SS after the tree
+# (cts.tcl), each by up to eight clock buffers beside its pin in each of up
+# to three passes, a pin within 4 ps of the target keeping none.
+set block_balance_masters    {edc_tile}
+set block_balance_tolerance_ps 4
+set block_balance_max        8
+set block_balance_passes     3
+
+# Delay cells that hold repair puts on a net into a tile's input move beside
+# the tile's pin when the first of them lies more than 20 um from it
+# (common.tcl), at the tree and in the ECO: the net's own driver then drives
+# the wire, which delay cells driving the wrap links and the kernel bus did
+# not do within the slew limit (run top_route_7c).
+set hold_block_masters   {edc_tile}
+set hold_block_reach_um  20
+
 # Hold repair may add buffers for up to 35% of the cells, about 4,500.
 # Before repair the tree leaves 1,256 hold endpoints at FF: 482 input
 # registers and 389 DAC registers, many on leaves that arrive up to 60 ps
