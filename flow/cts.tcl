@@ -461,9 +461,17 @@ if {[info exists hold_cells]} {
 }
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+# A delay cell moved beside a block's pin drives a short wire and delays
+# less than where repair put it, so hold is repaired once more after the
+# move, and the cells that this adds move too.
 if {[info exists hold_block_masters]} {
-    lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
-    utl::info FLW 100 "cts: $moved hold cells on $chains nets into block pins moved beside the pins"
+    foreach round {1 2} {
+        lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
+        utl::info FLW 100 "cts: round $round, $moved hold cells on $chains nets into block pins moved beside the pins"
+        if {!$moved} break
+        estimate_parasitics -placement
+        repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    }
 }
 global_connect
 detailed_placement

@@ -450,10 +450,17 @@ if {[info exists block_hold_margin_ps]} {
 }
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+# A delay cell moved beside a block's pin drives a short wire and delays
+# less than where repair put it, so hold is repaired once more after the
+# move, and the cells that this adds move too.
 if {[info exists hold_block_masters]} {
-    lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
-    utl::info FLW 93 "eco: $moved hold cells on $chains nets into block pins moved beside the pins"
-    eco_parasitics
+    foreach round {1 2} {
+        lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
+        utl::info FLW 93 "eco: round $round, $moved hold cells on $chains nets into block pins moved beside the pins"
+        if {!$moved} break
+        eco_parasitics
+        repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    }
 }
 if {[info exists block_hold_margin_ps]} {
     set block_inputs {}
