@@ -13,13 +13,19 @@ script replaces
   by the measured arrival at each clock slew less the raw model's own.
 
 Every arc of the raw model must have its measurement and the other way
-round; the raw clock-to-output at the session's load must equal the
-measured late arrival at no clock slew. Any mismatch stops the script.
+round; the raw clock-to-output read at the pin's load must lie within
+3 ps of the measured late arrival at no clock slew (the raw table stands
+at the net's whole load). Any mismatch stops the script.
 """
 import argparse
 import re
 import sys
 from collections import defaultdict
+
+
+# Largest difference allowed between the raw clock-to-output at the pin's
+# load and the measured late arrival (both at no clock slew)
+TOLERANCE_PS = 3.0
 
 
 def fail(message):
@@ -209,15 +215,20 @@ def rewrite(block, pin, checks, outputs, clock_slews, data_slews, pick, load,
             for cs in clock_slews:
                 if cs not in measured:
                     fail(f"pin {pin}: clock-to-output {rf} not measured at clock slew {cs}")
+            # The raw table is the late arrival at no clock slew, at the
+            # net's whole load of the session (the pin's load and the wire
+            # to it); each row moves from it by the measured difference.
+            # Read at the pin's load alone, it must stand within a few ps
+            # of the measured late arrival, or the two are not one corner.
             raw_at_load = interpolate(loads, raw, load)
             late_at_zero = measured[clock_slews[0]][1]
-            if clock_slews[0] != 0 or abs(raw_at_load - late_at_zero) > 0.5:
+            if clock_slews[0] != 0 or abs(raw_at_load - late_at_zero) > TOLERANCE_PS:
                 fail(f"pin {pin}: raw clock-to-output {rf} {raw_at_load:.2f} ps at {load} fF, "
                      f"measured late arrival {late_at_zero:.2f} ps at no clock slew")
             # The raw tables override their template's loads with the
             # driver's own, and so do these
             name = templates.setdefault(raw_template, (f"{raw_template}_clock_slew", loads))[0]
-            rows = [[value + measured[cs][pick] - raw_at_load for value in raw] for cs in clock_slews]
+            rows = [[value + measured[cs][pick] - late_at_zero for value in raw] for cs in clock_slews]
             used_outputs.add(key)
             result.append(f"{indent}cell_{rf}({name}) {{")
             result.append(f"{indent}  index_1(\"{fmt(clock_slews)}\");")

@@ -151,9 +151,10 @@ define flat_sessions
 @failed=0; \
 for session in $(FLAT_SESSIONS); do \
     corner=$${session#*.}; \
-    MODE=$${session%.*} CORNER=$$corner TILE_NETLIST=$(1) TOP_NETLIST=$(2) \
+    model=; \
+    $(if $(6),model="TILE_MODEL=$(TILE_VIEW_DIR)/edc_tile_$$(echo $$corner | tr A-Z a-z)$(6)";) \
+    env $$model MODE=$${session%.*} CORNER=$$corner TILE_NETLIST=$(1) TOP_NETLIST=$(2) \
     TILE_PARASITICS=$(3) TOP_PARASITICS=$(4) REPORT=$(5)/$$session.rpt \
-    $(if $(6),TILE_MODEL=$(TILE_VIEW_DIR)/edc_tile_$${corner,,}$(6)) \
         $(CHECK_STA) scripts/flat_timing.tcl > $(5)/$$session.log 2>&1 || failed=1; \
     grep -E "^(func|shift|mode|note|PASS|FAIL|Error)" $(5)/$$session.log; \
 done; \
