@@ -10,7 +10,9 @@ script replaces
   (constrained_pin_transition), from the measured margins;
 - each rising_edge cell_rise and cell_fall table by a table over the clock
   port's slew (input_net_transition) and the load, shifted from the raw table
-  by the measured arrival at each clock slew less the raw model's own.
+  by the measured arrival at each clock slew less the raw model's own;
+- with the guards given: every setup margin, and a late clock-to-output,
+  take that many ps more.
 
 Every arc of the raw model must have its measurement and the other way
 round; the raw clock-to-output read at the pin's load must lie within
@@ -86,6 +88,10 @@ def main():
     parser.add_argument("--raw", required=True)
     parser.add_argument("--margins", required=True)
     parser.add_argument("--max-transition", type=float, required=True)
+    parser.add_argument("--setup-guard", type=float, required=True,
+                        help="ps added to every setup margin")
+    parser.add_argument("--late-output-guard", type=float, required=True,
+                        help="ps added to a late clock-to-output")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -120,7 +126,8 @@ def main():
                 end += 1
             block = lines[index : end + 1]
             out.extend(rewrite(block, pin, checks, outputs, clock_slews, data_slews,
-                               pick, head["load"], templates, used_checks, used_outputs))
+                               pick, head["load"], templates, used_checks, used_outputs,
+                               args.setup_guard, args.late_output_guard))
             index = end + 1
             continue
         out.append(line)
@@ -157,11 +164,12 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(text)
     print(f"model_tables: {len(used_checks)} check tables and {len(used_outputs)} output tables rewritten "
-          f"({head['corner']}, {head['output_arrival']} clock-to-output)")
+          f"({head['corner']}, {head['output_arrival']} clock-to-output; guards: setup {args.setup_guard:g} ps, "
+          f"late clock-to-output {args.late_output_guard:g} ps)")
 
 
 def rewrite(block, pin, checks, outputs, clock_slews, data_slews, pick, load,
-            templates, used_checks, used_outputs):
+            templates, used_checks, used_outputs, setup_guard, late_output_guard):
     kind = None
     for line in block:
         match = re.match(r"\s*timing_type : (\w+);$", line)
@@ -189,7 +197,7 @@ def rewrite(block, pin, checks, outputs, clock_slews, data_slews, pick, load,
                 for ds in data_slews:
                     if (cs, ds) not in table:
                         fail(f"pin {pin}: {check} {rf} not measured at clock slew {cs} and slew {ds}")
-                    row.append(table[(cs, ds)])
+                    row.append(table[(cs, ds)] + (setup_guard if check == "setup" else 0.0))
                 rows.append(row)
             used_checks.add(key)
             result.append(f"{indent}{rf}_constraint(boundary_check) {{")
@@ -228,7 +236,8 @@ def rewrite(block, pin, checks, outputs, clock_slews, data_slews, pick, load,
             # The raw tables override their template's loads with the
             # driver's own, and so do these
             name = templates.setdefault(raw_template, (f"{raw_template}_clock_slew", loads))[0]
-            rows = [[value + measured[cs][pick] - late_at_zero for value in raw] for cs in clock_slews]
+            guard = late_output_guard if pick == 1 else 0.0
+            rows = [[value + measured[cs][pick] - late_at_zero + guard for value in raw] for cs in clock_slews]
             used_outputs.add(key)
             result.append(f"{indent}cell_{rf}({name}) {{")
             result.append(f"{indent}  index_1(\"{fmt(clock_slews)}\");")

@@ -61,6 +61,18 @@ set model_output_arrival  {ss late tt late ff early}
 set model_load_ff         5
 # Inputs that the sign-off modes hold constant have no arcs
 set model_constant_inputs {scan_en}
+# Guards on the setup side. On the routed netlists of a clean build of
+# commit 8d4011f, with views written as below but without guards, the top
+# through the model read setup at SS up to 4.6 ps better than flat timing
+# (tile to tile: 2.4 ps at the capture tile, whose clock reaches its first
+# buffer through the top's wire and the tile's own as one net, flat, and
+# from an ideal ramp at the pin in the view session; 2.2 ps on the launch,
+# where the top's first wire delays less behind the model's output table
+# than behind the tile's own output buffer), and top to tile 1.9 ps. Each
+# setup margin takes 4 ps more, and each late clock-to-output 3 ps more.
+# Hold at FF read within 1 ps of flat without a guard.
+set model_setup_guard_ps       4.0
+set model_late_output_guard_ps 3.0
 
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [get_clocks clk]
@@ -179,5 +191,6 @@ file rename -force $margins_file.tmp $margins_file
 # The rewritten model. Its input pins get the kit's slew limit, so that the
 # user's slew check sees them.
 exec /usr/bin/python3 flow/model_tables.py --raw $raw_model --margins $margins_file \
-    --max-transition $boundary_slew_ps --out $view_dir/${design_top}_$view.lib.tmp
+    --max-transition $boundary_slew_ps --setup-guard $model_setup_guard_ps \
+    --late-output-guard $model_late_output_guard_ps --out $view_dir/${design_top}_$view.lib.tmp
 file rename -force $view_dir/${design_top}_$view.lib.tmp $view_dir/${design_top}_$view.lib
