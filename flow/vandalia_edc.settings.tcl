@@ -223,21 +223,18 @@ set tree_margin_ps       20
 set route_margin_ps      10
 set hold_margin_ps       10
 
-# The tiles' clock pins are brought to one arrival at SS after the tree
-# (cts.tcl), each by up to eight clock buffers beside its pin in each of up
-# to three passes, a pin within 4 ps of the target keeping none.
-set block_balance_masters    {edc_tile}
-set block_balance_tolerance_ps 4
-set block_balance_max        8
-set block_balance_passes     3
-
-# Delay cells that hold repair puts on a net into a tile's input move beside
-# the tile's pin when the first of them lies more than 20 um from it
-# (common.tcl), at the tree and in the ECO: the net's own driver then drives
-# the wire, which delay cells driving the wrap links and the kernel bus did
-# not do within the slew limit (run top_route_7c).
-set hold_block_masters   {edc_tile}
-set hold_block_reach_um  20
+# Two steps stay off: the tiles' clock pins brought to one arrival at SS
+# after the tree (cts.tcl, block_balance_masters, block_balance_tolerance_ps,
+# block_balance_max, block_balance_passes; 4, 8 and 3 were tried), and the
+# delay cells that hold repair puts on a net into a tile's pin moved beside
+# the pin with hold repaired again (common.tcl, hold_block_masters,
+# hold_block_reach_um; 20 um was tried). Trials top_cts_8 to 8d brought the
+# pins from 296.7-344.0 ps to 341.5-356.5 ps at SS on placement; but the
+# candidate run top_route_8b, with both and the boundary tables of the
+# tile's views, failed the top's sign-off after its ECO put 1,218 delay
+# cells: slew at 192 pins (2.385 ns on the kernel bus), delay cells driving
+# up to 86.8 fF, setup -1.14 ns on the reset into tile 3, port skew, IR
+# drop and one short (runs/release_1_1.rst; causes not yet traced).
 
 # Hold repair may add buffers for up to 35% of the cells, about 4,500.
 # Before repair the tree leaves 1,256 hold endpoints at FF: 482 input

@@ -49,6 +49,16 @@ if {$view eq "netlist"} {
 read_libraries $view
 read_spef $build_dir/9_final.spef
 
+# The boundary tables below stay off. With them, the views read hold across
+# the tiles' boundary within 1 ps of flat timing (run top_route_8a's
+# netlists), and the same layout then misses hold at FF into the tiles by
+# 1.9 ps through them. Built with them, and with the tiles' clock pins
+# balanced and delay cells moved beside the tiles' pins, the candidate run
+# top_route_8b put 1,218 delay cells in its ECO, and its top failed
+# sign-off on slew, capacitance, setup, port skew, IR drop and one short
+# (runs/release_1_1.rst). Release 1.1 ships the raw model.
+set model_boundary_tables 0
+
 # Tables of the rewritten model (see below): the clock port's slew from none
 # to past the 60 ps that the top's clock pins are held to at TT, each input's
 # slew up to the kit's limit, the tile's derates (its SDC's), and the output
@@ -91,6 +101,21 @@ set_input_transition -max $boundary_slew_ps [all_inputs -no_clocks]
 set raw_model $view_dir/${design_top}_$view.raw.lib
 write_timing_model -library_name ${design_top}_$view -cell_name $design_top $raw_model.tmp
 file rename -force $raw_model.tmp $raw_model
+
+# Without the boundary tables (model_boundary_tables 0), the view is the
+# raw model, whose input pins get the kit's slew limit so that the user's
+# slew check sees them: the views of release 1.1.
+if {!$model_boundary_tables} {
+    set model [open $raw_model]
+    set text [read $model]
+    close $model
+    regsub -all {(\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $boundary_slew_ps;\n" text
+    set model [open $view_dir/${design_top}_$view.lib.tmp w]
+    puts -nonewline $model $text
+    close $model
+    file rename -force $view_dir/${design_top}_$view.lib.tmp $view_dir/${design_top}_$view.lib
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Boundary arcs as the flat netlist times them
