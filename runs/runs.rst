@@ -58,6 +58,12 @@ sign-off's; the others are the flow's.
    top_route_7a    trial    GDS        +4.9      0          -1.2      0         -       102,418 (die)
    top_route_7b    6f0ac47  GDS        +7.7      0          +1.1      0         0       102,456 (die)
    top_route_7c    trial    GDS        +5.6      0          -1.0      0         0       102,489 (die)
+   release_1_1     8d4011f  GDS        +7.7      0          +1.1      0         0       102,456 (die)
+   top_cts_8       trial    tree       -         -          -         -         -       -
+   top_cts_8b      trial    tree       -         -          -         -         -       -
+   top_cts_8c      trial    tree       -         -          -         -         -       -
+   top_cts_8d      trial    tree       +2.2      0          +6.4      -         -       -
+   top_route_8b    4bfd610  GDS        -1,140.4  -37,560    -103.1    0         1       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -142,3 +148,12 @@ top_route_5d ran in a scratch copy whose flow differed from commit 3da9b16
 in comments and in code that the commit adds behind two settings it leaves
 off (the leaf moves on global-route parasitics and the extra M7 strap
 pair).
+
+The release run release_1_1, trials top_cts_8 to 8d and run top_route_8b
+are recorded in release_1_1.rst. The release run is a clean clone of
+commit 8d4011f with an empty build folder (``make signoff``, ``make
+handoff``), signed off in full; it repeats run top_route_7b's figures.
+Trials top_cts_8 to 8c ran the tree stage alone in one scratch folder, and
+each one's slack report was overwritten by the next (dashes). Run
+top_route_8b's figures are its top's sign-off's, which was stopped before
+DRC; its DRC column counts the router's one short.
