@@ -17,4 +17,5 @@ ASAP7 at 1.0 GHz as 16 tiles and a top with three SRAMs.
    interface
    integration
    design_review
+   release_notes_1_1
    release_notes

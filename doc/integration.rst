@@ -10,14 +10,14 @@ Vandalia-EDC Integration Notes
 Vandalia-EDC (``vandalia_edc``) is a hard macro of 254.72 x 509.44 um, placed
 once for each of the eight lanes. It contains 16 instances of the hardened
 tile ``edc_tile`` and three SRAMs, and has one clock, ``clk``, and one supply
-pair, ``VDD`` and ``VSS``. Both levels are signed off by run top_route_7b
-(SIGNOFF PASS for the tile and the top), whose views ``make handoff``
-delivers; release 1.0, made earlier with the top not signed off, is
-described in the Vandalia-EDC Release Notes 1.0. Each figure below names the
-run that gave it (run top_route_7b, the release run release_1_0 where run
-7b did not change it, and runs tile_route_2 and top_route_2 where neither
-measured it), and figures that rest on the SRAM models are marked as
-estimates.
+pair, ``VDD`` and ``VSS``. Release 1.1 (Vandalia-EDC Release Notes 1.1)
+is built by commit 8d4011f in the release run release_1_1, which read
+SIGNOFF PASS for the tile and the top and repeats run top_route_7b in every
+figure; its views are what ``make handoff`` delivers. Each figure below
+names the run that gave it (run top_route_7b, equal in the release run
+release_1_1; the release run release_1_0 where run 7b did not change it;
+and runs tile_route_2 and top_route_2 where neither measured it), and
+figures that rest on the SRAM models are marked as estimates.
 
 1. Hand-off Views
 =================
@@ -269,16 +269,21 @@ and memories of the same footprint and pins must be substituted before
 tape-out.
 
 The chip team must also allow for the following, from run top_route_7b
-(SIGNOFF PASS at both levels):
+and the release run release_1_1 (SIGNOFF PASS at both levels):
 
 - Port registers lie within 38.0 ps of the registers' mean clock arrival at
   SS (32.3 ps at TT, 29.7 ps at FF), inside the 50 ps that the port budgets
   assume.
 - Flat timing of the routed netlists reads hold -1.6 ps at FF from the input
   register ``sample_raw[60]`` into tile 1, which sign-off through the tile's
-  timing model reads +10.8 ps: the tile's model reads hold across its
-  boundary 12 to 20 ps better than the flat netlist. A chip that times the
-  block flat sees that miss. Flat setup equals sign-off's (+7.7 ps at SS).
+  timing model reads +10.8 ps: compared by boundary class on the release
+  run's netlists, the tile's views read hold at FF 12.4 ps better than flat
+  from the top into the tiles, 6.7 ps from the tiles and 18.1 ps between
+  them. A chip that times the block flat sees that miss. The block's own
+  Liberty views are written the same way (raw ``write_timing_model``
+  models), so hold through them is likely optimistic as well; they were not
+  compared with the block's netlist. Flat setup equals sign-off's (+7.7 ps
+  at SS).
 - The chains hold no lockup latch between the top's segment and the tiles.
 - ``scan_en`` is timed as a static signal in each mode, so the tester must
   let it settle over a full shift cycle before and after each capture.

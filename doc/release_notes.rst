@@ -20,7 +20,8 @@ SIGNOFF PASS for the tile and the top; its figures stand in the README and
 in runs/signoff.csv. Of the open items of section 2, port-register skew,
 hold and the flow's repeatability are closed there, and flat timing (hold
 -1.6 ps at FF from the top into the tiles), the hold-buffer count and the
-SRAM models stay open.
+SRAM models stay open. Release 1.1 followed from commit 8d4011f
+(Vandalia-EDC Release Notes 1.1).
 
 1. What Is Signed Off
 =====================

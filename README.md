@@ -10,107 +10,76 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level routed, tile 0 at the north (run top_route_7b)](runs/top_route_7b.png)
+![Top level routed, tile 0 at the north (release run release_1_1)](runs/release_1_1.png)
 
 ## Status
 
-Both levels are **signed off** by run top_route_7b: `make signoff` in a
-clean clone with an empty build folder, brought from commit bfd312e to
-6f0ac47 between its stages, whose content-stamped stages then reran only
-what those commits change (runs/top_route_7.rst). `signoff run` read
-SIGNOFF PASS for the tile (26 checks) and for the top (28 checks), and
-wrote their figures to runs/signoff.csv. `make handoff` passed. On the
-same build, `signoff run --release` read SIGNOFF PASS for the tile (27
-checks) and for the top (29 checks).
+Release 1.1 (Vandalia-EDC Release Notes 1.1) is built by commit 8d4011f in
+the release run release_1_1: a clean clone, an empty build folder, `make
+signoff` and then `make handoff`, with no commit brought in
+(runs/release_1_1.rst). `signoff run` read **SIGNOFF PASS** for the tile
+(26 checks) and for the top (28 checks) and wrote their figures to
+runs/signoff.csv; `make handoff` passed. On the same build, `signoff run
+--release` read SIGNOFF PASS for the tile (27 checks) and for the top (29
+checks). The run repeats run top_route_7b in every figure.
 
-One own check fails: flat timing reads hold -1.6 ps at FF from the top
-into the tiles (input register `sample_raw[60]` into tile 1), which
-sign-off through the tile's timing model reads +10.8 ps; its row is in
-`signoff/pending`. Every other own check passed in that run. Its flat
-shift sessions stopped on a fault of the check's new port reference and
-were run again by hand with the fixed script (commit b6dd630).
+In the specification's terms the block is **not signed off**: sign-off
+passes at both levels, but one own check fails in the release run. Flat
+timing reads hold -1.6 ps at FF, in both modes, from the input register
+`sample_raw[60]` into tile 1, which sign-off through the tile's timing
+views reads +10.8 ps; its row is in `signoff/pending`. Every other own
+check passed.
 
-Release 1.0 (doc/release_notes.rst) was made before this run, from commit
-5ee4a2d, with the top not signed off.
+The gap lies in the tile's views, measured on the release run's netlists:
+a comparison of the top timed through the views with flat timing, by boundary class, now part
+of `make flat_timing`, finds the released views 12.4 ps optimistic for
+hold at FF from the top into the tiles, 6.7 ps from the tiles and 18.1 ps
+between them (scalar hold checks without the tile's derates, the late
+clock-to-output, no clock-pin slew). Views with boundary tables (commit
+4bfd610) read the same netlists within 1 ps of flat for hold and passed the
+comparison, and read the released layout's hold into the tiles -1.9 ps.
+Built with them, with the tiles' clock pins balanced and with delay cells
+moved beside the tiles' pins, the candidate run top_route_8b failed the
+top's sign-off (slew, capacitance, setup on the reset into tile 3, port
+skew, IR drop, one short); those three steps stay in the flow behind
+settings that are off (commit 8b27040). With them off, the flow of main
+builds what the release run built: its views script wrote the tile's SS
+and FF views byte-identical to the release run's; the rest is argued from
+the code (each new step is skipped without its setting), not shown by a
+run of main.
 
-Closed since run top_route_2:
+Closed since run top_route_7b:
 
-- The capture data register loads every cycle without a clock gate, so its
-  late gated clock (334 ps clock-pin slew, 3,953 hold buffers) is gone. The
-  change is listed with its reason in the specification, section 14, and was
-  reviewed (design review, findings C1 to C5).
-- Every net gets a repeater at least every 150 um, which the routed
-  `krn_swap` net to tile 15 lacked (1.46 ns of wire).
-- The 460 ps between flat timing and sign-off came from the tile's timing
-  model, which ignored input slew. The model is now written at the kit's
-  320 ps limit and carries that limit on its inputs (runs/top_route_3.rst).
-- The six surviving mutants: five are killed by new tests, one of them on
-  a tile bench of its own, and the FIR carry-save mutant is proved
-  equivalent with sby (`tb/tap_product_carry.sby`).
-- The floorplan and scan check reads final databases, and reports the SLVT
-  share of each level.
-- Hand-off: `make handoff`, the pin order tables in `doc/` with
-  `make pin_order.check`, and the routed latency and fanout report.
-- The north band's congestion at its cause: the sample gates stay beside
-  their input registers, and each capture SRAM's bits rise in a corridor of
-  their own on either side of the kernel bus (runs/top_route_4.rst). Repair
-  buffers at placement fell from 3,560 to 1,962.
-- Each SRAM clock chain starts with a buffer at its tap.
-- Global routing without overflow: the router counts M7 over the tiles at
-  about 42% of its tracks, so M7 keeps no reserve (18 overflow to 0, a
-  fifth less wire; runs/top_route_5.rst).
-- The ECO stage runs on the routed top: setup repair skips buffer removal
-  (GRT-0703), and every net is routed again on its guides.
-- Long tree nets get a relay buffer among their far sinks at the tree
-  (runs/top_route_6.rst); the 90 um net into SRAM A's channel that read
-  275.6 ps of clock-pin slew at 13 pins (run top_route_5d) is gone.
-- The top's runs repeat: the placement and tree leave out the mirroring
-  pass, which mirrored 4,209 cells in one build and 4,208 in another of the
-  same commit. Runs top_route_7a and 7b then wrote the same placement and
-  tree (runs/top_route_7.rst).
-- Port-register skew at its causes: the ECO's last balance lets a leaf take
-  up to 12 more port registers and fill to 28, and the nets that its clock
-  edits change are timed on their placement estimates instead of an
-  extraction that lacks their new pins. Skew from 68.7 ps at SS, 4
-  registers over (release run) to 38.0 ps, none over (run top_route_7b).
-- Hold at its causes: registers below a clock net that the ECO's clock
-  edits changed are repaired with 12 ps more, and the ECO's slew repair
-  stays 30% inside the limit. Hold from -4.4 ps (release run) to +1.1 ps at
-  FF, slew from 2 pins over (run 7a) to none.
-- Clock-pin slew: a register clock pin over 55 ps at SS on the extracted
-  wires gets a relay in the ECO over its net's far sinks (four kernel
-  staging registers 28 to 55 um from their gated leaf's driver, 60.8 ps at
-  TT in run 7a); 44.3 ps at TT in run 7b.
-- Flat timing explained: its port budgets now count from the top registers'
-  mean clock arrival, as the top's sign-off does; read flat, the tiles'
-  registers had moved the reference 57 ps later at SS, which was the
-  -17.2 ps of the release run. Flat setup now equals sign-off's (+7.7 ps,
-  same path), and tile-to-tile hold went from -2.0 to +8.0 ps with 16 ps
-  more hold repair into the tiles' pins.
+- In shift mode the flat sessions time every register: each clock gate's
+  test enable is held at 0 in the session, since OpenSTA passes no clock
+  through a gate whose test enable is held at 1 (104 of the top's
+  registers and 9,088 of the tiles' had none). On the release run's
+  netlists the shift sessions then read the same figures.
+- The flat check's comparison of model and flat slack by boundary class
+  (setup at SS and hold at FF judged, 1 ps of optimism allowed, 3 ps aimed
+  at), seen failing on the released views and passing on the boundary
+  tables.
+- The causes of the top's delay cells at the tree, by class
+  (runs/release_1_1.rst): 1,167 on the input registers, 656 on the DAC
+  registers, 255 on the SRAMs' write data, 227 on scan paths.
 
 Open:
 
-- Flat timing: hold -1.6 ps at FF from the top into the tiles (both modes).
-  The tile's timing model reads hold across its boundary 12 to 20 ps better
-  than the flat netlist: its one clock-to-output table is the late one, and
-  its scalar hold checks carry none of the 5% derates inside the tile. The
-  ECO repairs hold into the tiles' pins with 16 ps more, but its full
-  reroute took about 15 ps back on that path. With 24 ps (run top_route_7c,
-  not taken) flat hold across the boundary passed (+17.3 ps into the tiles,
-  +15.5 ps between them), but hold buffers on the wrap links into tile 0
-  and on the kernel bus into tiles 0 and 1 broke the slew limit at 25 pins
-  (0.494 ns) and a scan path inside the top missed hold by 1.0 ps at
-  sign-off. Attempts on this row: the model's input slew (run
-  top_route_3), 8 ps more hold repair into the tiles (runs 6c to the release
-  run), 16 ps with the flat check's port reference (run 7b), 24 ps (run
-  7c).
-- In shift mode the flat sessions leave the 104 registers behind the clock
-  gates that the mode holds untimed (OpenSTA passes no edge through a gate
-  whose test enable is held high); sign-off times them.
-- Hold buffers: 2,495 at the tree and 32 in the ECO (run top_route_7b),
-  against the few hundred aimed at; the release run's tree took 1,076.
-- Static IR drop at the top is 1.92% (VSS) against 2.0%, at repeaters in
-  the channel between tiles 4 and 5 (run top_route_7b).
+- Flat timing, above. The hold that the released views hide has to be
+  repaired into the tiles' pins, on the wrap links and kernel bus too,
+  within the other limits: runs top_route_7c (24 ps of margin) and
+  top_route_8b (boundary tables) both failed the top's sign-off with slew
+  misses, and run 8b's misses are not traced yet.
+- The tiles' clock pins arrive 231.8 to 279.9 ps at SS (48.1 ps apart, the
+  release run's routed latency report); the balance of trials top_cts_8 to
+  8d (15 ps apart on placement) is off with run 8b's failure.
+- Hold delay cells: 2,495 at the tree and 32 in the ECO, against the few
+  hundred aimed at. Asking the input registers to lead the mean by 15 to
+  40 ps (trial top_cts_8c) found no earlier leaves for most of them.
+- Static IR drop at the top is 1.92% (VSS) against 2.0%.
+- Hold through the SS and TT views of the boundary tables reads 16.9 to
+  19.0 ps better than flat on the tiles' boundary (their clock-to-output is
+  the late one); the released views have the same kind of gap.
 
 Known weaknesses of the testbench: the tile bench counts toward mutants and
 coverage outside a release only, and the proof of the FIR mutant is the
@@ -140,25 +109,25 @@ and are estimates.
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench workload, CI at cc5417f |
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in top_route_7b, 6f0ac47 |
-| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in top_route_7b, 6f0ac47 |
-| Top setup at SS, 1.0 ns | slack >= 0 | +7.7 ps (sign-off, routed, after the ECO stage) | top_route_7b, 6f0ac47 |
-| Top hold at FF | slack >= 0 | +1.1 ps (sign-off, routed), 32 ECO hold buffers | top_route_7b, 6f0ac47 |
-| Flat timing, both levels | slack >= 0 | setup +7.7 ps (func SS); hold -1.6 ps top to tile at FF (both modes), +4.2 ps tile to top, +8.0 ps tile to tile: open | flat timing check, top_route_7b, 6f0ac47 (shift sessions by the script of b6dd630) |
-| Global routing of the top | no overflow | 0 (from 18 in top_route_4f), 493,165 um | top_route_7b, 6f0ac47 |
-| Port registers at the mean clock arrival | within 50 ps | 38.0 ps at SS, 32.3 at TT, 29.7 at FF, none over (sign-off, routed) | top_route_7b, 6f0ac47 |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 44.3 ps; no pin over, worst 308 ps (sign-off, routed) | top_route_7b, 6f0ac47 |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f |
+| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f |
+| Top setup at SS, 1.0 ns | slack >= 0 | +7.7 ps (sign-off, routed, after the ECO stage) | release_1_1, 8d4011f |
+| Top hold at FF | slack >= 0 | +1.1 ps (sign-off, routed, through the released tile views), 32 ECO hold buffers | release_1_1, 8d4011f |
+| Flat timing, both levels | slack >= 0 | setup +7.7 ps (func SS); hold -1.6 ps top to tile at FF (both modes), +4.2 ps tile to top, +8.0 ps tile to tile; the model comparison fails the released views (hold 12.4 ps optimistic): open | flat timing check, release_1_1, 8d4011f (model comparison and shift sessions by the script of 4bfd610 on its netlists) |
+| Global routing of the top | no overflow | 0 (from 18 in top_route_4f), 493,165 um | release_1_1, 8d4011f |
+| Port registers at the mean clock arrival | within 50 ps | 38.0 ps at SS, 32.3 at TT, 29.7 at FF, none over (sign-off, routed) | release_1_1, 8d4011f |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 44.3 ps; no pin over, worst 308 ps (sign-off, routed) | release_1_1, 8d4011f |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
-| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,521 synthesized, 16,959 placed after the ECO stage besides taps and macros | top_route_7b, 6f0ac47 |
+| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,521 synthesized, 16,959 placed after the ECO stage besides taps and macros | release_1_1, 8d4011f |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
 | Outline | twice as tall as wide; tile at most 6,030 um2, top at most 129,800 um2 | 254.72 x 509.44 um (129,764.6 um2); tile 242.72 x 24.84 um (6,029.2 um2) | top_route_3, b9d4802; tile_route_2, 01e950b |
 | Channels between tiles | at most 10 um | 4.01 um | floorplan check, CI at cc5417f |
-| SLVT share | at most 32% per level | tile 1.8%; top 0.4% (final databases) | floorplan and scan check, top_route_7b, 6f0ac47 |
+| SLVT share | at most 32% per level | tile 1.8%; top 0.4% (final databases) | floorplan and scan check, release_1_1, 8d4011f |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.92% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; top_route_7b, 6f0ac47 |
-| DRC, LVS | clean | both levels: sign-off's DRC and LVS passed; its deck ran on 36 of the tile's 75 windows and 266 of the top's 1,326 | top_route_7b, 6f0ac47 (both levels) |
-| Power, workload at TT | (reported) | top 190.3 mW with the tiles | top_route_7b, 6f0ac47 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.92% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; release_1_1, 8d4011f |
+| DRC, LVS | clean | both levels: sign-off's DRC and LVS passed; its deck ran on 36 of the tile's 75 windows and 266 of the top's 1,326 | release_1_1, 8d4011f (both levels) |
+| Power, workload at TT | (reported) | top 190.3 mW with the tiles | release_1_1, 8d4011f |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | sign-off coverage, CI at cc5417f |
 | Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, CI at cc5417f |
 
@@ -178,7 +147,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make edc_tile.place`, `make vandalia_edc.place` | a level through placement, one database per stage in `build/LEVEL/` |
 | `make LEVEL.check` | floorplan and scan targets on the placed database; `make LEVEL.floorplan_check CHECK_STAGE=9_final` and `make LEVEL.slvt` read any stage |
 | `make LEVEL.early` | early sign-off on the placed or synthesized design |
-| `make checks`, `make flat_timing` | the own checks: loads, latency, four-state reset, scan shift, flat timing |
+| `make checks`, `make flat_timing` | the own checks: loads, latency, four-state reset, scan shift, flat timing with its comparison of the tile's views against the netlist (`make flat_timing.model flat_timing.compare MODEL_SUFFIX=.raw.lib` for the raw model) |
 | `make signoff` | every level to GDS and views with the top's ECO stage, the sign-off command on each, the own checks and the pin order comparison (hours, outside CI) |
 | `make handoff` | the hand-off views of both levels with a manifest, and the routed latency and fanout report, in `build/handoff/` |
 | `signoff run signoff/LEVEL.toml` | the full sign-off of a level |
