@@ -21,11 +21,13 @@ and ``make handoff`` run again on the same build, and both manifests read
 
 - Tile: ``signoff run --record`` read SIGNOFF PASS (26 checks), setup
   +8.6 ps at SS, hold +5.1 ps at FF; ``signoff run --release`` on the same
-  build read SIGNOFF PASS (27 checks).
+  build read SIGNOFF PASS (27 checks), with ``--out
+  build/signoff/edc_tile.release``.
 - Top: ``signoff run --record`` read SIGNOFF PASS (28 checks): setup
   +7.7 ps at SS, hold +1.1 ps at FF, port-register skew 38.0 ps, clock-pin
   slew 44.3 ps at TT, IR drop 1.92%, 190.3 mW, 16,959 placed cells, no
-  router violation; ``signoff run --release``: SIGNOFF PASS (29 checks).
+  router violation; ``signoff run --release -j4 --out
+  build/signoff/vandalia_edc.release``: SIGNOFF PASS (29 checks).
 - The tree's hold repair put 2,495 delay cells and the ECO's 32; global
   routing ended without overflow at 493,165 um.
 - Own checks: all passed but flat timing (``make signoff`` exit 2): flat
@@ -35,8 +37,8 @@ and ``make handoff`` run again on the same build, and both manifests read
 The layout picture of the release run is release_1_1.png (``make
 vandalia_edc.image STAGE=9_final RESOLUTION=0.25`` on its build, shrunk to
 360 pixels wide by scripts/shrink_image.py). ``signoff run --record`` wrote
-runs/signoff.csv with the figures it already held (run top_route_7b's): the run repeats run top_route_7b in
-every figure above, the flat-timing table included.
+runs/signoff.csv with the figures it already held (run top_route_7b's): the run repeats
+run top_route_7b in every figure above, the flat-timing table included.
 
 Tile clock pins
 ---------------
