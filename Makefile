@@ -306,3 +306,4 @@ signoff:
 clean:
 	rm -rf build/edc_tile build/vandalia_edc
 include scripts/handoff.mk
+include eco/eco.mk
