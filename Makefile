@@ -264,7 +264,7 @@ include scripts/checks.mk
 # unconnected supply pin.
 PYTHON := /usr/bin/python3
 
-.PHONY: ci-model ci-function ci-flow ci-check ci-early
+.PHONY: ci-model ci-function ci-flow ci-check ci-early ci-eco
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
@@ -284,7 +284,11 @@ ci-check:
 
 ci-early:
 	$(MAKE) edc_tile.early vandalia_edc.early $(CI_VIEWS)
-ci: ci-model ci-function ci-flow ci-check ci-early
+ci-eco:
+	$(MAKE) eco.model eco.function
+	$(MAKE) eco.early $(CI_VIEWS)
+
+ci: ci-model ci-function ci-flow ci-check ci-early ci-eco
 
 # ------------------------------------------------------------------------------
 # Full sign-off
@@ -301,6 +305,9 @@ signoff:
 	$(SIGNOFF) run signoff/edc_tile.toml --record --out build/signoff/edc_tile || status=1; \
 	$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1; \
 	$(MAKE) -k checks flat_timing pin_order.check CHECK_STAGE=9_final || status=1; \
+	$(MAKE) eco.route eco.gds || status=1; \
+	$(MAKE) eco.signoff || status=1; \
+	$(MAKE) eco.checks || status=1; \
 	exit $$status
 
 clean:

@@ -15,7 +15,9 @@ finding was worked through the plan as a concrete case and shown to fail as
 written, and the plan was corrected for each of them. Findings R1 to R7 come
 from the first review, and S1 to S4 from a second reading of the corrected
 plan. A later change to the architecture is reviewed in the same way, and its
-findings are added to this table.
+findings are added to this table. Findings E1 to E5 come from the review of
+functional ECO 1, which removes the host's duty to avoid requests that wait on
+a capture or swap that has not started (release 1.2).
 
 The last column names the testbench run or sign-off run that is meant to cover
 each case. The status of each run is kept in the README's results table. The
@@ -207,6 +209,45 @@ split was not reviewed again.
      - low
      - The freeze commit and the later change are named apart.
      - none needed
+   * - E1
+     - A report that the trainer took during a running capture waits in the
+       trainer's buffer read. A ``CAPTURE_CTRL`` write that arms again leaves
+       it waiting for a pulse that may never come, and every ``TRAIN_CTRL``
+       write behind it holds ``pkt_in_ready`` low.
+     - high
+     - The test is made at the trainer's buffer read: a report that meets an
+       armed capture there is discarded and counted.
+     - ECO bench: TB_E1
+   * - E2
+     - Refusing every commit while a deferred swap waits would refuse the
+       lanes' normal commits. Only the commit that finds the pending slot
+       full behind that swap waits for ever.
+     - medium
+     - Only that commit is refused, before word 2p is written, with status 3.
+     - ECO bench: TB_E2
+   * - E3
+     - The ECO's new status register would join the clock tree but not a scan
+       chain, so the top would no longer be full scan and no check would say
+       so.
+     - medium
+     - Each added register is a scan flop, stitched into the nearest chain
+       and clocked from the nearest leaf. The floorplan and scan check fails
+       on any flop that is not a scan flop.
+     - ECO scan shift simulation and floorplan and scan check, in make
+       signoff
+   * - E4
+     - CI has no routed start database, so it cannot run the ECO's layout
+       checks.
+     - medium
+     - CI runs the ECO's bench, coverage and mutants and the early sign-off of
+       the patched RTL's synthesized netlist. make signoff runs the layout
+       checks.
+     - CI (make ci-eco), make signoff
+   * - E5
+     - The reference model would stay at release 1.1.
+     - low
+     - The model is patched first, with one test for each rule.
+     - make eco.model
 
 2. Not Raised
 =============

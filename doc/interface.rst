@@ -14,6 +14,8 @@ packet protocol and the register map. It is written so that a testbench can be
 built from it alone. Cycle numbers refer to rising edges of ``clk``. A signal is
 said to be "high in cycle c" when it is sampled high at the rising edge that
 ends cycle c. A register loaded at that edge holds its new value in cycle c+1.
+It describes release 1.2. Where release 1.1 behaved differently, the section
+concerned says so.
 
 1. Parameters
 =============
@@ -288,6 +290,27 @@ write to ``SWAP_CTRL`` while a request is already pending is dropped and sets
 waits until it is free. When a packet request and a trainer commit reach an
 empty slot in one cycle, the packet request takes it and the commit waits.
 
+A write to ``TRAIN_CTRL`` with ``commit`` set is refused when, in a cycle in
+which the packet unit executes it, the pending slot is full
+(``STATUS.swap_pending``) and the swap in flight is deferred and has not yet had
+its pulse. Both can hold only from cycle A+1 to cycle P of the swap in flight.
+A refused write changes nothing. The trainer neither loads nor commits, and the
+acknowledge carries status 3. The refusal does not wait for the trainer to be
+idle. Any other write to ``TRAIN_CTRL`` waits for an idle trainer and is then
+handled as in section 8.
+A commit that finds the slot empty is taken, because deferred swaps are the
+normal mode of the lanes. In release 1.1 no commit was refused. A commit behind
+a waiting deferred swap waited in the trainer for the pulse, and the host was
+required not to issue one.
+
+One known case still waits for a pulse. A ``SWAP_CTRL`` write sent after a
+commit's acknowledge can fill the empty slot before the trainer's commit
+reaches it, because the packet request wins. That commit then waits in the
+trainer until the slot is free, as in release 1.1. A later ``TRAIN_CTRL`` write
+without ``commit``, or an error report, that meets the trainer waiting so also
+waits, and holds the packet unit until the slot is free, which is after the
+deferred swap's pulse.
+
 5.4 Kernel Store Arbitration
 ----------------------------
 
@@ -359,12 +382,27 @@ capture's number and ``window_valid`` is set. A write to ``CAPTURE_CTRL`` with
 ``arm`` clear cancels an armed or running capture and leaves ``window_valid``
 clear.
 
-The buffer's SRAMs are single port. While a capture is armed or running, a
-buffer read by packet or by the trainer waits until it ends, and then returns
-the new window's data. The packet unit is held meanwhile, so the host must not
-send a capture read or an error report while a capture waits for a
-``dac_align`` pulse that will not come. The same holds for a trainer commit
-while a deferred swap waits for its pulse.
+A capture is armed (``STATUS.capture_armed``) from cycle w+3 to the cycle in
+which the first vector of its window is at the ``smp_`` port, and running
+(``STATUS.capture_running``) from the cycle after that until its last vector is
+written. A write to ``CAPTURE_CTRL`` applied in cycle c changes these bits from
+cycle c+1, so a buffer read in cycle c still sees the capture as it was.
+
+The buffer's SRAMs are single port. While a capture is running, a buffer read
+by packet or by the trainer waits until it ends, and then returns the new
+window's data. When the packet unit and the trainer read the buffer in one
+cycle, the packet unit reads first. A capture that is armed and has not started
+waits for a ``dac_align`` pulse that may never come, so no read waits for it:
+
+- A capture read that the packet unit executes in a cycle in which a capture is
+  armed completes at once with status 2 (capture pending) and a data word of 0.
+  An address out of range is checked first and gives status 1.
+- An error report whose buffer read meets an armed capture is discarded
+  (section 8).
+
+In release 1.1 both waited while a capture was armed, and the host was required
+not to send a capture read or an error report while a capture waited for a
+pulse that would not come.
 
 8. LMS Trainer
 ==============
@@ -386,16 +424,29 @@ its number equals ``window_id``. Otherwise it is discarded and
 
 Reports are applied one at a time in arrival order. A report that arrives while
 the trainer is busy waits in the packet unit, which then holds
-``pkt_in_ready`` low. A report that arrives while a capture is armed or running
-waits until it ends and is then checked against the new window, so a report for
-an older window is discarded. The number is compared in the cycle in which
-the trainer reads the buffer, so this holds also for a capture that is armed
-after the report has arrived and before its read.
+``pkt_in_ready`` low. Otherwise the trainer takes the report in the cycle in
+which the packet unit executes it, and the packet unit is free for the next
+request. The trainer reads the buffer from the next cycle on, and the outcome
+is decided in the cycle of that read:
+
+- When a capture is armed and has not started, the report is discarded at once
+  and ``REPORT_COUNT.discarded`` advances.
+- When a capture is running, the report waits until the capture ends and is
+  then checked against the new window, so a report for an older window is
+  discarded.
+- Otherwise the report is checked against the current window.
+
+A report that the trainer took while a capture was running, and that then meets
+a new capture armed by a ``CAPTURE_CTRL`` write, is therefore discarded and
+counted. ``STATUS.trainer_busy`` is set while the trainer holds a report, a load
+or a commit. In release 1.1 a report waited while a capture was armed as well.
 
 A write to ``TRAIN_CTRL`` with ``commit`` set writes g[0] to g[T-1] to word 2p
 (bits above 8T written 0), then requests a swap of profile p, deferred unless
-``immediate`` is set. Word 2p+1 is left as it is. A commit issued while the
-trainer is applying a report waits for it to finish.
+``immediate`` is set. Word 2p+1 is left as it is. A write to ``TRAIN_CTRL``
+waits in the packet unit until the trainer is idle, so a commit issued while the
+trainer is applying a report waits for it to finish. A commit behind a deferred
+swap that waits for its pulse is refused instead (section 5.3).
 
 9. Packet Protocol
 ==================
@@ -458,17 +509,45 @@ so a packet cut short by a new first word is dropped and counted.
 
 A response starts with a header word, with ``pkt_out_first`` high, holding the
 request's opcode in bits 31:28, its tag in bits 27:24, a status in bits 23:20
-and the request's address in bits 15:0. Status 0 is success, and 1 an address
-that is out of range, whose data words read as 0. An acknowledge is the header
-alone. Responses leave in the order of their requests.
+and the request's address in bits 15:0. An acknowledge is the header alone.
+Responses leave in the order of their requests. The status is decided in the
+cycle in which the request executes and is kept until the response leaves,
+even when the state that decided it changes meanwhile. The status values are
+given in the following table.
+
+.. list-table:: Response status
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+     - Data words
+   * - 0
+     - Success
+     - As requested
+   * - 1
+     - Address out of range
+     - 0
+   * - 2
+     - Capture pending. A capture read met a capture that is armed and has not
+       started (section 7)
+     - 0
+   * - 3
+     - Commit refused. A ``TRAIN_CTRL`` write with ``commit`` set met a full
+       pending slot behind a deferred swap waiting for its pulse (section 5.3)
+     - None
+
+Release 1.1 used status 0 and 1 only.
 
 9.3 Backpressure
 ----------------
 
 The packet unit holds one request at a time. It holds ``pkt_in_ready`` low
-while that request waits for the kernel store, the capture buffer, the trainer
-or the outbound stream. The outbound stream waits for ``pkt_out_ready``
-indefinitely. An inbound request is never dropped for lack of room.
+while that request waits for the kernel store, a running capture, the trainer
+or the outbound stream. A capture read that meets an armed capture and a
+refused commit complete without waiting (sections 5.3 and 7). In release 1.1
+a capture read also waited for an armed capture, and a commit was never
+refused. The outbound stream waits for ``pkt_out_ready`` indefinitely. An
+inbound request is never dropped for lack of room.
 
 A register write is applied in cycle w+2 when its last word is transferred in
 cycle w.

@@ -280,7 +280,12 @@ input register. SRAM A holds phases 0 to 31 and SRAM B phases 32 to 63 of each
 vector, so one 64-word capture holds 4,096 consecutive input samples. A capture
 is armed by packet and starts after the next ``dac_align`` pulse, or at once
 where the command asks. Because the SRAMs are single port, a read by the packet
-unit or the trainer during a capture waits until the capture ends.
+unit or the trainer waits while a capture is running. A read does not wait for
+a capture that is armed and has not started, because the ``dac_align`` pulse
+that starts it may never come. A capture read then completes at once with a
+status that marks the capture as pending, and an error report is discarded. In
+release 1.1 both waited while a capture was armed, and the host was required
+not to send them while a pulse was missing.
 
 The capture data register takes the input register's vector in every cycle,
 without a clock gate, and the SRAMs' write enables select the 64 cycles of a
@@ -293,7 +298,9 @@ Each capture carries a number, and each error report carries the number of the
 window that it refers to. When the trainer reads the buffer for a report, it
 compares the report's number with that of the completed window. A report that
 does not match is discarded and counted, because applying it would train the
-taps against samples that the receiver never judged. The register fields are
+taps against samples that the receiver never judged. A report whose read meets
+an armed capture is discarded and counted in the same way, even when the
+trainer took it while an earlier capture was running. The register fields are
 given in the Interface Specification, sections 7 and 8.
 
 6.3 Trainer
@@ -306,13 +313,28 @@ of the error, and moves each tap by one step with saturation. A commit writes
 the trained taps to a profile and requests a swap of it. Reports are applied
 one at a time in arrival order.
 
+A commit is refused when the pending swap slot is full behind a deferred swap
+that still waits for its pulse, because the trainer would otherwise wait for
+that pulse and hold every later load, commit and report. A refused commit
+changes nothing and is acknowledged with its own status. A commit that finds
+the slot empty is taken, because deferred swaps are the normal mode of the
+lanes. The exact conditions, and the one case in which a commit still waits for
+a pulse, are given in the Interface Specification, section 5.3. In release 1.1
+no commit was refused, and the host was required not to issue one behind a
+waiting deferred swap.
+
 7. Packet Unit
 ==============
 
 The packet unit terminates two 32-bit valid/ready streams on the north edge. It
 carries register and kernel-store access, capture reads and the far-end
-receiver's error reports, and holds one request at a time. Responses leave in
-the order of their requests.
+receiver's error reports, and holds one request at a time. A request waits
+while the unit that serves it is busy. A capture read that meets an armed
+capture and a refused commit are answered at once instead, because they would
+wait for a ``dac_align`` pulse that may never come. The status of each response
+is decided when its request executes, and responses leave in the order of their
+requests. The status values are given in the Interface Specification, section
+9.2.
 
 Each stream marks the first word of a packet (``pkt_in_first``,
 ``pkt_out_first``) as well as the last. After reset, the inbound parser

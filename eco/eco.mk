@@ -28,3 +28,82 @@ eco.src: $(ECO_SRC)/.applied
 # Model tests of the patched model
 eco.model: $(ECO_SRC)/.applied
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+# The frozen synthesis script runs unchanged in the patched copy, which
+# links the checkout's flow folder by its absolute path, since build/ may
+# itself be a link.
+ECO_LEVEL := vandalia_edc_eco1
+ECO_BUILD := build/$(ECO_LEVEL)
+
+build/eco/stamps/synth: FORCE $(ECO_SRC)/.applied
+	@$(STAMP) $@ $(ECO_SRC)/.applied flow/synth.tcl flow/dff_map.v flow/outline.tcl flow/vandalia_edc.settings.tcl $(ECO_PATCHES)
+
+$(ECO_BUILD)/1_synth.v: build/eco/stamps/synth
+	@mkdir -p $(ECO_BUILD)/logs
+	ln -sfn $(CURDIR)/flow $(ECO_SRC)/flow
+	mkdir -p $(ECO_SRC)/build
+	cd $(ECO_SRC) && LEVEL=vandalia_edc $(YOSYS) -l build/synth.log -c flow/synth.tcl
+	cp $(ECO_SRC)/build/synth.log $(ECO_BUILD)/logs/1_synth.log
+	cp $(ECO_SRC)/build/vandalia_edc/1_synth.v $@
+
+eco.synth: $(ECO_BUILD)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# ECO stage on the released routed top
+# ------------------------------------------------------------------------------
+
+# The start is the routed top that the frozen flow builds.
+ECO_START := build/vandalia_edc/9_final.odb
+
+$(ECO_BUILD)/stamps/eco: FORCE $(ECO_BUILD)/1_synth.v
+	@$(STAMP) $@ $(ECO_START) build/vandalia_edc/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_functional.tcl \
+	    flow/eco_patch.py flow/vandalia_edc.eco1.tcl flow/vandalia_edc.settings.tcl $(COMMON)
+
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
+	LEVEL=vandalia_edc ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_PREFIX=eco1_ \
+	ECO_RELEASED=build/vandalia_edc/1_synth.v ECO_PATCHED=$(ECO_BUILD)/1_synth.v ECO_PYTHON=$(PYTHON) \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/9_final.log flow/eco_functional.tcl
+
+.PHONY: eco.route
+eco.route: $(ECO_BUILD)/9_final.odb
+
+$(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/9_final.odb $(TOP_GDS_INPUTS)
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/9_final.def --top vandalia_edc --tech $(KLAYOUT_TECH) \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(TOP_GDS_OPTIONS) \
+	    $(foreach gds,$(CELL_GDS),--cell-gds $(gds)) --out $@.tmp \
+	    2>&1 | tee $(ECO_BUILD)/logs/9_final.gds.log
+	mv $@.tmp $@
+
+.PHONY: eco.gds
+eco.gds: $(ECO_BUILD)/9_final.gds
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks of the ECO
+# ------------------------------------------------------------------------------
+
+.PHONY: eco.signoff eco.checks
+
+# Bench, coverage and mutants of the patched RTL; CI runs them
+eco.function: $(ECO_SRC)/.applied
+	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO_LEVEL).function
+
+# CI has no routed start, so it judges the patched RTL's synthesized netlist.
+eco.early: $(ECO_BUILD)/1_synth.v $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml --early $(ECO_BUILD)/1_synth.v -D tile_views=$(TILE_VIEW_DIR) \
+	    --out build/signoff/$(ECO_LEVEL).early
+
+eco.signoff: $(ECO_BUILD)/9_final.gds
+	$(SIGNOFF) run signoff/$(ECO_LEVEL).toml --record --out build/signoff/$(ECO_LEVEL)
+
+# The own checks on the ECO's database and the patched RTL, with the tile
+# as released
+ECO_CHECKS := CHECKS=build/checks/$(ECO_LEVEL) vandalia_edc_DATABASE=$(ECO_BUILD)/9_final.odb \
+              FLAT_TOP_RUN=build/signoff/$(ECO_LEVEL) XPROP_RTL=$(ECO_SRC)/rtl CHECK_STAGE=9_final
+
+eco.checks: $(ECO_SRC)/.applied
+	$(MAKE) -k vandalia_edc.loads vandalia_edc.latency xprop vandalia_edc.scan_sim \
+	    vandalia_edc.floorplan_check vandalia_edc.slvt flat_timing $(ECO_CHECKS)

@@ -353,6 +353,18 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     }
     lappend lengths $length
 }
+# A flop that is not a scan flop escapes every chain: an ECO's added
+# register must be swapped like the rest.
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master] && ![string match SDFH* $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+verdict scan_flops [expr {![llength $plain_flops]}] \
+    [expr {[llength $plain_flops] ? "[llength $plain_flops] flops without scan, first: [lindex $plain_flops 0]" : "every flop is a scan flop"}]
+
 set total  [tcl::mathop::+ {*}$lengths]
 set mean   [expr {double($total) / [llength $lengths]}]
 set spread [expr {$mean > 0 ? max([tcl::mathfunc::max {*}$lengths] - $mean, $mean - [tcl::mathfunc::min {*}$lengths]) / $mean : 1.0}]

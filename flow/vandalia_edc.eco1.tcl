@@ -1,0 +1,12 @@
+# ==============================================================================
+# vandalia_edc.eco1.tcl    Settings of functional ECO 1
+# ==============================================================================
+
+# Added registers are the same scan flop as every swapped register, on a
+# leaf of the ungated tree.
+set scan_flop_master     SDFHx1_ASAP7_75t_L
+set leaf_clock_pattern   clknet_leaf_*
+
+# Fillers are removed within 4 um of each new cell, which leaves the
+# legalizer the sites that it needs nearby, and only there.
+set eco_fill_window_um   4.0
