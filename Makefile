@@ -295,20 +295,28 @@ ci: ci-model ci-function ci-flow ci-check ci-early ci-eco
 # ------------------------------------------------------------------------------
 
 # Every level from the RTL to GDS and views, the sign-off command on each, and
-# the own checks on the routed databases. It takes hours and runs outside CI.
-.PHONY: signoff
+# the own checks on the routed databases, then functional ECO 1 on the routed
+# top with its own sign-off and checks. The ECO runs beside the released
+# top's sign-off, which it does not read. It takes hours and runs outside CI.
+.PHONY: signoff signoff.levels signoff.checks
 # Every check runs even when an earlier one fails, and the target fails if
-# any of them did.
+# any of them did. Sign-off runs that record their figures never overlap.
 signoff:
 	$(MAKE) edc_tile.views vandalia_edc.views
 	status=0; \
-	$(SIGNOFF) run signoff/edc_tile.toml --record --out build/signoff/edc_tile || status=1; \
-	$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1; \
-	$(MAKE) -k checks flat_timing pin_order.check CHECK_STAGE=9_final || status=1; \
-	$(MAKE) eco.route eco.gds || status=1; \
-	$(MAKE) eco.signoff || status=1; \
+	$(MAKE) -j2 -k signoff.levels eco.layout || status=1; \
+	$(MAKE) -j2 -k signoff.checks eco.signoff || status=1; \
 	$(MAKE) eco.checks || status=1; \
 	exit $$status
+
+signoff.levels:
+	status=0; \
+	$(SIGNOFF) run signoff/edc_tile.toml --record --out build/signoff/edc_tile || status=1; \
+	$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1; \
+	exit $$status
+
+signoff.checks:
+	$(MAKE) -k checks flat_timing pin_order.check CHECK_STAGE=9_final
 
 clean:
 	rm -rf build/edc_tile build/vandalia_edc

@@ -78,8 +78,9 @@ $(ECO_BUILD)/9_final.gds: $(ECO_BUILD)/9_final.odb $(TOP_GDS_INPUTS)
 	    2>&1 | tee $(ECO_BUILD)/logs/9_final.gds.log
 	mv $@.tmp $@
 
-.PHONY: eco.gds
+.PHONY: eco.gds eco.layout
 eco.gds: $(ECO_BUILD)/9_final.gds
+eco.layout: eco.route eco.gds
 
 # ------------------------------------------------------------------------------
 # Sign-off and own checks of the ECO

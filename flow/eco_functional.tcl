@@ -93,6 +93,12 @@ if {[llength $eco_registers_removed]} {
     utl::error FLW 100 "eco: the patch removes registers ($eco_registers_removed), which this stage does not handle"
 }
 
+# New names take the escapes that the database keeps before brackets, as
+# the netlist reader wrote every other name.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc net_of {kind name} {
     global nets block
     if {$kind eq "old"} {
@@ -102,7 +108,7 @@ proc net_of {kind name} {
         return [dict get $nets $name]
     }
     if {![dict exists $nets $name]} {
-        dict set nets $name [odb::dbNet_create $block $name]
+        dict set nets $name [odb::dbNet_create $block [escaped $name]]
     }
     return [dict get $nets $name]
 }
@@ -115,12 +121,26 @@ proc instance_of {name} {
     return [dict get $instances $name]
 }
 
-# The database's own name of a new net is its plain name.
+# A netlist cannot give a cell and a net one name, so the output net takes
+# a suffix.
+foreach entry $eco_renamed {
+    lassign $entry name net_name new_name
+    [instance_of $name] rename [escaped $new_name]
+    [net_of old $net_name] rename [escaped ${new_name}q]
+    utl::info FLW 112 "eco: register $name renamed $new_name, its output $net_name ${new_name}q"
+}
+
+# The global router is started in incremental mode ahead of the other
+# edits, so that it takes up each net that they create or change. Renamed
+# ahead of it, since a rename inside it stopped the router at its end.
+set_global_route_layers
+global_route -start_incremental
+
 set db [ord::get_db]
 set new_cells {}
 foreach entry $eco_cells {
     lassign $entry name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
     dict set instances $name $inst
     lappend new_cells $inst
     foreach {pin kind net} $pins {
@@ -141,6 +161,7 @@ foreach entry $eco_reconnect {
     $iterm connect [net_of $kind $net]
 }
 utl::info FLW 103 "eco: [llength $new_cells] cells added, [llength $eco_reconnect] sinks reconnected"
+
 
 # ------------------------------------------------------------------------------
 # Added registers
@@ -176,7 +197,7 @@ set scan_master [$db findMaster $scan_flop_master]
 set added_registers {}
 foreach entry $eco_registers {
     lassign $entry name output kind d_net
-    set register [odb::dbInst_create $block $scan_master $name]
+    set register [odb::dbInst_create $block $scan_master [escaped $name]]
     dict set instances $name $register
     lappend added_registers $register
     [$register findITerm D] connect [net_of $kind $d_net]
@@ -201,7 +222,11 @@ proc net_has_loads {net} {
     return 0
 }
 
+# Nets left without pins are destroyed only after the incremental global
+# route has ended: destroyed inside it, 1,214 of them stopped the router
+# with a segmentation fault at its end.
 set removed {}
+set empty_nets {}
 set worklist $seeds
 while {[llength $worklist]} {
     set net [$block findNet [lindex $worklist 0]]
@@ -209,7 +234,7 @@ while {[llength $worklist]} {
     if {$net eq "NULL" || [net_has_loads $net]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-        odb::dbNet_destroy $net
+        lappend empty_nets [$net getName]
         continue
     }
     set inst [$driver getInst]
@@ -225,7 +250,7 @@ while {[llength $worklist]} {
     lappend removed "[$inst getName] $master"
     dict unset instances [plain [$inst getName]]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    lappend empty_nets [$net getName]
     lappend worklist {*}$inputs
 }
 set removed_file [open $build_dir/reports/eco.removed.rpt w]
@@ -299,20 +324,30 @@ foreach register $added_registers {
 }
 
 
-# Fillers give way only within a window around each new cell.
+# Fillers give way only within a window around each new cell. The windows
+# are kept in bins of the window's size, so that each filler is compared
+# with the few windows near it.
 set window [expr {int($eco_fill_window_um * $micron)}]
-set boxes {}
+set bins [dict create]
 foreach inst [concat $new_cells $added_registers] {
     lassign [$inst getLocation] x y
-    lappend boxes [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+    set bin_x [expr {$x / $window}]
+    set bin_y [expr {$y / $window}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            dict lappend bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}] [list $x $y]
+        }
+    }
 }
 set fillers_removed 0
 foreach inst [$block getInsts] {
     if {![string match FILLER_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    set key [expr {$x / $window}],[expr {$y / $window}]
+    if {![dict exists $bins $key]} continue
+    foreach centre [dict get $bins $key] {
+        lassign $centre centre_x centre_y
+        if {abs($x - $centre_x) <= $window && abs($y - $centre_y) <= $window} {
             odb::dbInst_destroy $inst
             incr fillers_removed
             break
@@ -334,6 +369,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# ECO_STOP=placement ends the stage here with the placed database, which
+# the proof of equivalence can read before the stage is routed.
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placement"} {
+    save_stage eco_placed.odb
+    exit
+}
+
 set fill_cells {}
 foreach flavour [lsort -unique [concat $flavours R]] {
     foreach master $fill_masters {
@@ -349,9 +391,7 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 # Only the nets whose pins changed lose their wires; the global router
-# keeps every other net's guide.
-set_global_route_layers
-global_route -start_incremental
+# keeps every other net's guide and gives the changed ones new guides.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -365,6 +405,12 @@ foreach net [$block getNets] {
 }
 utl::info FLW 109 "eco: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file [report_file eco.congestion.rpt]
+foreach name [lsort -unique $empty_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
 
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 detailed_route \

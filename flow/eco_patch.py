@@ -279,7 +279,7 @@ def prove_registers(arguments):
             out.write(f"read_liberty -ignore_miss_func {library}\n")
         out.write(f"read_verilog {arguments.released}\nrename {top_of(arguments.released)} gold\n")
         out.write(f"read_verilog {arguments.patched}\nrename {top_of(arguments.patched)} gate\n")
-        out.write("flatten gold gate\nequiv_make gold gate equiv\nhierarchy -top equiv\n"
+        out.write("flatten gold gate\nrename -hide w:_*\nequiv_make gold gate equiv\nhierarchy -top equiv\n"
                   "opt_clean\nequiv_simple -seq 1\nequiv_status\n")
     subprocess.run(["yosys", "-q", "-l", log, script], check=True, stdout=subprocess.DEVNULL)
     differing = set()
@@ -396,28 +396,28 @@ def main():
     released_by_output = {net: name for name, net in released_registers.items()
                           if net not in unmatched_released or net in alias.values()}
 
-    new_cells = {}
-    new_nets = {}
-    order = []
-
+    sys.setrecursionlimit(100000)
     released_value = simulate(released, functions, mask)
     patched_value = simulate(patched, functions, mask)
 
-    # Released nets by simulated value, for logic that ABC mapped anew.
-    # Values that random patterns rarely set or clear are left out, since a
-    # wide compare can hide behind them.
-    by_value = {}
-    for digest, net in available.items():
-        bits = bin(released_value(net)).count("1")
-        if PATTERN_BITS // 50 < bits < PATTERN_BITS - PATTERN_BITS // 50:
-            by_value.setdefault(released_value(net), net)
+    # Registers added and removed
+    added = []
+    for name, output in sorted(patched_registers.items()):
+        if output not in released_by_output:
+            added.append({"name": name, "output": output})
+    removed = [name for name, output in sorted(released_registers.items())
+               if output not in released_by_output]
+
+    differing = prove_registers(arguments)
+
+    new_cells = {}
+    new_nets = {}
+    order = []
 
     def reference(net):
         digest = patched.net_hash(net)
         if digest in available:
             return {"old": available[digest]}
-        if digest[0] == "cell" and patched_value(net) in by_value:
-            return {"old": by_value[patched_value(net)]}
         if digest[0] == "leaf":
             net = alias.get(net, net)
             if net in database:
@@ -442,18 +442,6 @@ def main():
         order.append(new_name)
         return {"new": new_net}
 
-    sys.setrecursionlimit(100000)
-
-    # Registers added and removed
-    added = []
-    for name, output in sorted(patched_registers.items()):
-        if output not in released_by_output:
-            added.append({"name": name, "output": output})
-    removed = [name for name, output in sorted(released_registers.items())
-               if output not in released_by_output]
-
-    differing = prove_registers(arguments)
-
     # Sinks whose driving logic changed
     reconnect = []
     for (name, pin, bit), net in sorted(patched_sinks.items()):
@@ -470,9 +458,8 @@ def main():
         if name != "port" and patched.kind(name) == "register" and old_name not in differing \
                 and old_name == name:
             continue
-
         # A macro input is taken as unchanged when random simulation finds it
-        # equal, since the change reaches no macro. The proof of equivalence
+        # equal: the change reaches no macro, and the proof of equivalence
         # at sign-off judges the whole netlist.
         if name != "port" and patched.kind(name) == "macro" and old_net is not None \
                 and released_value(old_net) == patched_value(net):
@@ -487,11 +474,21 @@ def main():
         register["d"] = reference(connections["D"][0])
         register["clock"] = connections["CLK"][0]
 
+    # Registers matched by their input logic keep their cells, under names
+    # of their own: synthesis numbered them, and the same numbers name
+    # other registers in the patched netlist.
+    renames = []
+    for patched_net, released_net in sorted(alias.items()):
+        if numbered.match(released_net) and released_net in released_by_output:
+            renames.append((released_by_output[released_net], released_net,
+                            arguments.prefix + "register" + released_net))
+
     patch = {
         "cells": [dict(name=name, **new_cells[name]) for name in order],
         "reconnect": reconnect,
         "registers_added": added,
         "registers_removed": removed,
+        "renamed": renames,
     }
     with open(arguments.out, "w") as out:
         json.dump(patch, out, indent=1)
@@ -513,12 +510,15 @@ def main():
             out.write(f"    {{{word(cell['name'])} {cell['master']} {{{pins}}}}}\n")
         out.write("}\nset eco_reconnect {\n")
         for entry in reconnect:
-            pin = entry["pin"] if entry["bit"] == 0 and released.kind(entry["instance"]) != "macro" \
-                else f"{entry['pin']}[{entry['bit']}]"
+            width = len(released.cells[entry["instance"]][1][entry["pin"]])
+            pin = entry["pin"] if width == 1 else f"{entry['pin']}[{entry['bit']}]"
             out.write(f"    {{{word(entry['instance'])} {word(pin)} {net_words(entry['net'])}}}\n")
         out.write("}\nset eco_registers {\n")
         for register in added:
             out.write(f"    {{{word(register['name'])} {word(register['output'])} {net_words(register['d'])}}}\n")
+        out.write("}\nset eco_renamed {\n")
+        for instance, net, name in renames:
+            out.write(f"    {{{word(instance)} {word(net)} {word(name)}}}\n")
         out.write("}\nset eco_registers_removed {\n")
         for name in removed:
             out.write(f"    {word(name)}\n")

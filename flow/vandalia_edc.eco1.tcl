@@ -10,3 +10,7 @@ set leaf_clock_pattern   clknet_leaf_*
 # Fillers are removed within 4 um of each new cell, which leaves the
 # legalizer the sites that it needs nearby, and only there.
 set eco_fill_window_um   4.0
+
+# The picture of the change spans the new cells with 10 um around them.
+set eco_added_registers  {u_packet_unit.request_refused$_SDFFE_PP0P_ u_packet_unit.response_header[21]$_DFFE_PP_}
+set eco_image_margin_um  10

@@ -16,6 +16,36 @@ odb   = "build/vandalia_edc_eco1/9_final.odb"
 gds   = "build/vandalia_edc_eco1/9_final.gds"
 
 # ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The start is release 1.1's routed top, as the frozen flow builds it. The
+# ECO adds the patch's cells and two scan flops, removes the logic that the
+# patch leaves without loads, and refills the rows around the new cells.
+# Sign-off counts neither added cells nor fillers as placement changes.
+[frozen]
+start  = "build/vandalia_edc/9_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_packet_unit.request_refused*", "u_packet_unit.response_header*21*",
+    "_07173_", "_07176_", "_07236_", "_07241_", "_07246_", "_07247_",
+    "_09197_", "_09198_", "_09199_", "_09498_", "_09499_", "_09675_",
+    "_09676_", "_09677_", "_09679_", "_09680_", "_09681_", "_09682_",
+    "_09683_", "_09684_", "_09685_", "_09686_", "_09687_", "_09688_",
+    "_09689_", "_09690_", "_09691_"
+]
+reason = "the two registers that the patch adds, request_refused and response_header[21], are scan flops on the nearest leaf of the tree and in the nearest chain; the 27 cells listed by number drove only logic that the patch replaced and were removed without loads (flow/eco_functional.tcl)"
+
+# ------------------------------------------------------------------------------
+# ECO targets
+# ------------------------------------------------------------------------------
+
+# No start cell moves
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
