@@ -1,21 +1,21 @@
 {
   "top": "vandalia_edc",
   "files": [
-    "build/eco/src/rtl/edc_clock_gate.sv",
-    "build/eco/src/rtl/edc_tile_adder_tree.sv",
-    "build/eco/src/rtl/edc_tile_booth_recoder.sv",
-    "build/eco/src/rtl/edc_tile_fir_phase.sv",
-    "build/eco/src/rtl/edc_tile_kernel.sv",
-    "build/eco/src/rtl/edc_tile_multiplier.sv",
-    "build/eco/src/rtl/edc_tile_square_root.sv",
-    "build/eco/src/rtl/edc_tile_volterra_phase.sv",
-    "build/eco/src/rtl/edc_tile.sv",
-    "build/eco/src/rtl/edc_reset_sync.sv",
-    "build/eco/src/rtl/edc_sram_128x64.sv",
-    "build/eco/src/rtl/edc_sram_64x256.sv",
-    "build/eco/src/rtl/edc_kernel_store.sv",
+    "rtl/edc_clock_gate.sv",
+    "rtl/edc_tile_adder_tree.sv",
+    "rtl/edc_tile_booth_recoder.sv",
+    "rtl/edc_tile_fir_phase.sv",
+    "rtl/edc_tile_kernel.sv",
+    "rtl/edc_tile_multiplier.sv",
+    "rtl/edc_tile_square_root.sv",
+    "rtl/edc_tile_volterra_phase.sv",
+    "rtl/edc_tile.sv",
+    "rtl/edc_reset_sync.sv",
+    "rtl/edc_sram_128x64.sv",
+    "rtl/edc_sram_64x256.sv",
+    "rtl/edc_kernel_store.sv",
     "build/eco/src/rtl/edc_swap_ctrl.sv",
-    "build/eco/src/rtl/edc_capture.sv",
+    "rtl/edc_capture.sv",
     "build/eco/src/rtl/edc_trainer.sv",
     "build/eco/src/rtl/edc_regs.sv",
     "build/eco/src/rtl/edc_packet_unit.sv",

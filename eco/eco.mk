@@ -108,3 +108,16 @@ ECO_CHECKS := CHECKS=build/checks/$(ECO_LEVEL) vandalia_edc_DATABASE=$(ECO_BUILD
 eco.checks: $(ECO_SRC)/.applied
 	$(MAKE) -k vandalia_edc.loads vandalia_edc.latency xprop vandalia_edc.scan_sim \
 	    vandalia_edc.floorplan_check vandalia_edc.slvt flat_timing $(ECO_CHECKS)
+
+# The frozen table of the ECO's sign-off, written from the stage's reports
+# and committed
+.PHONY: eco.frozen
+eco.frozen: $(ECO_BUILD)/9_final.odb
+	$(PYTHON) scripts/eco_frozen.py --patch $(ECO_BUILD)/patch.json --removed $(ECO_BUILD)/reports/eco.removed.rpt \
+	    --start $(ECO_START) --out signoff/$(ECO_LEVEL).frozen.toml
+
+# Pictures of the change: the routed area, and its new cells alone
+.PHONY: eco.image
+eco.image: $(ECO_BUILD)/9_final.odb
+	LEVEL=vandalia_edc ECO_BUILD=$(ECO_BUILD) ECO_PREFIX=eco1_ RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/image.log flow/eco_image.tcl

@@ -131,8 +131,10 @@ foreach entry $eco_renamed {
 }
 
 # The global router is started in incremental mode ahead of the other
-# edits, so that it takes up each net that they create or change. Renamed
-# ahead of it, since a rename inside it stopped the router at its end.
+# edits, so that it takes up each net that they create or change. Started
+# after the edits, it left every new net unrouted (run eco1_route_1). The
+# renames come first: with them inside it, the router stopped with a
+# segmentation fault at its end (run eco1_route_4).
 set_global_route_layers
 global_route -start_incremental
 
@@ -161,6 +163,39 @@ foreach entry $eco_reconnect {
     $iterm connect [net_of $kind $net]
 }
 utl::info FLW 103 "eco: [llength $new_cells] cells added, [llength $eco_reconnect] sinks reconnected"
+
+# Each start net that feeds new cells does so through one new buffer, so
+# that its driver takes one load more and repair can buffer the new loads
+# without touching start cells: taken directly, one start driver took 196
+# new loads, and repair stopped when it tried to buffer them among the
+# start cells' pins (RSZ-3006, run eco1_route_7).
+set new_cell_set [dict create]
+foreach inst $new_cells {
+    dict set new_cell_set [$inst getName] 1
+}
+set fanout_master [$db findMaster $eco_fanout_buffer]
+set fanout_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [string match $prefix* [$net getName]]} continue
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $new_cell_set [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {![llength $new_loads]} continue
+    incr fanout_buffers
+    set buffer [odb::dbInst_create $block $fanout_master ${prefix}fanout_$fanout_buffers]
+    set output [odb::dbNet_create $block ${prefix}fanout_net_$fanout_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    lappend new_cells $buffer
+}
+utl::info FLW 113 "eco: $fanout_buffers start nets feed the new cells through a buffer each"
 
 
 # ------------------------------------------------------------------------------
@@ -224,7 +259,7 @@ proc net_has_loads {net} {
 
 # Nets left without pins are destroyed only after the incremental global
 # route has ended: destroyed inside it, 1,214 of them stopped the router
-# with a segmentation fault at its end.
+# with a segmentation fault at its end (run eco1_route_5).
 set removed {}
 set empty_nets {}
 set worklist $seeds
@@ -357,11 +392,101 @@ foreach inst [$block getInsts] {
 utl::info FLW 108 "eco: $fillers_removed fillers removed around the new cells"
 
 set moved_cells [concat $new_cells $added_registers]
+set moved_set [dict create]
+foreach inst $moved_cells {
+    dict set moved_set [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst in $moved_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $moved_set [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Repair of the patch
+# ------------------------------------------------------------------------------
+
+# The patch's cells come from synthesis at their smallest sizes, and old
+# drivers take new loads: on the first routed patch sign-off found 813 pins
+# over the slew limit, 4 over capacitance, and setup -0.54 ns from
+# u_capture.packet_select into the rebuilt packet_kernel_write_data cones
+# (run eco1_route_6). Every start cell is held as it is, so repair sizes
+# only the new cells and adds buffers. Nets are estimated from placement.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
+# The registers whose inputs were reconnected stay free, since repair may
+# buffer the new nets into them, and a start cell that repair resizes all
+# the same takes its own master back.
+set sinks [dict create]
+foreach entry $eco_reconnect {
+    dict set sinks [[instance_of [lindex $entry 0]] getName] 1
+}
+set held {}
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $moved_set [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+    dict set start_masters [$inst getName] [$inst getMaster]
+    if {[dict exists $sinks [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+
+# Start nets are held too: on placement estimates repair took up start nets
+# that the patch had not touched (RSZ-3006 on _04194_, run eco1_route_8).
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || ![dict exists $snapshot [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+estimate_parasitics -placement
+write_report eco.repair_before.rpt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+}
+repair_design -slew_margin $eco_slew_margin_pct
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set reverted 0
+dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr reverted
+    }
+}
+utl::info FLW 114 "eco: $reverted start cells that repair resized take their masters back"
+write_report eco.repair_after.rpt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+        lappend moved_cells $inst
+    }
+}
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst $locked {

@@ -33,12 +33,12 @@ utl::info FLW 111 "eco image: area $area um"
 save_image -area $area -resolution $::env(RESOLUTION) $::env(ECO_BUILD)/eco_area.png
 
 # The same area with only the patch's cells, the added registers and the
-# macros left, in memory alone, since the picture cannot highlight cells
-# without the GUI
+# macros left, and no wires, in memory alone, since the picture cannot
+# highlight cells without the GUI
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[[$inst getMaster] isBlock] || $name in $eco_added_registers} continue
     if {[string match $::env(ECO_PREFIX)* $name] && ![string match *FILLER* $name]} continue
     odb::dbInst_destroy $inst
 }
-save_image -area $area -resolution $::env(RESOLUTION) $::env(ECO_BUILD)/eco_patch.png
+save_image -area $area -resolution $::env(RESOLUTION) -display_option {Layers/* false} $::env(ECO_BUILD)/eco_patch.png

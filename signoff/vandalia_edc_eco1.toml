@@ -2,7 +2,7 @@
 # vandalia_edc_eco1.toml    Top sign-off of functional ECO 1
 # ==============================================================================
 
-include = "signoff/vandalia_edc.limits.toml"
+include = ["signoff/vandalia_edc.limits.toml", "signoff/vandalia_edc_eco1.frozen.toml"]
 design  = "eco/design.json"
 
 # The routed tile's hand-off views; CI gives build/edc_tile, the placed
@@ -22,19 +22,10 @@ gds   = "build/vandalia_edc_eco1/9_final.gds"
 # The start is release 1.1's routed top, as the frozen flow builds it. The
 # ECO adds the patch's cells and two scan flops, removes the logic that the
 # patch leaves without loads, and refills the rows around the new cells.
-# Sign-off counts neither added cells nor fillers as placement changes.
-[frozen]
-start  = "build/vandalia_edc/9_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_packet_unit.request_refused*", "u_packet_unit.response_header*21*",
-    "_07173_", "_07176_", "_07236_", "_07241_", "_07246_", "_07247_",
-    "_09197_", "_09198_", "_09199_", "_09498_", "_09499_", "_09675_",
-    "_09676_", "_09677_", "_09679_", "_09680_", "_09681_", "_09682_",
-    "_09683_", "_09684_", "_09685_", "_09686_", "_09687_", "_09688_",
-    "_09689_", "_09690_", "_09691_"
-]
-reason = "the two registers that the patch adds, request_refused and response_header[21], are scan flops on the nearest leaf of the tree and in the nearest chain; the 27 cells listed by number drove only logic that the patch replaced and were removed without loads (flow/eco_functional.tcl)"
+# Sign-off counts neither added cells nor fillers as placement changes, so
+# the removed and renamed cells and the added registers are excepted.
+# The table itself is written from the stage's own reports
+# (scripts/eco_frozen.py) into the file included above.
 
 # ------------------------------------------------------------------------------
 # ECO targets
