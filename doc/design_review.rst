@@ -217,14 +217,14 @@ split was not reviewed again.
      - high
      - The test is made at the trainer's buffer read: a report that meets an
        armed capture there is discarded and counted.
-     - ECO bench: TB_E1
+     - ECO bench, run refusals, part rearm
    * - E2
      - Refusing every commit while a deferred swap waits would refuse the
        lanes' normal commits. Only the commit that finds the pending slot
        full behind that swap waits for ever.
      - medium
      - Only that commit is refused, before word 2p is written, with status 3.
-     - ECO bench: TB_E2
+     - ECO bench, run refusals, parts commit and accept
    * - E3
      - The ECO's new status register would join the clock tree but not a scan
        chain, so the top would no longer be full scan and no check would say

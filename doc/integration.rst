@@ -169,6 +169,15 @@ new packet, so a packet that it cuts short is dropped and counted in
 with ``pkt_out_first`` arrives. The formats and registers are given in the
 Vandalia-EDC Interface Specification, sections 9 and 10.
 
+From release 1.2 on (functional ECO 1) a request never waits on a capture or
+swap that has not started. The host's software must read two new response
+statuses: 2, a capture read that met an armed capture (its data word is 0),
+and 3, a ``TRAIN_CTRL`` commit refused behind a full pending slot and a
+deferred swap still waiting for its ``dac_align`` pulse, which the host sends
+again after the pulse. Release 1.1 uses statuses 0 and 1 alone. The ports,
+pins, pin order and outline of the top are those of release 1.1. Release 1.2
+has not been made yet, so the hand-off views above are release 1.1's.
+
 6. Latency and Aligned Swaps
 ============================
 

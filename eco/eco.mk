@@ -61,12 +61,23 @@ ECO_START := build/vandalia_edc/9_final.odb
 
 $(ECO_BUILD)/stamps/eco: FORCE $(ECO_BUILD)/1_synth.v
 	@$(STAMP) $@ $(ECO_START) build/vandalia_edc/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_functional.tcl \
-	    flow/eco_patch.py flow/vandalia_edc.eco1.tcl flow/vandalia_edc.settings.tcl $(COMMON)
+	    flow/eco_common.tcl flow/eco_patch.py flow/vandalia_edc.eco1.tcl flow/vandalia_edc.settings.tcl $(COMMON)
 
-$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/eco
+$(ECO_BUILD)/8_route.odb: $(ECO_BUILD)/stamps/eco
 	LEVEL=vandalia_edc ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) ECO_PREFIX=eco1_ \
 	ECO_RELEASED=build/vandalia_edc/1_synth.v ECO_PATCHED=$(ECO_BUILD)/1_synth.v ECO_PYTHON=$(PYTHON) \
-	    $(OPENROAD) -log $(ECO_BUILD)/logs/9_final.log flow/eco_functional.tcl
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/8_route.log flow/eco_functional.tcl
+
+# The new cells are repaired once more on the extracted wires.
+$(ECO_BUILD)/stamps/repair: FORCE $(ECO_BUILD)/8_route.odb
+	@$(STAMP) $@ $(ECO_BUILD)/8_route.odb flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/vandalia_edc.eco1.tcl \
+	    flow/vandalia_edc.settings.tcl $(COMMON)
+
+$(ECO_BUILD)/9_final.odb: $(ECO_BUILD)/stamps/repair
+	LEVEL=vandalia_edc ECO_BUILD=$(ECO_BUILD) \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/8_route.extract.log flow/eco_extract.tcl
+	LEVEL=vandalia_edc ECO_BUILD=$(ECO_BUILD) ECO_PREFIX=eco1_ \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/9_final.log flow/eco_repair.tcl
 
 .PHONY: eco.route
 eco.route: $(ECO_BUILD)/9_final.odb

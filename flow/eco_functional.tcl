@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/vandalia_edc.eco1.tcl
+source flow/eco_common.tcl
 
 # The start is the released routed top; everything is written to the ECO's
 # own folder.
@@ -23,11 +24,6 @@ set micron [$block getDbUnitsPerMicron]
 # Routed nets and cells by name
 # ------------------------------------------------------------------------------
 
-# Names are looked up without the escapes that the database keeps before
-# brackets.
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
 
 set nets_file [open $build_dir/start.nets w]
 set nets [dict create]
@@ -50,23 +46,13 @@ foreach net [$block getNets] {
 close $nets_file
 
 set instances [dict create]
+set start_file [open $build_dir/start.instances w]
 foreach inst [$block getInsts] {
     dict set instances [plain [$inst getName]] $inst
+    puts $start_file [$inst getName]
 }
+close $start_file
 
-# Each net's pins with their cells' places: a net whose pins change is
-# routed again.
-proc net_snapshot {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
 
 set snapshot [dict create]
 foreach net [$block getNets] {
@@ -93,11 +79,6 @@ if {[llength $eco_registers_removed]} {
     utl::error FLW 100 "eco: the patch removes registers ($eco_registers_removed), which this stage does not handle"
 }
 
-# New names take the escapes that the database keeps before brackets, as
-# the netlist reader wrote every other name.
-proc escaped {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
 
 proc net_of {kind name} {
     global nets block
@@ -359,36 +340,8 @@ foreach register $added_registers {
 }
 
 
-# Fillers give way only within a window around each new cell. The windows
-# are kept in bins of the window's size, so that each filler is compared
-# with the few windows near it.
-set window [expr {int($eco_fill_window_um * $micron)}]
-set bins [dict create]
-foreach inst [concat $new_cells $added_registers] {
-    lassign [$inst getLocation] x y
-    set bin_x [expr {$x / $window}]
-    set bin_y [expr {$y / $window}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            dict lappend bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}] [list $x $y]
-        }
-    }
-}
-set fillers_removed 0
-foreach inst [$block getInsts] {
-    if {![string match FILLER_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set key [expr {$x / $window}],[expr {$y / $window}]
-    if {![dict exists $bins $key]} continue
-    foreach centre [dict get $bins $key] {
-        lassign $centre centre_x centre_y
-        if {abs($x - $centre_x) <= $window && abs($y - $centre_y) <= $window} {
-            odb::dbInst_destroy $inst
-            incr fillers_removed
-            break
-        }
-    }
-}
+# Fillers give way only within a window around each new cell.
+set fillers_removed [remove_fillers_near [concat $new_cells $added_registers] $eco_fill_window_um]
 utl::info FLW 108 "eco: $fillers_removed fillers removed around the new cells"
 
 set moved_cells [concat $new_cells $added_registers]
@@ -552,6 +505,4 @@ write_report eco.area.rpt {
     report_design_area
     report_cell_usage
 }
-save_stage 9_final.odb
-write_def $build_dir/9_final.def.tmp
-file rename -force $build_dir/9_final.def.tmp $build_dir/9_final.def
+save_stage 8_route.odb

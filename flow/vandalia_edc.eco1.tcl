@@ -22,3 +22,7 @@ set eco_setup_margin_ps  40
 
 # The buffer between a start net and the new cells that it feeds
 set eco_fanout_buffer    BUFx4f_ASAP7_75t_L
+
+# On the extracted wires setup is repaired 20 ps inside the limit, for the
+# reroute of the few nets that the repair changes.
+set eco_route_setup_margin_ps 20

@@ -31,10 +31,26 @@ gds   = "build/vandalia_edc_eco1/9_final.gds"
 # ECO targets
 # ------------------------------------------------------------------------------
 
-# No start cell moves
+# No start cell moves. The patch's 1,200 cells, its 2 registers, the 880
+# buffers between start nets and new cells and repair's buffers bound the
+# added cells; the 1,214 cells left without loads and the 2 renamed
+# registers the removed ones; the new, changed and emptied nets the
+# rerouted ones (run eco1_route_9: 2,129, 1,216 and 4,692).
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 2300
+
+[[goal]]
+figure = "cells_removed"
+max    = 1250
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5000
 
 # ------------------------------------------------------------------------------
 # Modes
