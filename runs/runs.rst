@@ -64,6 +64,10 @@ sign-off's; the others are the flow's.
    top_cts_8c      trial    tree       -         -          -         -         -       -
    top_cts_8d      trial    tree       +2.2      0          +6.4      -         -       -
    top_route_8b    4bfd610  GDS        -1,140.4  -37,560    -103.1    0         1       -
+   eco1_route_3    trial    GDS        -         -          -         -         0       -
+   eco1_route_6    trial    GDS        -538.5    -13,160    -         -         0       -
+   eco1_route_9    525120c  GDS        -96.7     -1,130     +2.7      -         0       -
+   eco1_repair_4   d105985  GDS        -7.6      -8         +2.7      -         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -157,3 +161,9 @@ Trials top_cts_8 to 8c ran the tree stage alone in one scratch folder, and
 each one's slack report was overwritten by the next (dashes). Run
 top_route_8b's figures are its top's sign-off's, which was stopped before
 DRC; its DRC column counts the router's one short.
+
+Runs eco1_route_1 to 9 and eco1_repair_1 to 4 are functional ECO 1 on the
+routed top of the release run release_1_1, in that run's build folder, and
+are recorded in eco1.rst. Their figures are the ECO's sign-off's; run
+eco1_route_3's sign-off timed no miss, and its report was overwritten by
+the next run's (dashes).

@@ -1,0 +1,241 @@
+..
+   ============================================================================
+   eco1.rst    Functional ECO 1 on release 1.1's routed top
+   ============================================================================
+
+###################################################################
+Functional ECO 1, runs eco1_route_1 to 9 and eco1_repair_1 to 4
+###################################################################
+
+1. The Change
+=============
+
+Functional ECO 1 removes the host's duty to avoid requests that wait on a
+capture or swap that has not started (Vandalia-EDC Interface
+Specification, sections 5.3, 7, 8 and 9.2). A capture read that meets an
+armed capture is answered with status 2, an error report that meets one
+at the trainer's buffer read is discarded and counted, and a
+``TRAIN_CTRL`` commit that would find the pending slot full behind a
+deferred swap waiting for its pulse is refused with status 3. The change
+lies in the top alone: eco/rtl.patch touches the packet unit, the
+trainer, the swap sequencer (its wait for the pulse becomes an output),
+the register file (the refusal) and the top's wiring.
+
+Every run below starts from the routed top of the release run release_1_1
+(commit 8d4011f), in that run's own build folder, and the ECO stage
+(``make eco.route``, flow/eco_functional.tcl) leaves it unchanged. The
+tile and its views are release 1.1's. Sign-off of the ECO is
+``signoff run signoff/vandalia_edc_eco1.toml``.
+
+2. How the Patch Is Made
+========================
+
+The patched RTL is synthesized by the frozen synthesis script in a patched
+copy (``make eco.synth``): 8,498 cells, 2,269 registers, two more than
+release 1.1 (``u_packet_unit.request_refused`` and
+``u_packet_unit.response_header[21]``). flow/eco_patch.py then compares
+that netlist with release 1.1's:
+
+- Yosys (``equiv_simple -seq 1``) could not prove 98 registers' next
+  states unchanged. Their inputs, and the two new registers', are rebuilt.
+- Three registers are matched by the logic at their inputs, since
+  synthesis named them differently: ``u_swap_ctrl.waiting`` became the
+  top net ``swap_waiting``, and two numbered registers of the packet
+  unit's response index. The numbered two keep their cells under names
+  of their own (``eco1_register_00000_`` and ``_00001_``).
+- Each rebuilt input takes the patched netlist's cells, down to nets that
+  the routed database holds with the same structure (buffers seen
+  through). Macro inputs that random simulation finds equal are kept.
+- Logic that the patch leaves without loads is removed, 1,214 cells.
+
+3. Runs
+=======
+
+The runs that decided something are listed in the following table. Their
+rows are in the runs table as well.
+
+.. list-table:: ECO runs
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - What changed
+     - Result
+   * - eco1_route_1, 2
+     - First patch, 58 cells: nets reused where random simulation found
+       them equal. Incremental global route started after the edits.
+     - Every new net unrouted (``[WARNING ODB-0232] Net eco1_net_02641_ is
+       not routed``). The router only takes up nets changed after its
+       start, so it is now started ahead of the edits.
+   * - eco1_route_3
+     - Router started ahead of the edits.
+     - Routed with no violation in 17 minutes. Sign-off: equiv failed, 92
+       registers' next states differ from the patched netlist, and the
+       bench on the final netlist failed (``register 10 read ffffffa4,
+       expected 00000002``). Nets matched by simulation alone can differ
+       behind a wide compare, and two numbered registers took each
+       other's numbers. Slack, clocks, electrical, routing, DRC and LVS
+       passed.
+   * - eco1_place_1
+     - Only structural matches reused (1,200 cells), numbered registers
+       renamed, placed database only (``ECO_STOP=placement``).
+     - ``signoff run --only equiv``: PASS, 6 of 6 items.
+   * - eco1_route_4, 5
+     - The same patch routed.
+     - The global router stopped with a segmentation fault at its end
+       (``grt::GlobalRouter::updateDirtyRoutes``), first with the renames
+       inside the incremental route, then with 1,214 emptied nets
+       destroyed inside it. Renames now come first, and emptied nets are
+       destroyed after the route.
+   * - eco1_route_6
+     - The same patch routed.
+     - Routed with no violation (26 minutes with the GDS). Sign-off:
+       equiv, frozen (1,216 placement and 6 tree changes excepted),
+       bench, gate simulation, power, LVS and DRC passed; electrical
+       failed (813 pins over the slew limit, worst 1.726 ns at
+       ``eco1_07834_/A2``; 4 over capacitance at start drivers that took
+       up to 196 new loads) and setup -0.538 ns at SS from
+       ``u_capture.packet_select[1]`` into ``packet_kernel_write_data[12]``.
+   * - eco1_route_7, 8
+     - Repair added: start cells and nets held, repair of slew,
+       capacitance and fanout, then setup 40 ps inside the limit, on
+       placement estimates.
+     - Repair stopped (``RSZ-3006 Failed to insert buffer before loads``),
+       first on a start net that fed 196 new loads among held start
+       pins, then on a start net that the patch had not touched. Each
+       start net now feeds the new cells through one new buffer (880
+       buffers), and start nets are held as well.
+   * - eco1_route_9
+     - Each start net feeds the new cells through one buffer; start cells
+       and nets held during repair.
+     - Routed with no violation in 37 minutes. Sign-off FAIL on slack
+       alone, setup -96.7 ps at SS (25 endpoints, -1.13 ns in all), from
+       ``register_address[15]`` into ``packet_kernel_write_data[38]``
+       through 12 new cells. Placement estimates had read +11.7 ps. Every
+       other check passed (29), and every own check that reads the
+       database (section 4).
+   * - eco1_repair_1 to 3
+     - A second stage on the routed ECO (flow/eco_repair.tcl): setup
+       repaired on the extracted wires, new cells only, and the changed
+       nets routed again.
+     - Stopped three times: the estimates refused edits made after them
+       (EST-0104); repair could not buffer a net among held start pins
+       (RSZ-3006 on ``u_packet_unit.word_data[25]``), so every net that
+       reaches a start cell is held; extraction in the same session
+       dropped the router's patches, and detailed routing stopped on
+       broken nets it had not touched (``checkConnectivity break, net
+       pkt_in_data[10]``). Extraction now runs in a session of its own.
+       On the extracted wires repair resized 29 new cells (24 of them to
+       SLVT) and read setup +12.95 ps at SS.
+   * - eco1_repair_4
+     - The ECO as committed, the repair stage on run eco1_route_9's
+       routed database.
+     - 19 nets routed again, no violation, 15 minutes. Sign-off FAIL on
+       slack alone: setup -7.6 ps at SS on one endpoint, from the port
+       ``pkt_out_ready`` into ``pkt_out_data[14]`` through start cells only
+       (``_09222_`` drives 17.9 fF into ``_09223_``); release 1.1 read
+       +7.7 ps. Whether the ECO's reroute lengthened that wire is not
+       traced. LVS passed once the GDS was written again from the repaired
+       database: its first sign-off read the GDS of run eco1_route_9
+       (``make -o`` kept it) and failed LVS on 486 cells.
+
+4. Runs eco1_route_9 and eco1_repair_4 Against Release 1.1
+==========================================================
+
+The sign-off figures of the ECO's databases (``signoff run
+signoff/vandalia_edc_eco1.toml --record``, the last on run eco1_repair_4,
+whose figures are in runs/signoff.csv) against those of release 1.1's top
+(release run release_1_1) are given in the following table.
+
+.. list-table:: Release 1.1, runs eco1_route_9 and eco1_repair_4
+   :header-rows: 1
+
+   * - Figure
+     - release_1_1
+     - eco1_route_9
+   * - Setup at SS, func
+     - +7.7 ps
+     - -96.7 ps (eco1_repair_4: -7.6 ps, pkt_out_ready to pkt_out_data[14])
+   * - Setup at TT, FF
+     - (passed)
+     - +108.6 ps, +159.5 ps
+   * - Hold at FF
+     - +1.1 ps
+     - +2.7 ps
+   * - Port-register skew at SS
+     - 38.0 ps
+     - 38.7 ps
+   * - Clock-pin slew at TT
+     - 44.3 ps
+     - 44.3 ps
+   * - Static IR drop
+     - 1.92%
+     - 1.93%
+   * - Power at TT, workload
+     - 190.3 mW
+     - 190.4 mW
+   * - Placed cells
+     - 16,959
+     - 17,872
+   * - Registers
+     - 2,267
+     - 2,269
+   * - Router and DRC violations
+     - 0, 0
+     - 0, 0
+
+Sign-off's frozen check passed with the start database of release_1_1:
+ports, pins, pin order and outline unchanged, no start cell moved
+(``cells_moved`` 0), 1,216 placement changes (the 1,214 removed cells and
+the 2 renamed registers) and 6 clock-tree changes, all listed in the
+frozen table (signoff/vandalia_edc_eco1.frozen.toml, written by
+scripts/eco_frozen.py from the stage's reports). Its figures:
+``cells_added`` 2,129, ``cells_removed`` 1,216, ``cells_resized`` 0,
+``nets_rerouted`` 4,692. Fillers are not counted; the stage removed
+92,290 around the new cells and placed 88,654.
+
+The own checks on the ECO's database passed: loads, port-to-port latency
+(13 stages), four-state reset on the patched RTL, scan shift through all 8
+chains (4,316 cycles), and the floorplan and scan targets (chains 283 to
+284 of 2,269 flops, every flop a scan flop, SLVT 0.4%). The scan-flop
+verdict was seen failing on a copy of the database with one plain
+``DFFHQNx1`` added (``FAIL scan_flops 1 flops without scan``). Flat timing
+was not run on this database. On run eco1_repair_4's database it read
+setup -7.6 ps at SS (the same path as sign-off) and hold -3.0 ps at FF
+in func mode from the top into the tiles (release_1_1: -1.6 ps), tile to
+top +4.2 ps and tile to tile +8.0 ps; its shift sessions and the model
+comparison had not finished when this record was written.
+
+The two added registers were stitched ahead of their nearest scan flops,
+``u_packet_unit.response_length[0]`` (0.8 um) and
+``u_packet_unit.response_header[28]`` (1.1 um), and clocked from those
+flops' leaves (``clknet_leaf_112_clk_regs`` and
+``clknet_leaf_118_clk_regs``).
+
+The change's new cells alone (eco1_route_9_patch.png) and the routed area
+around them (eco1_route_9_area.png) span x 40 to 211 um and y 453 to
+515 um, the packet unit and trainer beside the kernel store's SRAM (centre)
+and capture SRAM B (right). Both pictures are ``make eco.image`` on the
+run's database, shrunk to 640 pixels wide by scripts/shrink_image.py.
+
+.. image:: eco1_route_9_patch.png
+
+5. Function
+===========
+
+The ECO's bench, coverage and mutants (``make eco.function``) passed in
+CI and in run eco1_route_9's sign-off: 15 of 15 bench items (12 runs, the
+new ``+test=refusals`` among them), coverage 99.65% of lines and 98.3% of
+branches, mutants 28 of 30 and 20 of 20 in control logic. The survivors
+are ``u_trainer.commit_immediate`` inverted (release 1.1's commit logic)
+and a bit of the tile's adder tree. Every new part of the refusals run
+but ``accept`` failed on release 1.1's RTL (``accept`` tests behaviour
+that did not change), and the changed runs collisions, swaps and
+training failed there too. The patched model's 52 tests passed
+(``make eco.model``), and its test of the capture-read rule failed on the
+unpatched model.
+
+Not tested: a load with commit that is accepted (every load with commit
+in the bench is refused), and the commit that still waits in the trainer
+when a ``SWAP_CTRL`` write fills the slot first (Vandalia-EDC Interface
+Specification, section 5.3).

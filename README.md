@@ -48,6 +48,26 @@ and FF views byte-identical to the release run's; the rest is argued from
 the code (each new step is skipped without its setting), not shown by a
 run of main.
 
+Functional ECO 1 (the Vandalia-EDC Interface Specification, sections 5.3,
+7, 8 and 9.2, from release 1.2 on) lets no packet request wait on a capture
+or swap that has not started: a capture read that meets an armed capture
+gets status 2, an error report that meets one is discarded and counted, and
+a `TRAIN_CTRL` commit behind a full pending slot and a deferred swap still
+waiting for its pulse is refused with status 3. The frozen design stays
+release 1.1's; the RTL, model and testbench changes are patches in `eco/`,
+applied to a copy under `build/eco/src`, and the ECO is a scripted stage on
+release 1.1's routed top (`make eco.route`, runs/eco1.rst). On the routed
+top of the release run release_1_1 it added 2,129 cells and removed 1,216,
+moved no start cell and routed 4,692 nets again (run eco1_route_9). Its
+sign-off (`signoff/vandalia_edc_eco1.toml`, with a `[frozen]` table) passed
+every check but slack: setup -96.7 ps at SS through the rebuilt register
+read path. A second stage repairs the new cells on the extracted wires
+(run eco1_repair_4): setup then reads -7.6 ps at SS on one path of start
+cells from the port `pkt_out_ready`, listed in `signoff/pending` with every
+other check passed. Release 1.2 has not been made: it needs
+one clean run of one commit, `make signoff` from an empty build folder,
+which rebuilds release 1.1's databases and then the ECO.
+
 Closed since run top_route_7b:
 
 - In shift mode the flat sessions time every register: each clock gate's
@@ -80,6 +100,17 @@ Open:
 - Hold through the SS and TT views of the boundary tables reads 16.9 to
   19.0 ps better than flat on the tiles' boundary (their clock-to-output is
   the late one); the released views have the same kind of gap.
+- Functional ECO 1: release 1.2 is not made (no clean run of one commit
+  yet); its runs stand on release_1_1's own build folder. Flat timing on
+  the ECO's database reads setup -7.6 ps at SS and hold -3.0 ps at FF from
+  the top into the tiles; its shift sessions did not finish. The ECO's bench runs no accepted
+  load with commit, nor the commit that still waits when a `SWAP_CTRL`
+  write fills the pending slot first (Vandalia-EDC Interface
+  Specification, section 5.3), and its mutants leave
+  `u_trainer.commit_immediate` inverted alive. The ECO stage keeps its
+  patch by structure alone: 98 registers that Yosys could not prove
+  unchanged have their inputs rebuilt (1,200 cells), where a smaller patch
+  would reuse logic that ABC only mapped anew.
 
 Known weaknesses of the testbench: the tile bench counts toward mutants and
 coverage outside a release only, and the proof of the FIR mutant is the
@@ -135,8 +166,10 @@ and are estimates.
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`:
 the model's tests, the testbench and mutants at both levels through `signoff`,
-the flow through placement with its floorplan and scan checks, and the early
-sign-off of both levels. It needs the `signoff` command (the project's sign-off
+the flow through placement with its floorplan and scan checks, the early
+sign-off of both levels, and functional ECO 1's model tests, bench,
+coverage, mutants and early sign-off of its synthesized netlist. It took 38
+minutes on commit 525120c, against the 20 aimed at. It needs the `signoff` command (the project's sign-off
 tool, installed on the machine), Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`.
@@ -148,7 +181,9 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make LEVEL.check` | floorplan and scan targets on the placed database; `make LEVEL.floorplan_check CHECK_STAGE=9_final` and `make LEVEL.slvt` read any stage |
 | `make LEVEL.early` | early sign-off on the placed or synthesized design |
 | `make checks`, `make flat_timing` | the own checks: loads, latency, four-state reset, scan shift, flat timing with its comparison of the tile's views against the netlist (`make flat_timing.model flat_timing.compare MODEL_SUFFIX=.raw.lib` for the raw model) |
-| `make signoff` | every level to GDS and views with the top's ECO stage, the sign-off command on each, the own checks and the pin order comparison (hours, outside CI) |
+| `make signoff` | every level to GDS and views with the top's ECO stage, the sign-off command on each, the own checks and the pin order comparison, then functional ECO 1 with its sign-off and own checks (hours, outside CI) |
+| `make eco.src`, `make eco.model`, `make eco.function` | functional ECO 1: the patched copy, its model tests, and its bench, coverage and mutants through `signoff` |
+| `make eco.route`, `make eco.signoff`, `make eco.checks` | the ECO stages on the routed top, the ECO's sign-off and the own checks on its database |
 | `make handoff` | the hand-off views of both levels with a manifest, and the routed latency and fanout report, in `build/handoff/` |
 | `signoff run signoff/LEVEL.toml` | the full sign-off of a level |
 
