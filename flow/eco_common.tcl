@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_common.tcl    Name and net helpers of the ECO stages
+# eco_common.tcl    Name and net procedures of the ECO stages
 # ==============================================================================
 
 # Names are looked up without the escapes that the database keeps before
