@@ -132,3 +132,61 @@ eco.frozen: $(ECO_BUILD)/9_final.odb
 eco.image: $(ECO_BUILD)/9_final.odb
 	LEVEL=vandalia_edc ECO_BUILD=$(ECO_BUILD) ECO_PREFIX=eco1_ RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -log $(ECO_BUILD)/logs/image.log flow/eco_image.tcl
+
+# ------------------------------------------------------------------------------
+# Hand-off of the ECO's top
+# ------------------------------------------------------------------------------
+
+# The release of the ECO hands off release 1.1's tile, unchanged, and the
+# ECO's top. The top's views are written by the frozen view script, one
+# corner a session, in a folder of its own whose build/vandalia_edc is the
+# ECO's build, and the hand-off reads that folder as its build. The ECO's
+# final database is extracted once more for the views and the netlist.
+ECO_RELEASE := build/eco/release
+ECO_RELEASE_VIEWS := $(ECO_RELEASE)/build/views
+ECO_VIEW_FILES := $(foreach view,.lef _ss.lib _tt.lib _ff.lib .v .spef .gds _func.sdc _shift.sdc,vandalia_edc$(view))
+TILE_VIEW_FILES := $(foreach view,.lef _ss.lib _tt.lib _ff.lib .v .spef .gds _func.sdc _shift.sdc,edc_tile$(view))
+
+$(ECO_BUILD)/9_final.spef: $(ECO_BUILD)/9_final.odb
+	LEVEL=vandalia_edc ECO_BUILD=$(ECO_BUILD) ECO_STAGE=9_final \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/9_final.extract.log flow/eco_extract.tcl
+
+$(ECO_RELEASE)/.linked: $(ECO_BUILD)/9_final.spef $(ECO_BUILD)/9_final.gds
+	rm -rf $(ECO_RELEASE)
+	mkdir -p $(ECO_RELEASE_VIEWS) $(ECO_RELEASE)/build/signoff
+	ln -sfn $(CURDIR)/flow $(ECO_RELEASE)/flow
+	ln -sfn $(CURDIR)/$(ECO_BUILD) $(ECO_RELEASE)/build/vandalia_edc
+	ln -sfn $(CURDIR)/build/edc_tile $(ECO_RELEASE)/build/edc_tile
+	ln -sfn $(CURDIR)/build/signoff/$(ECO_LEVEL) $(ECO_RELEASE)/build/signoff/vandalia_edc
+	ln -sfn $(CURDIR)/build/signoff/edc_tile $(ECO_RELEASE)/build/signoff/edc_tile
+	for file in $(TILE_VIEW_FILES); do ln -sfn $(CURDIR)/$(VIEW_DIR)/$$file $(ECO_RELEASE_VIEWS)/$$file; done
+	touch $@
+
+$(ECO_RELEASE_VIEWS)/vandalia_edc.lef: $(ECO_RELEASE)/.linked
+	cd $(ECO_RELEASE) && LEVEL=vandalia_edc VIEW=lef TILE_VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
+	    $(OPENROAD) -log $(CURDIR)/$(ECO_BUILD)/logs/views.lef.log flow/views.tcl
+
+$(ECO_RELEASE_VIEWS)/vandalia_edc_%.lib: $(ECO_RELEASE)/.linked
+	cd $(ECO_RELEASE) && LEVEL=vandalia_edc VIEW=$* TILE_VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
+	    $(OPENROAD) -log $(CURDIR)/$(ECO_BUILD)/logs/views.$*.log flow/views.tcl
+
+$(ECO_RELEASE_VIEWS)/vandalia_edc.v $(ECO_RELEASE_VIEWS)/vandalia_edc.spef &: $(ECO_RELEASE)/.linked
+	cd $(ECO_RELEASE) && LEVEL=vandalia_edc VIEW=netlist TILE_VIEW_DIR=$(CURDIR)/$(VIEW_DIR) \
+	    $(OPENROAD) -log $(CURDIR)/$(ECO_BUILD)/logs/views.netlist.log flow/views.tcl
+
+$(ECO_RELEASE_VIEWS)/vandalia_edc.gds: $(ECO_RELEASE)/.linked
+	cp $(ECO_BUILD)/9_final.gds $@
+
+$(ECO_RELEASE_VIEWS)/vandalia_edc_%.sdc: constraints/vandalia_edc.%.sdc $(ECO_RELEASE)/.linked
+	cp $< $@
+
+.PHONY: eco.views eco.handoff
+eco.views: $(addprefix $(ECO_RELEASE_VIEWS)/,$(ECO_VIEW_FILES))
+
+# The hand-off folder of the ECO's release, with the same checks as
+# release 1.1's: views no older than the databases, SPEF and GDS equal to
+# the flow's, the sign-off runs made on these databases, and the pin order.
+ECO_HANDOFF := build/handoff_eco1
+eco.handoff: eco.views
+	$(MAKE) handoff pin_order.check HANDOFF_BUILD=$(ECO_RELEASE)/build HANDOFF=$(ECO_HANDOFF) \
+	    HANDOFF_RUN_KEY_vandalia_edc=$(ECO_BUILD)/9_final.odb
