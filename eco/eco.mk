@@ -140,7 +140,8 @@ eco.image: $(ECO_BUILD)/9_final.odb
 # The release of the ECO hands off release 1.1's tile, unchanged, and the
 # ECO's top. The top's views are written by the frozen view script, one
 # corner a session, in a folder of its own whose build/vandalia_edc is the
-# ECO's build, and the hand-off reads that folder as its build. The ECO's
+# ECO's build and whose rtl is the patched copy, and the hand-off reads
+# that folder as its build. The ECO's
 # final database is extracted once more for the views and the netlist.
 ECO_RELEASE := build/eco/release
 ECO_RELEASE_VIEWS := $(ECO_RELEASE)/build/views
@@ -151,10 +152,13 @@ $(ECO_BUILD)/9_final.spef: $(ECO_BUILD)/9_final.odb
 	LEVEL=vandalia_edc ECO_BUILD=$(ECO_BUILD) ECO_STAGE=9_final \
 	    $(OPENROAD) -log $(ECO_BUILD)/logs/9_final.extract.log flow/eco_extract.tcl
 
-$(ECO_RELEASE)/.linked: $(ECO_BUILD)/9_final.spef $(ECO_BUILD)/9_final.gds
+$(ECO_RELEASE)/.linked: $(ECO_BUILD)/9_final.spef $(ECO_BUILD)/9_final.gds $(ECO_SRC)/.applied
 	rm -rf $(ECO_RELEASE)
 	mkdir -p $(ECO_RELEASE_VIEWS) $(ECO_RELEASE)/build/signoff
 	ln -sfn $(CURDIR)/flow $(ECO_RELEASE)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO_RELEASE)/constraints
+	ln -sfn $(CURDIR)/macros $(ECO_RELEASE)/macros
+	ln -sfn $(CURDIR)/$(ECO_SRC)/rtl $(ECO_RELEASE)/rtl
 	ln -sfn $(CURDIR)/$(ECO_BUILD) $(ECO_RELEASE)/build/vandalia_edc
 	ln -sfn $(CURDIR)/build/edc_tile $(ECO_RELEASE)/build/edc_tile
 	ln -sfn $(CURDIR)/build/signoff/$(ECO_LEVEL) $(ECO_RELEASE)/build/signoff/vandalia_edc
