@@ -129,7 +129,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
        register_write(REG_TRAIN_CTRL, (immediate ? 32'h600 : 32'h200) | 32'(profile));
        wait_cycles(COMMIT_BOUND + 4);
        pulse_at(cycle + 3 + round % 4);
-@@ -1875,6 +1911,290 @@ module edc_tb;
+@@ -1875,6 +1911,323 @@ module edc_tb;
      finish_run();
    endtask
  
@@ -294,6 +294,39 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    int          commit_id;
 +    int          dropped_id;
 +
++    // A load with commit and no swap in flight is taken: deferred, its swap
++    // waits for the pulse however long it is withheld; immediate, it lands
++    // without one. STATUS.swap_busy tells the two apart long after the
++    // commit, where both would land alike once a pulse came. A kernel read
++    // follows each commit after 0 to 5 idle cycles, so that the trainer's
++    // store access waits behind it in some rounds and the commit reaches
++    // the swap sequencer both an odd and an even number of cycles after
++    // the trainer took it.
++    for (int round = 0; round < 12; round++) begin
++      bit immediate = round >= 6;
++      int profile   = immediate ? 43 : 44;
++      int train_id;
++      int read_id;
++      wait_swaps_idle();
++      wait_trainer_idle();
++      train_id = post_register_write(REG_TRAIN_CTRL, (immediate ? 32'h700 : 32'h300) | 32'(profile));
++      read_id  = post(OP_KERNEL_READ, 16'(immediate ? 88 : 86), '{}, round % 6);
++      expect_status(train_id, 4'h0, immediate ? "load with immediate commit and no swap in flight"
++                                              : "load with deferred commit and no swap in flight");
++      wait_packet(read_id);
++      wait_cycles(COMMIT_BOUND + 60);
++      if (immediate) begin
++        require_status_bits(32'h03, 32'h00, $sformatf("still busy with an immediate commit's swap, no pulse given (gap %0d)", round % 6));
++      end
++      else begin
++        require_status_bits(32'h03, 32'h01, $sformatf("lacks a deferred commit's swap waiting for its pulse (gap %0d)", round % 6));
++        pulse_at(cycle + 4);
++      end
++      register_read(REG_ACTIVE, data);
++    end
++    kernel_read(86);
++    kernel_read(88);
++
 +    wait_swaps_idle();
 +    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
 +    wait_trainer_idle();
@@ -420,7 +453,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
    // ----------------------------------------------------------------------------
    // Run: golden vectors from the reference model
    // ----------------------------------------------------------------------------
-@@ -1894,8 +2214,22 @@ module edc_tb;
+@@ -1894,8 +2247,22 @@ module edc_tb;
    // Run selection
    // ----------------------------------------------------------------------------
  
@@ -443,7 +476,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      generator     = new(seed);
      model         = new();
-@@ -1915,24 +2249,33 @@ module edc_tb;
+@@ -1915,24 +2282,33 @@ module edc_tb;
      reset_from.push_back(0);
      reset_to.push_back(10);
  

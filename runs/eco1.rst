@@ -4,7 +4,7 @@
    ============================================================================
 
 ###################################################################
-Functional ECO 1, runs eco1_route_1 to 9 and eco1_repair_1 to 4
+Functional ECO 1, runs eco1_route_1 to 9 and eco1_repair_1 to 8
 ###################################################################
 
 1. The Change
@@ -138,73 +138,126 @@ rows are in the runs table as well.
        traced. LVS passed once the GDS was written again from the repaired
        database: its first sign-off read the GDS of run eco1_route_9
        (``make -o`` kept it) and failed LVS on 486 cells.
+   * - eco1_repair_5
+     - A step added after repair: each combinational start cell on a path
+       within 10 ps of setup takes the SLVT flavour of its own cell.
+     - No cell swapped: the session read setup +12.95 ps. Its constraints
+       had been read on placement estimates, and their port budgets take
+       as reference the register nearest the mean clock arrival at that
+       moment; on the extracted wires that register lay 20 ps from the one
+       sign-off takes. Read after the wires (as sign-off does), the same
+       session gives -6.0 ps on the ``pkt_out_ready`` path. Stopped.
+   * - eco1_repair_6
+     - Constraints read after the extracted wires.
+     - 6 start cells swapped, two of them hold delay cells. Stopped:
+       delay cells now keep their masters.
+   * - eco1_repair_7
+     - Delay cells kept; one delay cell ahead of each tile data pin whose
+       hold at FF reads under 13 ps through the tile's views (the views'
+       measured gap), if setup has 200 ps there.
+     - Stopped on its own error: the insertion numbers the name that it
+       is given, and the script looked the cell up by that name.
+   * - eco1_repair_8
+     - The cell found as the pin's new driver (commit 75f609c, the
+       release's).
+     - 4 start cells swapped (``_09221_``, ``_09223_``, ``_09224_``,
+       ``input1``), one delay cell ahead of
+       ``g_tile[1].u_tile/in_data[28]`` (hold 9.7 ps through the views,
+       28.1 ps after), 21 nets routed again, no violation, 15 minutes.
+       Sign-off: **SIGNOFF PASS**, 31 checks, setup +9.3 ps at SS, hold
+       +2.7 ps at FF; run again with ``--record`` it read SIGNOFF PASS
+       (30 checks, the record check then having nothing to judge) and
+       wrote runs/signoff.csv.
 
-4. Runs eco1_route_9 and eco1_repair_4 Against Release 1.1
+4. Runs eco1_route_9 and eco1_repair_8 Against Release 1.1
 ==========================================================
 
 The sign-off figures of the ECO's databases (``signoff run
-signoff/vandalia_edc_eco1.toml --record``, the last on run eco1_repair_4,
+signoff/vandalia_edc_eco1.toml``, with ``--record`` on run eco1_repair_8,
 whose figures are in runs/signoff.csv) against those of release 1.1's top
 (release run release_1_1) are given in the following table.
 
-.. list-table:: Release 1.1, runs eco1_route_9 and eco1_repair_4
+.. list-table:: Release 1.1, runs eco1_route_9 and eco1_repair_8
    :header-rows: 1
 
    * - Figure
      - release_1_1
      - eco1_route_9
+     - eco1_repair_8
    * - Setup at SS, func
      - +7.7 ps
-     - -96.7 ps (eco1_repair_4: -7.6 ps, pkt_out_ready to pkt_out_data[14])
+     - -96.7 ps
+     - +9.3 ps
    * - Setup at TT, FF
      - (passed)
      - +108.6 ps, +159.5 ps
+     - +111.5 ps, +161.0 ps
    * - Hold at FF
      - +1.1 ps
+     - +2.7 ps
      - +2.7 ps
    * - Port-register skew at SS
      - 38.0 ps
      - 38.7 ps
+     - 38.7 ps
    * - Clock-pin slew at TT
+     - 44.3 ps
      - 44.3 ps
      - 44.3 ps
    * - Static IR drop
      - 1.92%
      - 1.93%
+     - 1.93%
    * - Power at TT, workload
      - 190.3 mW
+     - 190.4 mW
      - 190.4 mW
    * - Placed cells
      - 16,959
      - 17,872
+     - 17,873
    * - Registers
      - 2,267
+     - 2,269
      - 2,269
    * - Router and DRC violations
      - 0, 0
      - 0, 0
+     - 0, 0
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (slack)
+     - SIGNOFF PASS (31 checks)
 
-Sign-off's frozen check passed with the start database of release_1_1:
-ports, pins, pin order and outline unchanged, no start cell moved
-(``cells_moved`` 0), 1,216 placement changes (the 1,214 removed cells and
-the 2 renamed registers) and 6 clock-tree changes, all listed in the
-frozen table (signoff/vandalia_edc_eco1.frozen.toml, written by
-scripts/eco_frozen.py from the stage's reports). Its figures:
-``cells_added`` 2,129, ``cells_removed`` 1,216, ``cells_resized`` 0,
-``nets_rerouted`` 4,692. Fillers are not counted; the stage removed
-92,290 around the new cells and placed 88,654.
+Sign-off's frozen check passed on both with the start database of
+release_1_1: ports, pins, pin order and outline unchanged, no start cell
+moved (``cells_moved`` 0), 1,216 placement changes (the 1,214 removed
+cells and the 2 renamed registers) and 6 clock-tree changes, all listed in
+the frozen table (signoff/vandalia_edc_eco1.frozen.toml, written by
+scripts/eco_frozen.py from the stage's reports). Run eco1_repair_8's
+figures: ``cells_added`` 2,130 (run eco1_route_9's 2,129 and the delay
+cell at tile 1), ``cells_removed`` 1,216, ``cells_resized`` 4 (the SLVT
+swaps), ``nets_rerouted`` 4,701. Fillers are not counted; the stage
+removed 92,290 around the new cells and placed 88,654.
 
-The own checks on the ECO's database passed: loads, port-to-port latency
-(13 stages), four-state reset on the patched RTL, scan shift through all 8
-chains (4,316 cycles), and the floorplan and scan targets (chains 283 to
-284 of 2,269 flops, every flop a scan flop, SLVT 0.4%). The scan-flop
-verdict was seen failing on a copy of the database with one plain
-``DFFHQNx1`` added (``FAIL scan_flops 1 flops without scan``). Flat timing
-was not run on this database. On run eco1_repair_4's database it read
-setup -7.6 ps at SS (the same path as sign-off) and hold -3.0 ps at FF
-in func mode from the top into the tiles (release_1_1: -1.6 ps), tile to
-top +4.2 ps and tile to tile +8.0 ps; its shift sessions and the model
-comparison had not finished when this record was written.
+The own checks on run eco1_repair_8's database (``make eco.checks``)
+passed: loads, port-to-port latency (13 stages), four-state reset on the
+patched RTL, scan shift through all 8 chains (4,316 cycles), the
+floorplan and scan targets (chains 283 to 284 of 2,269 flops, every flop a
+scan flop, SLVT 0.4%), and flat timing in all four sessions: setup +9.3 ps
+at SS and hold +2.2 ps at FF in both modes (top to tile +9.3 ps, tile to
+top +4.2 ps, tile to tile +8.0 ps at FF; release_1_1: -1.6 ps top to
+tile). The check still exits with a failure, on its comparison of the
+tile's views with flat timing: the views, release 1.1's raw models, read
+hold at FF 11.3 ps better than flat from the top into the tiles, 6.7 ps
+from the tiles and 18.0 ps between them, and setup at SS from the tiles
+7.9 ps better (``signoff/pending``, rows ``flat_timing`` and
+``eco1_flat_timing``). The scan-flop verdict was seen failing on a copy
+of the database with one plain ``DFFHQNx1`` added (``FAIL scan_flops 1
+flops without scan``). On run eco1_repair_4's database flat timing had
+read setup -7.6 ps at SS and hold -3.0 ps at FF from the top into tile 1,
+whose clock pin the ECO's route had made 1.9 ps later (2.2 fF more on
+the leaf net ``clkbuf_leaf_3_clk``).
 
 The two added registers were stitched ahead of their nearest scan flops,
 ``u_packet_unit.response_length[0]`` (0.8 um) and
@@ -235,7 +288,23 @@ training failed there too. The patched model's 52 tests passed
 (``make eco.model``), and its test of the capture-read rule failed on the
 unpatched model.
 
-Not tested: a load with commit that is accepted (every load with commit
-in the bench is refused), and the commit that still waits in the trainer
-when a ``SWAP_CTRL`` write fills the slot first (Vandalia-EDC Interface
+After those runs, the refusals run's part ``accept`` took twelve loads
+with commit that no swap in flight meets, six deferred and six immediate
+(eco/tb.patch), each followed by a kernel read 0 to 5 cycles later, and
+reads ``STATUS`` long after each with no pulse given: a deferred one must
+still wait for its pulse, an immediate one must have landed. The part
+passed on the patched RTL (seed 1), and it failed on a copy of the
+synthesized netlist whose commit flag is loaded inverted: the whole run
+failed at cycle 923, inside this part (``dac_data phase 0 is ff, expected
+fa``), after the earlier parts had passed, and the part alone at cycle
+327. With mutant
+``u_trainer.commit_immediate`` inverted it still passed: in the mutated
+netlist that mutant inverts the flag's hold path, so the flag toggles in
+every cycle after the trainer takes the command and is wrong only when
+the commit reaches the swap sequencer an odd number of cycles later; why
+every commit of the bench reaches it after an even number is not traced.
+The mutant stays a survivor.
+
+Not tested: the commit that still waits in the trainer when a
+``SWAP_CTRL`` write fills the slot first (Vandalia-EDC Interface
 Specification, section 5.3).

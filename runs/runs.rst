@@ -68,6 +68,8 @@ sign-off's; the others are the flow's.
    eco1_route_6    trial    GDS        -538.5    -13,160    -         -         0       -
    eco1_route_9    525120c  GDS        -96.7     -1,130     +2.7      -         0       -
    eco1_repair_4   d105985  GDS        -7.6      -8         +2.7      -         0       -
+   eco1_repair_8   75f609c  GDS        +9.3      0          +2.7      -         0       -
+   release_1_2     75f609c  GDS        -307.0    -5,282     -46.5     -         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -162,8 +164,14 @@ each one's slack report was overwritten by the next (dashes). Run
 top_route_8b's figures are its top's sign-off's, which was stopped before
 DRC; its DRC column counts the router's one short.
 
-Runs eco1_route_1 to 9 and eco1_repair_1 to 4 are functional ECO 1 on the
+Runs eco1_route_1 to 9 and eco1_repair_1 to 8 are functional ECO 1 on the
 routed top of the release run release_1_1, in that run's build folder, and
 are recorded in eco1.rst. Their figures are the ECO's sign-off's; run
 eco1_route_3's sign-off timed no miss, and its report was overwritten by
 the next run's (dashes).
+
+Run release_1_2 is a clean run of commit 75f609c that was to make release
+1.2, recorded in release_1_2.rst. Its figures are the rebuilt top's
+sign-off (release 1.1's part of the flow), which failed: the top's global
+placement is not deterministic at 8 threads, and this run's placement
+led to a top that misses setup, hold, slew, skew and IR drop.

@@ -31,17 +31,17 @@ vandalia_edc,timed_endpoints,17724
 vandalia_edc,wire_length_um,459819
 vandalia_edc_eco1,bench_latency_cycles,13
 vandalia_edc_eco1,bench_samples_per_cycle,64
-vandalia_edc_eco1,cell_area_um2,2624.87
+vandalia_edc_eco1,cell_area_um2,2624.94
 vandalia_edc_eco1,core_area_um2,129570
 vandalia_edc_eco1,die_area_um2,129765
 vandalia_edc_eco1,excepted_endpoints,4
 vandalia_edc_eco1,exceptions,6
-vandalia_edc_eco1,hold_slack_ns,0.002684
+vandalia_edc_eco1,hold_slack_ns,0.002682
 vandalia_edc_eco1,latency_spread_cycles,0
 vandalia_edc_eco1,max_delays_ns,0.5
 vandalia_edc_eco1,period_ns,1
 vandalia_edc_eco1,power_mw,190.358
-vandalia_edc_eco1,setup_slack_ns,-0.00761
+vandalia_edc_eco1,setup_slack_ns,0.009307
 vandalia_edc_eco1,synth_cells,8498
 vandalia_edc_eco1,timed_endpoints,17732
-vandalia_edc_eco1,wire_length_um,471237
+vandalia_edc_eco1,wire_length_um,471240

@@ -1,0 +1,77 @@
+..
+   ============================================================================
+   release_1_2.rst    Release run release_1_2 (not a release)
+   ============================================================================
+
+##################################################
+Release run release_1_2, a clean run that failed
+##################################################
+
+1. What Was Run
+===============
+
+A clean clone of commit 75f609c, an empty build folder and ``make
+signoff`` at the flow's 8 threads, on the machine that built release 1.1,
+with no commit brought in during the run (started at 02:36; the top's
+sign-off ended at 04:21 and the ECO's at 04:55). The run was to make release 1.2: release 1.1's
+databases rebuilt by the frozen flow, then functional ECO 1 on the rebuilt
+routed top. Release 1.2 is **not** made from it.
+
+2. Results
+==========
+
+- Tile: ``signoff run --record`` read SIGNOFF PASS (26 checks), setup
+  +8.6 ps at SS, hold +5.1 ps at FF, its timing views byte-identical to
+  release 1.1's (the tile's final database and SPEF differ as files).
+- Top, rebuilt by the frozen flow: SIGNOFF FAIL on electrical, slack,
+  clocks and IR drop: setup -307.0 ps at SS from ``krn_data[53]`` into
+  tile 15, through ``wire2560`` whose input slew reads 1.86 ns (126 pins
+  over the slew limit, 22 over capacitance); hold -46.5 ps; clock-pin slew
+  161.5 ps at TT (``g_accept[30].valid_copy``); port-register skew
+  79.6 ps at SS (``align``); IR drop 2.25% (VDD). 17,477 placed cells
+  (release 1.1: 16,959). Release 1.1's top passed every check.
+- ECO on that top: the ECO stage and its repair ran (2,126 cells added,
+  1,216 removed, 0 moved, 52 resized, 4,691 nets routed again; the
+  repair's SLVT swap took 52 start cells on paths within 10 ps, and no
+  tile pin needed a delay cell), and the ECO's sign-off failed on the
+  same four checks as its start: setup -321.7 ps, hold -47.1 ps, clock-pin
+  slew 161.5 ps, IR drop 2.29%. Its frozen check passed.
+- Own checks on that ECO: loads, latency, four-state reset, scan shift
+  (8 chains, 4,316 cycles) and the floorplan and scan targets passed;
+  flat timing failed with the start's misses (setup -301.3 ps at SS, hold
+  -47.1 ps at FF). ``make signoff`` ended with those failures.
+
+3. Why the Top Was Not Release 1.1's
+====================================
+
+The rebuilt top's floorplan and grid databases are byte-identical to
+release 1.1's, and its global placement log reads the same up to the
+first Nesterov iteration, whose wire length differs: 679,866.8 um against
+release 1.1's 679,862.2 um. The stage alone was run twice more on the
+same grid database in scratch clones, once with commit 75f609c's flow and
+once with commit 8d4011f's (release 1.1's): 679,855.9 um and 679,857.6 um.
+Four runs of the same stage on the same inputs gave four placements, with
+the same binary on the same machine at 8 threads, so the top's global
+placement is not deterministic here, and the flow's later stages take the
+difference to a top that fails sign-off. The stages after it logged the
+same kinds of flow messages in both runs (no step that release 1.1 left
+out ran here), with other counts.
+
+Release 1.1's record says that its run repeated run top_route_7b in every
+figure; the runs above show that this cannot be relied on: ``make`` does
+not rebuild release 1.1's routed top from the committed files, and a
+clean run of the ECO on a rebuilt top can fail for reasons outside the
+ECO. Which step turns a small placement difference into a 1.86 ns slew on
+a kernel bus net is not traced.
+
+4. What Stands Instead
+======================
+
+Run eco1_repair_8 (runs/eco1.rst): the ECO of commit 75f609c on release
+1.1's own routed top, in the release run release_1_1's build folder, read
+SIGNOFF PASS (31 checks) and passed every own check on its database but
+the flat check's comparison of the tile's views with flat timing; flat
+timing itself passed in all four sessions. Its hand-off (``make
+eco.handoff``, commit c74c825) passed for the top in the development
+build; the tile's hand-off there failed on that build's own copies of the
+tile's views, which were not the release run's.

@@ -57,16 +57,26 @@ waiting for its pulse is refused with status 3. The frozen design stays
 release 1.1's; the RTL, model and testbench changes are patches in `eco/`,
 applied to a copy under `build/eco/src`, and the ECO is a scripted stage on
 release 1.1's routed top (`make eco.route`, runs/eco1.rst). On the routed
-top of the release run release_1_1 it added 2,129 cells and removed 1,216,
-moved no start cell and routed 4,692 nets again (run eco1_route_9). Its
-sign-off (`signoff/vandalia_edc_eco1.toml`, with a `[frozen]` table) passed
-every check but slack: setup -96.7 ps at SS through the rebuilt register
-read path. A second stage repairs the new cells on the extracted wires
-(run eco1_repair_4): setup then reads -7.6 ps at SS on one path of start
-cells from the port `pkt_out_ready`, listed in `signoff/pending` with every
-other check passed. Release 1.2 has not been made: it needs
-one clean run of one commit, `make signoff` from an empty build folder,
-which rebuilds release 1.1's databases and then the ECO.
+top of the release run release_1_1, in that run's build folder, run
+eco1_repair_8 (commit 75f609c) added 2,130 cells and removed 1,216, moved
+no start cell, gave 4 start cells the SLVT flavour of their own cell and
+routed 4,701 nets again. Its sign-off (`signoff/vandalia_edc_eco1.toml`,
+with a `[frozen]` table) read **SIGNOFF PASS** (31 checks): setup +9.3 ps
+at SS, hold +2.7 ps at FF. Every own check on its database passed, flat
+timing included (setup +9.3 ps, hold +2.2 ps, both modes), but for the flat
+check's comparison of the tile's views, which are release 1.1's. `make
+eco.handoff` writes the ECO top's hand-off.
+
+Release 1.2 has **not** been made. Its clean run (release run
+release_1_2: a clean clone of commit 75f609c, an empty build folder, `make
+signoff`) rebuilt release 1.1's tile with the same views, but not release
+1.1's top: the top's global placement differs from its first iteration in
+every run of the same inputs (four runs, two of them at release 1.1's
+commit 8d4011f, four wire lengths), and the rebuilt top failed sign-off
+(setup -307 ps, hold -46.5 ps, clock-pin slew 161.5 ps, port skew 79.6 ps,
+IR drop 2.25%), and the ECO on it with it (runs/release_1_2.rst). So `make`
+does not rebuild release 1.1's routed top from the committed files, as
+release 1.1's record had taken from one repeated run.
 
 Closed since run top_route_7b:
 
@@ -100,17 +110,29 @@ Open:
 - Hold through the SS and TT views of the boundary tables reads 16.9 to
   19.0 ps better than flat on the tiles' boundary (their clock-to-output is
   the late one); the released views have the same kind of gap.
-- Functional ECO 1: release 1.2 is not made (no clean run of one commit
-  yet); its runs stand on release_1_1's own build folder. Flat timing on
-  the ECO's database reads setup -7.6 ps at SS and hold -3.0 ps at FF from
-  the top into the tiles; its shift sessions did not finish. The ECO's bench runs no accepted
-  load with commit, nor the commit that still waits when a `SWAP_CTRL`
-  write fills the pending slot first (Vandalia-EDC Interface
-  Specification, section 5.3), and its mutants leave
-  `u_trainer.commit_immediate` inverted alive. The ECO stage keeps its
-  patch by structure alone: 98 registers that Yosys could not prove
-  unchanged have their inputs rebuilt (1,200 cells), where a smaller patch
-  would reuse logic that ABC only mapped anew.
+- Release 1.2: the top's global placement is not deterministic at 8
+  threads, so a clean run does not rebuild release 1.1's routed top, and
+  the one clean run failed at the top (above). A release needs the start
+  database of release 1.1 in the clean run (the ECO's rules take the
+  release run's routed top as the start), or a top flow that repeats.
+  Which step turns a small placement difference into a 1.86 ns slew on a
+  kernel bus net is not traced.
+- Functional ECO 1: the flat check's comparison of the tile's views with
+  flat timing fails on release 1.1's views (rows `flat_timing` and
+  `eco1_flat_timing` in `signoff/pending`). The ECO's bench runs no
+  commit that still waits when a `SWAP_CTRL` write fills the pending slot
+  first (Vandalia-EDC Interface Specification, section 5.3), and its
+  mutants leave `u_trainer.commit_immediate` inverted alive: in the
+  mutated netlist the held flag toggles every cycle, so it shows only
+  when a commit reaches the swap sequencer an odd number of cycles after
+  the trainer took it; the bench's loads with commit (deferred and
+  immediate, with a kernel read 0 to 5 cycles behind each, added after
+  the runs above) did not catch it either, and why each of them reached
+  the sequencer after an even number of cycles is not traced.
+  The ECO stage keeps its patch by structure alone: 98 registers that
+  Yosys could not prove unchanged have their inputs rebuilt (1,200
+  cells), where a smaller patch would reuse logic that ABC only mapped
+  anew.
 
 Known weaknesses of the testbench: the tile bench counts toward mutants and
 coverage outside a release only, and the proof of the FIR mutant is the
@@ -184,6 +206,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make signoff` | every level to GDS and views with the top's ECO stage, the sign-off command on each, the own checks and the pin order comparison, then functional ECO 1 with its sign-off and own checks (hours, outside CI) |
 | `make eco.src`, `make eco.model`, `make eco.function` | functional ECO 1: the patched copy, its model tests, and its bench, coverage and mutants through `signoff` |
 | `make eco.route`, `make eco.signoff`, `make eco.checks` | the ECO stages on the routed top, the ECO's sign-off and the own checks on its database |
+| `make eco.views`, `make eco.handoff` | the ECO top's views (the frozen view script on the ECO's database) and the hand-off folder `build/handoff_eco1/` |
 | `make handoff` | the hand-off views of both levels with a manifest, and the routed latency and fanout report, in `build/handoff/` |
 | `signoff run signoff/LEVEL.toml` | the full sign-off of a level |
 
