@@ -273,6 +273,14 @@ run's database, shrunk to 640 pixels wide by scripts/shrink_image.py.
 
 .. image:: eco1_route_9_patch.png
 
+The new cells of run eco1_repair_8 (eco1_repair_8_patch.png, ``make
+eco.image`` on its database, shrunk the same way) span down to the west
+edge, where the delay cell ahead of tile 1's pin ``in_data[28]`` stands
+(lower left); the rest is run eco1_route_9's patch with the repair's few
+changes.
+
+.. image:: eco1_repair_8_patch.png
+
 5. Function
 ===========
 
