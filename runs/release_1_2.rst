@@ -57,6 +57,13 @@ difference to a top that fails sign-off. The stages after it logged the
 same kinds of flow messages in both runs (no step that release 1.1 left
 out ran here), with other counts.
 
+With the thread count of that stage set to 1 in the scratch clones (the
+committed flow sets 8), the two runs gave byte-identical databases, every
+iteration reading the same wire length (386,849.8 um at the last), so the
+difference comes from the placer's threads. A top flow that places with
+one thread would repeat, at the cost of the stage's time, but it would
+not rebuild release 1.1's top either.
+
 Release 1.1's record says that its run repeated run top_route_7b in every
 figure; the runs above show that this cannot be relied on: ``make`` does
 not rebuild release 1.1's routed top from the committed files, and a

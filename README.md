@@ -114,7 +114,9 @@ Open:
   threads, so a clean run does not rebuild release 1.1's routed top, and
   the one clean run failed at the top (above). A release needs the start
   database of release 1.1 in the clean run (the ECO's rules take the
-  release run's routed top as the start), or a top flow that repeats.
+  release run's routed top as the start), or a top flow that repeats:
+  the top's global placement with one thread gave byte-identical
+  databases twice in scratch clones (runs/release_1_2.rst).
   Which step turns a small placement difference into a 1.86 ns slew on a
   kernel bus net is not traced.
 - Functional ECO 1: the flat check's comparison of the tile's views with
