@@ -81,4 +81,8 @@ the flat check's comparison of the tile's views with flat timing; flat
 timing itself passed in all four sessions. Its hand-off (``make
 eco.handoff``, commit c74c825) passed for the top in the development
 build; the tile's hand-off there failed on that build's own copies of the
-tile's views, which were not the release run's.
+tile's views, which were not the release run's. In this run's build,
+``make eco.handoff`` at commit 535f604 (after the run) passed for both
+levels, pin orders included, with the tile's sign-off PASS and the ECO's
+FAIL written in the manifests: the rule works on a clean build, and what
+it handed off there is not a release.
