@@ -301,8 +301,16 @@ ci: ci-model ci-function ci-flow ci-check ci-early ci-eco
 .PHONY: signoff signoff.levels signoff.checks
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did. Sign-off runs that record their figures never overlap.
+#
+# A release of the ECO gives ECO_START_FROM, release 1.1's archived routed
+# top (eco/eco.mk). The released top is then neither rebuilt nor signed off
+# again, since release 1.1's sign-off stands for that very database: the
+# tile and the ECO's top are built, signed off and checked.
+SIGNOFF_TOP := $(if $(ECO_START_FROM),,vandalia_edc)
+TILE_CHECKS := edc_tile.loads edc_tile.scan_sim edc_tile.floorplan_check edc_tile.slvt
+
 signoff:
-	$(MAKE) edc_tile.views vandalia_edc.views
+	$(MAKE) edc_tile.views $(if $(SIGNOFF_TOP),vandalia_edc.views)
 	status=0; \
 	$(MAKE) -j2 -k signoff.levels eco.layout || status=1; \
 	$(MAKE) -j2 -k signoff.checks eco.signoff || status=1; \
@@ -312,11 +320,11 @@ signoff:
 signoff.levels:
 	status=0; \
 	$(SIGNOFF) run signoff/edc_tile.toml --record --out build/signoff/edc_tile || status=1; \
-	$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1; \
+	$(if $(SIGNOFF_TOP),$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1;) \
 	exit $$status
 
 signoff.checks:
-	$(MAKE) -k checks flat_timing pin_order.check CHECK_STAGE=9_final
+	$(MAKE) -k $(if $(SIGNOFF_TOP),checks flat_timing pin_order.check,$(TILE_CHECKS)) CHECK_STAGE=9_final
 
 clean:
 	rm -rf build/edc_tile build/vandalia_edc

@@ -56,10 +56,53 @@ eco.synth: $(ECO_BUILD)/1_synth.v
 # ECO stage on the released routed top
 # ------------------------------------------------------------------------------
 
-# The start is the routed top that the frozen flow builds.
-ECO_START := build/vandalia_edc/9_final.odb
+# The start is release 1.1's routed top as the release run release_1_1
+# built it, whose hash the release's hand-off manifest and sign-off report
+# name (eco/start.sha256, first line). The frozen flow does not rebuild
+# that database byte for byte, because the top's global placement differs
+# from run to run with threads (the record of release run release_1_2). A
+# release of the ECO therefore takes
+# the archived database:
+#     make signoff ECO_START_FROM=/archive/of/release_1_1/9_final.odb
+# which must carry that hash, or the stage fails. Without ECO_START_FROM the
+# start is the top that this checkout's frozen flow builds, and the stage
+# says that it is not release 1.1's (build/eco/start/origin.txt). Either way
+# the start is copied to one path, which the [frozen] table names.
+ECO_START      := build/eco/start/9_final.odb
+# The released synthesized netlist, which the stage compares with the
+# patched one, is rebuilt and must equal release 1.1's (the second line).
+ECO_START_HASH  := $(word 1,$(file < eco/start.sha256))
+ECO_NETLIST_HASH := $(word 3,$(file < eco/start.sha256))
 
-$(ECO_BUILD)/stamps/eco: FORCE $(ECO_BUILD)/1_synth.v
+ifdef ECO_START_FROM
+$(ECO_START): FORCE build/vandalia_edc/1_synth.v
+	@mkdir -p $(@D)
+	@hash=$$(sha256sum $(ECO_START_FROM) | cut -d' ' -f1); \
+	if [[ $$hash != $(ECO_START_HASH) ]]; then \
+	    echo "FAIL ECO start: $(ECO_START_FROM) has sha256 $$hash, release 1.1's routed top $(ECO_START_HASH)"; exit 1; fi
+	@hash=$$(sha256sum build/vandalia_edc/1_synth.v | cut -d' ' -f1); \
+	if [[ $$hash != $(ECO_NETLIST_HASH) ]]; then \
+	    echo "FAIL ECO start: build/vandalia_edc/1_synth.v has sha256 $$hash, release 1.1's $(ECO_NETLIST_HASH)"; exit 1; fi
+	@cmp -s $(ECO_START_FROM) $@ || cp $(ECO_START_FROM) $@
+	@echo "release 1.1's routed top, sha256 $(ECO_START_HASH), from $(ECO_START_FROM)" > $(@D)/origin.txt
+	@cat $(@D)/origin.txt
+else
+$(ECO_START): build/vandalia_edc/9_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+	@hash=$$(sha256sum $@ | cut -d' ' -f1); \
+	if [[ $$hash == $(ECO_START_HASH) ]]; then \
+	    echo "release 1.1's routed top, sha256 $$hash, rebuilt by the frozen flow" > $(@D)/origin.txt; \
+	else \
+	    echo "NOT release 1.1's routed top: rebuilt by the frozen flow, sha256 $$hash, release 1.1's $(ECO_START_HASH)" \
+	        > $(@D)/origin.txt; fi
+	@cat $(@D)/origin.txt
+endif
+
+.PHONY: eco.start
+eco.start: $(ECO_START)
+
+$(ECO_BUILD)/stamps/eco: FORCE $(ECO_BUILD)/1_synth.v $(ECO_START) build/vandalia_edc/1_synth.v
 	@$(STAMP) $@ $(ECO_START) build/vandalia_edc/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_functional.tcl \
 	    flow/eco_common.tcl flow/eco_patch.py flow/vandalia_edc.eco1.tcl flow/vandalia_edc.settings.tcl $(COMMON)
 

@@ -19,7 +19,8 @@ gds   = "build/vandalia_edc_eco1/9_final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# The start is release 1.1's routed top, as the frozen flow builds it. The
+# The start is release 1.1's routed top, copied to one path by the ECO's
+# make rules, archived for a release and rebuilt otherwise (eco/eco.mk). The
 # ECO adds the patch's cells and two scan flops, removes the logic that the
 # patch leaves without loads, and refills the rows around the new cells.
 # Sign-off counts neither added cells nor fillers as placement changes, so

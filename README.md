@@ -78,6 +78,21 @@ IR drop 2.25%), and the ECO on it with it (runs/release_1_2.rst). So `make`
 does not rebuild release 1.1's routed top from the committed files, as
 release 1.1's record had taken from one repeated run.
 
+A release of the ECO therefore starts from the archived routed top of the
+release run release_1_1, as an ECO on a released database does:
+
+    make signoff ECO_START_FROM=/path/to/release_1_1/vandalia_edc/9_final.odb
+
+The ECO's make rules copy it to `build/eco/start/9_final.odb`, the path
+that the `[frozen]` table names, only if its SHA-256 is the one that
+release 1.1's hand-off manifest and sign-off report give
+(`eco/start.sha256`), and only if the rebuilt synthesized top equals
+release 1.1's too; the released top is then neither rebuilt nor signed off
+again, and the tile and the ECO's top are. Without `ECO_START_FROM`, `make`
+rebuilds the top from the committed files, the ECO runs on that, and
+`build/eco/start/origin.txt` says that the start is not release 1.1's. The
+archived database is not in the repository (no routed database is).
+
 Closed since run top_route_7b:
 
 - In shift mode the flat sessions time every register: each clock gate's
@@ -206,6 +221,7 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make LEVEL.early` | early sign-off on the placed or synthesized design |
 | `make checks`, `make flat_timing` | the own checks: loads, latency, four-state reset, scan shift, flat timing with its comparison of the tile's views against the netlist (`make flat_timing.model flat_timing.compare MODEL_SUFFIX=.raw.lib` for the raw model) |
 | `make signoff` | every level to GDS and views with the top's ECO stage, the sign-off command on each, the own checks and the pin order comparison, then functional ECO 1 with its sign-off and own checks (hours, outside CI) |
+| `make signoff ECO_START_FROM=FILE` | a release of functional ECO 1: the tile as above, and the ECO on release 1.1's archived routed top, which must carry the hash in `eco/start.sha256` (hours, outside CI) |
 | `make eco.src`, `make eco.model`, `make eco.function` | functional ECO 1: the patched copy, its model tests, and its bench, coverage and mutants through `signoff` |
 | `make eco.route`, `make eco.signoff`, `make eco.checks` | the ECO stages on the routed top, the ECO's sign-off and the own checks on its database |
 | `make eco.views`, `make eco.handoff` | the ECO top's views (the frozen view script on the ECO's database) and the hand-off folder `build/handoff_eco1/` |
