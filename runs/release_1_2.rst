@@ -68,10 +68,70 @@ Release 1.1's record says that its run repeated run top_route_7b in every
 figure; the runs above show that this cannot be relied on: ``make`` does
 not rebuild release 1.1's routed top from the committed files, and a
 clean run of the ECO on a rebuilt top can fail for reasons outside the
-ECO. Which step turns a small placement difference into a 1.86 ns slew on
-a kernel bus net is not traced.
+ECO.
 
-4. What Stands Instead
+4. How the Difference Became a Sign-off Failure
+===============================================
+
+The failing path runs from ``krn_data[53]`` through the repeater
+``wire2560`` into tile 15. That repeater is placed by the placement
+stage's wire-length repair at the same place as in release 1.1 (there
+``wire2553``), and the net stays clean through detailed routing. On the
+extracted wires of ``8_route.odb``, hold into tile 0 reads +25.1 ps at FF,
+0.9 ps under the 26 ps that the top's repair stage (``flow/eco.tcl``)
+asks for at the tiles' pins, because the rebuilt tree clocks the tiles'
+pins about 28 ps later against the top registers than release 1.1's did.
+The repair stage therefore put the delay cell ``hold7321`` on the branch
+to tile 0. In release 1.1 the same net had +29.0 ps and was not touched.
+
+The repair stage removes every wire, and the incremental global route
+gives each changed net new guides around those that the other nets keep.
+The guides of ``krn_data[53]`` went from 50 to 144 and reach x 249.7 um,
+and the routed net grew from 154.7 um to 645.0 um. The stage's slew
+repair had judged the changed nets on placement estimates (128 ps at
+``wire2560/A``), and nothing times the rerouted database before it is
+saved. The net reads as follows at SS on extracted wires.
+
+.. table:: ``krn_data[53]`` before and after the top's repair stage
+
+   ===========  ========  ===========  ======  =============  ===========  ==============
+   Run          Database  Length (um)  Guides  Wire cap (fF)  Slew at      Setup to tile
+                                                              repeater     15 (ps)
+                                                              (ps)
+   ===========  ========  ===========  ======  =============  ===========  ==============
+   release_1_1  9_final   100.8        25      13.1           86           +526.9
+   release_1_2  8_route   154.7        50      24.6           140          +476.6
+   release_1_2  9_final   645.0        144     113.3          1,860        -307.0
+   ===========  ========  ===========  ======  =============  ===========  ==============
+
+The stage added 2,174 delay cells here against 1,224 in release 1.1, 847
+of them north of y 440 um (204 in release 1.1). After its reroute 61 nets
+are longer than 100 um and 2.5 times their pin box (3 before it; 5 in
+release 1.1), 22 of them kernel bus nets into tiles 0 to 2, together
+about 13,400 um of extra wire. The hold miss of -46.5 ps into
+``krn_data[71]`` comes from the same reroute: the clock relay that the
+stage added for that register is fed by a tree net that grew from 87 um to
+209 um. The clock-pin slew of 161.5 ps sits on ``clknet_5_0_0_clk_regs``,
+which took ten more sinks in the stage and was routed again on M2 to M5
+alone. The port skew at ``align`` is older: the tree left that register
+77.8 ps after the mean, where release 1.1's tree step moved it to another
+leaf. The IR drop of 2.25% was not traced, nor the incremental global
+route's use of capacity, nor why the stage's log counts fewer hold
+buffers than the database holds.
+
+So the frozen top flow has a weakness of its own: its repair stage on
+extracted wires reroutes the whole top and saves the result untimed. In
+release 1.1's run the stage's changes were small enough that no net
+stretched. An ECO does not change the frozen flow, so this stays a
+weakness of release 1.1's flow, listed in the README.
+
+These figures were read with OpenROAD sessions on both builds' databases
+(read only): the net's pins, guides and routed length at every stage from
+global placement on, static timing at SS and FF with each build's tile
+views on ``8_route.spef`` and ``9_final.spef`` (the latter equal to
+sign-off's), and the stage logs.
+
+5. What Stands Instead
 ======================
 
 Run eco1_repair_8 (runs/eco1.rst): the ECO of commit 75f609c on release

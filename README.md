@@ -125,15 +125,16 @@ Open:
 - Hold through the SS and TT views of the boundary tables reads 16.9 to
   19.0 ps better than flat on the tiles' boundary (their clock-to-output is
   the late one); the released views have the same kind of gap.
-- Release 1.2: the top's global placement is not deterministic at 8
-  threads, so a clean run does not rebuild release 1.1's routed top, and
-  the one clean run failed at the top (above). A release needs the start
-  database of release 1.1 in the clean run (the ECO's rules take the
-  release run's routed top as the start), or a top flow that repeats:
-  the top's global placement with one thread gave byte-identical
-  databases twice in scratch clones (runs/release_1_2.rst).
-  Which step turns a small placement difference into a 1.86 ns slew on a
-  kernel bus net is not traced.
+- The frozen top flow does not repeat: the top's global placement is not
+  deterministic at 8 threads (with one thread, two runs in scratch clones
+  gave byte-identical databases). In the clean run release_1_2 the small
+  difference became a sign-off failure in the top's repair stage on
+  extracted wires (`flow/eco.tcl`), which reroutes the whole top and saves
+  it untimed: a delay cell on a kernel bus net that missed the tiles' hold
+  target by 0.9 ps sent that net on a 645 um detour, 1.86 ns of slew and
+  -307 ps of setup (runs/release_1_2.rst, section 4). So `make` does not
+  rebuild release 1.1's routed top, and a release of the ECO takes it from
+  the archive (above).
 - Functional ECO 1: the flat check's comparison of the tile's views with
   flat timing fails on release 1.1's views (rows `flat_timing` and
   `eco1_flat_timing` in `signoff/pending`). The ECO's bench runs no
