@@ -129,7 +129,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
        register_write(REG_TRAIN_CTRL, (immediate ? 32'h600 : 32'h200) | 32'(profile));
        wait_cycles(COMMIT_BOUND + 4);
        pulse_at(cycle + 3 + round % 4);
-@@ -1875,6 +1911,323 @@ module edc_tb;
+@@ -1875,6 +1911,389 @@ module edc_tb;
      finish_run();
    endtask
  
@@ -298,10 +298,9 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    // waits for the pulse however long it is withheld; immediate, it lands
 +    // without one. STATUS.swap_busy tells the two apart long after the
 +    // commit, where both would land alike once a pulse came. A kernel read
-+    // follows each commit after 0 to 5 idle cycles, so that the trainer's
-+    // store access waits behind it in some rounds and the commit reaches
-+    // the swap sequencer both an odd and an even number of cycles after
-+    // the trainer took it.
++    // follows each commit after 0 to 5 idle cycles. It cannot execute before
++    // the trainer's last store access, so every commit here reaches the swap
++    // sequencer a fixed number of cycles after the trainer took it.
 +    for (int round = 0; round < 12; round++) begin
 +      bit immediate = round >= 6;
 +      int profile   = immediate ? 43 : 44;
@@ -359,6 +358,72 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    pulse_at(cycle + 4);
 +    wait_swaps_idle();
 +    register_read(REG_ACTIVE, data);
++    kernel_read(86);
++  endtask
++
++  // Commits that find the slot full behind a deferred swap that has had its
++  // pulse are taken and wait in the trainer until the slot is free. The
++  // write moves by one cycle from round to round against the pulse, so the
++  // slot frees both an odd and an even number of cycles after the trainer
++  // took each kind of commit.
++  task automatic commit_behind_pulse();
++    logic [31:0] data;
++    int          taken;
++    int          pulse;
++    int          commit_id;
++
++    wait_swaps_idle();
++    register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_WIDE));
++    wait_trainer_idle();
++    for (int round = 0; round < 8; round++) begin
++      bit immediate = round % 2 == 1;
++      int profile   = immediate ? 43 : 42;
++      int offset    = round / 2;
++      string kind   = immediate ? "immediate" : "deferred";
++      wait_swaps_idle();
++      request_swap(PROFILE_HIGH, 1'b0, taken);
++      request_swap(PROFILE_SHARP, 1'b0, taken);
++      wait_cycles(4);
++      require_status_bits(32'h03, 32'h03, "lacks a swap in flight and one pending");
++
++      // commit shortly after the pulse, with reads behind it
++      pulse = cycle + 4;
++      pulse_at(pulse);
++      wait_until(pulse + 3 + offset);
++      commit_id = post_register_write(REG_TRAIN_CTRL, (immediate ? 32'h600 : 32'h200) | 32'(profile));
++      void'(post_register_read(REG_TRAIN_TAP + 16'(HALF)));
++      void'(post_kernel_read(16'(2 * PROFILE_SMOOTH)));
++      expect_status(commit_id, 4'h0, $sformatf("%s commit behind a released swap with the slot full (offset %0d)",
++                                               kind, offset));
++      wait_quiet();
++      wait_cycles(COMMIT_BOUND);
++      require_status_bits(32'h23, 32'h03, $sformatf("lacks the %s commit in the pending slot (offset %0d)", kind, offset));
++
++      // second swap released, the commit follows it
++      pulse_at(cycle + 4);
++      wait_cycles(44);
++      register_read(REG_ACTIVE, data);
++      if (immediate) begin
++        require_status_bits(32'h03, 32'h00, $sformatf("still busy with an immediate commit from the slot (offset %0d)", offset));
++        require(data[7:0] === 8'(profile),
++                $sformatf("ACTIVE %08x after an immediate commit from the slot, expected profile %0d (offset %0d)",
++                          data, profile, offset));
++      end
++      else begin
++        require_status_bits(32'h03, 32'h01, $sformatf("lacks a deferred commit from the slot waiting for its pulse (offset %0d)",
++                                                      offset));
++        require(data[7:0] === 8'(PROFILE_SHARP),
++                $sformatf("ACTIVE %08x before a deferred commit's pulse, expected profile %0d (offset %0d)",
++                          data, PROFILE_SHARP, offset));
++        pulse_at(cycle + 4);
++        wait_swaps_idle();
++        register_read(REG_ACTIVE, data);
++        require(data[7:0] === 8'(profile),
++                $sformatf("ACTIVE %08x after a deferred commit's pulse, expected profile %0d (offset %0d)",
++                          data, profile, offset));
++      end
++    end
++    kernel_read(84);
 +    kernel_read(86);
 +  endtask
 +
@@ -444,6 +509,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    if (part == "all" || part == "rearm") discard_on_rearm();
 +    if (part == "all" || part == "commit") refuse_commit();
 +    if (part == "all" || part == "accept") accept_commit();
++    if (part == "all" || part == "slot") commit_behind_pulse();
 +    if (part == "all" || part == "reset_capture") reset_armed_capture();
 +    if (part == "all" || part == "reset_swap") reset_waiting_swap();
 +    wait_cycles(40);
@@ -453,7 +519,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
    // ----------------------------------------------------------------------------
    // Run: golden vectors from the reference model
    // ----------------------------------------------------------------------------
-@@ -1894,8 +2247,22 @@ module edc_tb;
+@@ -1894,8 +2313,22 @@ module edc_tb;
    // Run selection
    // ----------------------------------------------------------------------------
  
@@ -476,7 +542,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      generator     = new(seed);
      model         = new();
-@@ -1915,24 +2282,33 @@ module edc_tb;
+@@ -1915,24 +2348,33 @@ module edc_tb;
      reset_from.push_back(0);
      reset_to.push_back(10);
  

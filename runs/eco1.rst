@@ -310,8 +310,78 @@ fa``), after the earlier parts had passed, and the part alone at cycle
 netlist that mutant inverts the flag's hold path, so the flag toggles in
 every cycle after the trainer takes the command and is wrong only when
 the commit reaches the swap sequencer an odd number of cycles later; why
-every commit of the bench reaches it after an even number is not traced.
-The mutant stays a survivor.
+every commit of the bench reaches it after an even number was not traced
+then.
+
+The swap sequencer reads the trainer's flag only in the cycle in which it
+takes the commit, into the swap or into the pending slot. A lone commit
+reaches it 2 cycles after the trainer took the command, and a load with
+commit 4 cycles after, unless the kernel store or a full slot holds it.
+A packet request sent behind the commit executes 4 cycles after it at
+the earliest, which is after the trainer's last store access, so the
+kernel reads of part ``accept`` never delayed a commit. The commits of
+the training run that wait for a pulse find the slot empty and enter it
+at once, so moving the pulse moved only the slot's acceptance, which uses
+the copy of the flag taken into the slot. Every commit of the bench
+therefore reached the sequencer 2 or 4 cycles after the trainer took it.
+
+Host traffic that makes the count odd is a commit that finds the slot
+full behind a swap that has already had its pulse. It is not refused, and
+it waits in the trainer until the slot is free, 13 cycles after the pulse
+at the port. The refusals run has a new part, ``slot``, of eight rounds.
+Each round requests two deferred swaps by packet and gives a pulse, then
+writes a lone commit, deferred and immediate in turn, whose last word is
+taken 5 to 8 cycles after the pulse, with a tap read and a kernel read
+behind it. The commit must be acknowledged with status 0 and be seen in
+the pending slot, and a pulse then releases the second swap. An immediate
+commit must land without a further pulse (``STATUS.swap_busy`` clear,
+``ACTIVE`` its profile). A deferred one must still wait, with ``ACTIVE``
+at the second swap's profile, and land after its own pulse. The outputs
+are compared with the model throughout.
+
+The part passed on the patched RTL and, with no mutant selected, on the
+mutated netlist. With mutant 10 it failed in its third round, the
+deferred commit written one cycle later than in the first, whose swap
+landed without a pulse. The rounds with the write 1 and 3 cycles later
+are the ones that reach the sequencer an odd number of cycles after the
+trainer took the commit::
+
+    run refusals, seed 1, period 1.000 ns
+    BENCH FAIL cycle 783: dac_data phase 0 is b0, expected 96 (vector from cycle 770)
+
+The whole refusals run failed at cycle 3392 in the same part. A copy of
+the part with immediate commits alone, built for this check only, also
+failed on the mutant in its third round, where the commit's swap waited
+for a pulse (cycle 755, ``dac_data phase 0 is e6, expected e1``). The
+following table gives the function check before and after the part
+(``make eco.function``).
+
+.. list-table:: Function check of the ECO
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Bench runs
+     - 15 of 15
+     - 15 of 15
+   * - Mutants, all
+     - 28 of 30
+     - 29 of 30
+   * - Mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - ``u_trainer.commit_immediate`` inverted
+     - survived
+     - caught (``test=refusals``)
+   * - Lines, branches
+     - 99.65%, 98.3% (eco1_route_9)
+     - 100%, 99.17%
+
+The survivor left is the bit of the tile's adder tree. Two branches stay
+uncovered: the trainer's wait for the kernel store at its commit write,
+which no run reaches, and the packet unit's count of a fourth payload
+word.
 
 Not tested: the commit that still waits in the trainer when a
 ``SWAP_CTRL`` write fills the slot first (Vandalia-EDC Interface

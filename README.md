@@ -139,14 +139,12 @@ Open:
   flat timing fails on release 1.1's views (rows `flat_timing` and
   `eco1_flat_timing` in `signoff/pending`). The ECO's bench runs no
   commit that still waits when a `SWAP_CTRL` write fills the pending slot
-  first (Vandalia-EDC Interface Specification, section 5.3), and its
-  mutants leave `u_trainer.commit_immediate` inverted alive: in the
-  mutated netlist the held flag toggles every cycle, so it shows only
-  when a commit reaches the swap sequencer an odd number of cycles after
-  the trainer took it; the bench's loads with commit (deferred and
-  immediate, with a kernel read 0 to 5 cycles behind each, added after
-  the runs above) did not catch it either, and why each of them reached
-  the sequencer after an even number of cycles is not traced.
+  first (Vandalia-EDC Interface Specification, section 5.3). No commit
+  of the bench finds the kernel store busy at its write, so the trainer's
+  wait for that grant is not covered. A packet request sent behind a
+  commit executes only after the trainer's last store access, and no
+  swap's profile read meets the write. Its mutants leave one bit of the
+  tile's adder tree alive (record of functional ECO 1, section 5).
   The ECO stage keeps its patch by structure alone: 98 registers that
   Yosys could not prove unchanged have their inputs rebuilt (1,200
   cells), where a smaller patch would reuse logic that ABC only mapped
