@@ -17,5 +17,6 @@ ASAP7 at 1.0 GHz as 16 tiles and a top with three SRAMs.
    interface
    integration
    design_review
+   release_notes_1_2
    release_notes_1_1
    release_notes

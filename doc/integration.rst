@@ -19,6 +19,14 @@ release_1_1; the release run release_1_0 where run 7b did not change it;
 and runs tile_route_2 and top_route_2 where neither measured it), and
 figures that rest on the SRAM models are marked as estimates.
 
+Release 1.2 (Vandalia-EDC Release Notes 1.2), built by commit 6c85cc2 in
+the release run release_1_2b, is functional ECO 1 on release 1.1's routed
+top, with release 1.1's tile. Its ports, pins, pin order and outline are
+release 1.1's, and ``make eco.handoff`` delivers its views in the form of
+section 1 into ``build/handoff_eco1/LEVEL/``. The top's figures that the
+ECO changed are given in those release notes, section 2. The figures below
+are release 1.1's.
+
 1. Hand-off Views
 =================
 
@@ -176,7 +184,7 @@ and 3, a ``TRAIN_CTRL`` commit refused behind a full pending slot and a
 deferred swap still waiting for its ``dac_align`` pulse, which the host sends
 again after the pulse. Release 1.1 uses statuses 0 and 1 alone. The ports,
 pins, pin order and outline of the top are those of release 1.1. Release 1.2
-has not been made yet, so the hand-off views above are release 1.1's.
+(Vandalia-EDC Release Notes 1.2) carries the change.
 
 6. Latency and Aligned Swaps
 ============================

@@ -281,6 +281,10 @@ changes.
 
 .. image:: eco1_repair_8_patch.png
 
+The release run release_1_2b (commit 6c85cc2, release_1_2b.rst) ran the
+ECO again from an empty build folder on an archived copy of the same
+start, and its final database is byte-identical to run eco1_repair_8's.
+
 5. Function
 ===========
 

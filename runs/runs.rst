@@ -70,6 +70,7 @@ sign-off's; the others are the flow's.
    eco1_repair_4   d105985  GDS        -7.6      -8         +2.7      -         0       -
    eco1_repair_8   75f609c  GDS        +9.3      0          +2.7      -         0       -
    release_1_2     75f609c  GDS        -307.0    -5,282     -46.5     -         0       -
+   release_1_2b    6c85cc2  GDS        +9.3      0          +2.7      -         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -175,3 +176,8 @@ Run release_1_2 is a clean run of commit 75f609c that was to make release
 sign-off (release 1.1's part of the flow), which failed: the top's global
 placement is not deterministic at 8 threads, and this run's placement
 led to a top that misses setup, hold, slew, skew and IR drop.
+
+Run release_1_2b made release 1.2 from commit 6c85cc2, with release 1.1's
+archived routed top as the ECO's start, and is recorded in
+release_1_2b.rst. Its figures are the ECO's sign-off, which equal run
+eco1_repair_8's.

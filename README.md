@@ -14,6 +14,23 @@ packet unit and a sign-sign LMS trainer.
 
 ## Status
 
+Release 1.2 (Vandalia-EDC Release Notes 1.2) is functional ECO 1 on
+release 1.1's routed top, with release 1.1's tile. It is built by commit
+6c85cc2 in the release run release_1_2b: a clean clone, an empty build
+folder, `make signoff ECO_START_FROM=FILE` and `make eco.handoff
+ECO_START_FROM=FILE` with release 1.1's archived routed top as `FILE`
+(runs/release_1_2b.rst). `signoff run` read **SIGNOFF PASS** for the tile
+(26 checks) and for the ECO's top (29 checks: setup +9.3 ps at SS, hold
++2.7 ps at FF), and `signoff run --release` read SIGNOFF PASS for both (27
+and 30 checks). The ECO's final database is byte-identical to that of the
+development run eco1_repair_8. Every own check on the ECO's database
+passed, flat timing included (hold +2.2 ps at FF), but for the flat
+check's comparison of the tile's views with flat timing: the views are
+release 1.1's and read hold up to 18.0 ps better than flat, so `make
+signoff` ends with a failure on it (`signoff/pending`). With that own
+check failing, release 1.2, like release 1.1, is **not signed off** in the
+specification's terms.
+
 Release 1.1 (Vandalia-EDC Release Notes 1.1) is built by commit 8d4011f in
 the release run release_1_1: a clean clone, an empty build folder, `make
 signoff` and then `make handoff`, with no commit brought in
@@ -23,9 +40,9 @@ runs/signoff.csv; `make handoff` passed. On the same build, `signoff run
 --release` read SIGNOFF PASS for the tile (27 checks) and for the top (29
 checks). The run repeats run top_route_7b in every figure.
 
-In the specification's terms the block is **not signed off**: sign-off
-passes at both levels, but one own check fails in the release run. Flat
-timing reads hold -1.6 ps at FF, in both modes, from the input register
+Release 1.1 is not signed off in the specification's terms either: its
+sign-off passes at both levels, but one own check fails in its release
+run. Flat timing reads hold -1.6 ps at FF, in both modes, from the input register
 `sample_raw[60]` into tile 1, which sign-off through the tile's timing
 views reads +10.8 ps; its row is in `signoff/pending`. Every other own
 check passed.
@@ -62,14 +79,11 @@ eco1_repair_8 (commit 75f609c) added 2,130 cells and removed 1,216, moved
 no start cell, gave 4 start cells the SLVT flavour of their own cell and
 routed 4,701 nets again. Its sign-off (`signoff/vandalia_edc_eco1.toml`,
 with a `[frozen]` table) read **SIGNOFF PASS** (31 checks): setup +9.3 ps
-at SS, hold +2.7 ps at FF. Every own check on its database passed, flat
-timing included (setup +9.3 ps, hold +2.2 ps, both modes), but for the flat
-check's comparison of the tile's views, which are release 1.1's. `make
-eco.handoff` writes the ECO top's hand-off.
+at SS, hold +2.7 ps at FF. The release run release_1_2b repeated it byte
+for byte. `make eco.handoff` writes the ECO top's hand-off.
 
-Release 1.2 has **not** been made. Its clean run (release run
-release_1_2: a clean clone of commit 75f609c, an empty build folder, `make
-signoff`) rebuilt release 1.1's tile with the same views, but not release
+The first clean run for release 1.2 (release run release_1_2: a clean
+clone of commit 75f609c, an empty build folder, `make signoff`) rebuilt release 1.1's tile with the same views, but not release
 1.1's top: the top's global placement differs from its first iteration in
 every run of the same inputs (four runs, two of them at release 1.1's
 commit 8d4011f, four wire lengths), and the rebuilt top failed sign-off
@@ -91,7 +105,9 @@ release 1.1's too; the released top is then neither rebuilt nor signed off
 again, and the tile and the ECO's top are. Without `ECO_START_FROM`, `make`
 rebuilds the top from the committed files, the ECO runs on that, and
 `build/eco/start/origin.txt` says that the start is not release 1.1's. The
-archived database is not in the repository (no routed database is).
+archived database is not in the repository (no routed database is). Every
+later ECO target in such a build takes the same setting (`make eco.handoff
+ECO_START_FROM=FILE`), because without it the start would be rebuilt.
 
 Closed since run top_route_7b:
 
@@ -178,25 +194,25 @@ and are estimates.
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench workload, CI at cc5417f |
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f |
-| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f |
-| Top setup at SS, 1.0 ns | slack >= 0 | +7.7 ps (sign-off, routed, after the ECO stage) | release_1_1, 8d4011f |
-| Top hold at FF | slack >= 0 | +1.1 ps (sign-off, routed, through the released tile views), 32 ECO hold buffers | release_1_1, 8d4011f |
-| Flat timing, both levels | slack >= 0 | setup +7.7 ps (func SS); hold -1.6 ps top to tile at FF (both modes), +4.2 ps tile to top, +8.0 ps tile to tile; the model comparison fails the released views (hold 12.4 ps optimistic): open | flat timing check, release_1_1, 8d4011f (model comparison and shift sessions by the script of 4bfd610 on its netlists) |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
+| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
+| Top setup at SS, 1.0 ns | slack >= 0 | release 1.2 +9.3 ps (sign-off, routed ECO top); release 1.1 +7.7 ps (after the flow's repair stage) | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
+| Top hold at FF | slack >= 0 | release 1.2 +2.7 ps, release 1.1 +1.1 ps (sign-off, routed, through the released tile views); 32 hold buffers in the flow's repair stage, 1 delay cell in the ECO | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
+| Flat timing, both levels | slack >= 0 | release 1.2: setup +9.3 ps (func SS), hold +2.2 ps at FF (both modes; top to tile +9.3 ps, tile to top +4.2 ps, tile to tile +8.0 ps); release 1.1: hold -1.6 ps top to tile. The model comparison fails the released views (hold 11.3 ps optimistic into the tiles): open | flat timing check, release_1_2b, 6c85cc2; release_1_1, 8d4011f (model comparison and shift sessions by the script of 4bfd610 on its netlists) |
 | Global routing of the top | no overflow | 0 (from 18 in top_route_4f), 493,165 um | release_1_1, 8d4011f |
-| Port registers at the mean clock arrival | within 50 ps | 38.0 ps at SS, 32.3 at TT, 29.7 at FF, none over (sign-off, routed) | release_1_1, 8d4011f |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 44.3 ps; no pin over, worst 308 ps (sign-off, routed) | release_1_1, 8d4011f |
+| Port registers at the mean clock arrival | within 50 ps | release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF; release 1.1: 38.0, 32.3, 29.7; none over (sign-off, routed) | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 44.3 ps; no pin over, worst 309 ps (sign-off, routed) | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
-| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,521 synthesized, 16,959 placed after the ECO stage besides taps and macros | release_1_1, 8d4011f |
+| Top cells | about 13,000 (plan; the specification gives the measured size) | release 1.2: 8,498 synthesized, 17,873 placed; release 1.1: 8,521 synthesized, 16,959 placed after the flow's repair stage; besides taps and macros | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
 | Outline | twice as tall as wide; tile at most 6,030 um2, top at most 129,800 um2 | 254.72 x 509.44 um (129,764.6 um2); tile 242.72 x 24.84 um (6,029.2 um2) | top_route_3, b9d4802; tile_route_2, 01e950b |
 | Channels between tiles | at most 10 um | 4.01 um | floorplan check, CI at cc5417f |
-| SLVT share | at most 32% per level | tile 1.8%; top 0.4% (final databases) | floorplan and scan check, release_1_1, 8d4011f |
+| SLVT share | at most 32% per level | tile 1.8%; top 0.4% (final databases) | floorplan and scan check, release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.92% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b; release_1_1, 8d4011f |
-| DRC, LVS | clean | both levels: sign-off's DRC and LVS passed; its deck ran on 36 of the tile's 75 windows and 266 of the top's 1,326 | release_1_1, 8d4011f (both levels) |
-| Power, workload at TT | (reported) | top 190.3 mW with the tiles | release_1_1, 8d4011f |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.93% (VSS) with the tiles' current (release 1.1: 1.92% VSS) (sign-off, routed) | tile_route_2, 01e950b; release_1_2b, 6c85cc2 |
+| DRC, LVS | clean | both levels: sign-off's DRC and LVS passed; its deck ran on 36 of the tile's 75 windows and 266 of the top's 1,326 | release_1_1, 8d4011f, and release_1_2b, 6c85cc2 (both levels) |
+| Power, workload at TT | (reported) | top 190.4 mW with the tiles (release 1.1: 190.3 mW) | release_1_2b, 6c85cc2 |
 | Coverage | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | sign-off coverage, CI at cc5417f |
 | Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, CI at cc5417f |
 
