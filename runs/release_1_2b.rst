@@ -82,6 +82,14 @@ release_1_1's build folder, and the figures that ``--record`` wrote to
 runs/signoff.csv are unchanged from that run's. Every stage of the ECO
 therefore repeated here, at 8 threads.
 
+The routed top of release 1.2 (release_1_2b.png) was drawn by the frozen
+picture script (``flow/image.tcl``, stage 9_final, resolution 0.1) in the
+run's hand-off folder, whose top build is the ECO's, and shrunk to 360
+pixels wide by scripts/shrink_image.py. The change's cells are too small
+to see at this scale; eco1.rst, section 4, shows them.
+
+.. image:: release_1_2b.png
+
 3. What Failed
 ==============
 

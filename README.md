@@ -10,7 +10,7 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level routed, tile 0 at the north (release run release_1_1)](runs/release_1_1.png)
+![Top level routed with functional ECO 1, tile 0 at the north (release run release_1_2b, release 1.2)](runs/release_1_2b.png)
 
 ## Status
 
