@@ -75,7 +75,20 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
      wait_cycles(40);
      finish_run();
    endtask
-@@ -1619,15 +1643,21 @@ module edc_tb;
+@@ -1560,6 +1584,12 @@ module edc_tb;
+     malformed('{header(OP_KERNEL_READ, 4'h9, 16'd3), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+     malformed('{header(OP_REPORT, 4'ha, 16'd3), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
+     malformed('{header(OP_CAPTURE_READ, 4'hb, 16'd3), 32'h0}, '{1'b1, 1'b0}, '{1'b0, 1'b1});
++    // Longer than any payload. A word count that wrapped after three payload
++    // words would take these as a register write and a kernel write.
++    malformed('{header(OP_REGISTER_WRITE, 4'h1, REG_TRAIN_STEP), 32'h2, 32'h3, 32'h4, 32'h5, 32'h6},
++              '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0}, '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1});
++    malformed('{header(OP_KERNEL_WRITE, 4'h2, 16'd3), 32'h7, 32'h8, 32'h9, 32'ha, 32'hb, 32'hc},
++              '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0}, '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1});
+     // cut short by the next packet's header, which is served
+     malformed('{header(OP_REGISTER_WRITE, 4'hc, REG_TRAIN_STEP), header(OP_REGISTER_READ, 4'hd, REG_TRAIN_STEP)},
+               '{1'b1, 1'b1}, '{1'b0, 1'b1});
+@@ -1619,15 +1649,21 @@ module edc_tb;
      wait_quiet();
      wait_swaps_idle();
  
@@ -99,7 +112,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
  
      // reports while the trainer is busy
      register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
-@@ -1848,11 +1878,12 @@ module edc_tb;
+@@ -1848,11 +1884,12 @@ module edc_tb;
      register_read(REG_ACTIVE, data);
      read_trainer_taps();
  
@@ -117,7 +130,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
      load_library(commit_profiles);
      register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SHARP));
      wait_trainer_idle();
-@@ -1863,6 +1894,11 @@ module edc_tb;
+@@ -1863,6 +1900,11 @@ module edc_tb;
        immediate = round < 4;
        request_swap((round % 2 == 0) ? PROFILE_SHARP : 31, 1'b0, taken);
        request_swap(PROFILE_SMOOTH, 1'b1, taken);
@@ -129,7 +142,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
        register_write(REG_TRAIN_CTRL, (immediate ? 32'h600 : 32'h200) | 32'(profile));
        wait_cycles(COMMIT_BOUND + 4);
        pulse_at(cycle + 3 + round % 4);
-@@ -1875,6 +1911,389 @@ module edc_tb;
+@@ -1875,6 +1917,564 @@ module edc_tb;
      finish_run();
    endtask
  
@@ -427,6 +440,179 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    kernel_read(86);
 +  endtask
 +
++  // A commit taken with the slot full behind a released swap waits in the
++  // trainer until the slot frees in E+6 of that swap. A SWAP_CTRL write
++  // applied in that cycle (last word in E+4) takes the slot ahead of the
++  // commit, which then waits for the packet swap's turn. A trainer load or an
++  // error report sent meanwhile holds the packet unit until the slot frees
++  // again, after the next pulse.
++  task automatic commit_overtaken();
++    logic [31:0] data;
++    logic [31:0] count_before;
++    logic [31:0] count;
++    int          taken;
++    int          pulse;
++    int          write_end;
++    int          slot_free;
++    int          commit_id;
++    int          swap_id;
++    int          held_id;
++    int          behind_id;
++    int          answered;
++
++    for (int round = 0; round < 4; round++) begin
++      bit    immediate = round % 2 == 1;
++      bit    report    = round >= 2;
++      int    profile   = immediate ? 43 : 42;
++      string kind      = immediate ? "immediate" : "deferred";
++      string held      = report ? "error report" : "trainer load";
++
++      wait_swaps_idle();
++      wait_trainer_idle();
++      register_read(REG_REPORT_COUNT, count_before);
++      request_swap(PROFILE_HIGH, 1'b0, taken);
++      request_swap(PROFILE_SHARP, 1'b0, taken);
++      wait_cycles(4);
++      require_status_bits(32'h03, 32'h03, "lacks a swap in flight and one pending");
++
++      // commit behind the released swap
++      pulse = cycle + 4;
++      pulse_at(pulse);
++      wait_until(pulse + 2);
++      commit_id = post_register_write(REG_TRAIN_CTRL, (immediate ? 32'h600 : 32'h200) | 32'(profile));
++
++      // Packet swap at the slot with the commit. The acknowledge leaves in
++      // the cycle before the write's first word, so the write is queued a
++      // cycle ahead of seeing it.
++      write_end = pulse + 11;
++      wait_until(write_end - 2);
++      swap_id = post_register_write(REG_SWAP_CTRL, 32'(PROFILE_WIDE));
++      expect_status(commit_id, 4'h0, $sformatf("%s commit behind a released swap with the slot full", kind));
++      expect_status(swap_id, 4'h0, "swap request at the slot with a waiting commit");
++      require(last_transfer[swap_id] == write_end && first_transfer[swap_id] > model.response_end[commit_id],
++              $sformatf("bench scenario: swap request in cycles %0d to %0d, expected after the acknowledge in %0d and ending in %0d",
++                        first_transfer[swap_id], last_transfer[swap_id], model.response_end[commit_id], write_end));
++      require_status_bits(32'h123, 32'h023, $sformatf("lacks the packet swap in the slot with the %s commit waiting", kind));
++
++      // held until the slot frees after the next pulse
++      if (report) held_id = post_report(generator.below(4096), generator.percent(50), model.window_id);
++      else held_id = post_register_write(REG_TRAIN_CTRL, 32'h100 | 32'(PROFILE_SMOOTH));
++      behind_id = post_register_read(REG_ACTIVE);
++      wait_cycles(40);
++      require(!first_transfer.exists(behind_id) && (report || !packet_done(held_id)),
++              $sformatf("%s not held while the %s commit waits for the slot", held, kind));
++      pulse = cycle + 4;
++      pulse_at(pulse);
++      slot_free = pulse + 13;
++      if (!report) begin
++        wait_packet(held_id);
++        answered = cycle;
++        expect_status(held_id, 4'h0, "trainer load behind a waiting commit");
++        require(answered > slot_free, $sformatf("trainer load answered in cycle %0d, the slot frees in %0d", answered, slot_free));
++      end
++      wait_packet(behind_id);
++      require(first_transfer[behind_id] > slot_free,
++              $sformatf("request behind the held %s taken in cycle %0d, the slot frees in %0d",
++                        held, first_transfer[behind_id], slot_free));
++      require(data_of(behind_id) === 32'(PROFILE_SHARP),
++              $sformatf("ACTIVE %08x once the slot frees, expected profile %0d", data_of(behind_id), PROFILE_SHARP));
++      require_status_bits(32'h103, 32'h003, $sformatf("lacks the packet swap waiting with the %s commit in the slot", kind));
++      wait_trainer_idle();
++      if (report) begin
++        register_read(REG_REPORT_COUNT, count);
++        require(16'(count[15:0] - count_before[15:0]) + 16'(count[31:16] - count_before[31:16]) == 16'd1,
++                $sformatf("REPORT_COUNT went from %08x to %08x, expected one report", count_before, count));
++      end
++
++      // packet swap released, the commit follows it
++      pulse_at(cycle + 4);
++      wait_cycles(44);
++      register_read(REG_ACTIVE, data);
++      if (immediate) begin
++        require_status_bits(32'h03, 32'h00, "still busy with an immediate commit behind the packet swap");
++        require(data === 32'(profile),
++                $sformatf("ACTIVE %08x after an immediate commit behind the packet swap, expected %0d", data, profile));
++      end
++      else begin
++        require_status_bits(32'h03, 32'h01, "lacks a deferred commit behind the packet swap waiting for its pulse");
++        require(data === 32'(PROFILE_WIDE),
++                $sformatf("ACTIVE %08x before a deferred commit's pulse, expected packet swap %0d", data, PROFILE_WIDE));
++        pulse_at(cycle + 4);
++        wait_swaps_idle();
++        register_read(REG_ACTIVE, data);
++        require(data === 32'(profile),
++                $sformatf("ACTIVE %08x after a deferred commit's pulse, expected %0d", data, profile));
++      end
++    end
++    kernel_read(84);
++    kernel_read(86);
++  endtask
++
++  // The second swap of a pair is accepted from the slot in E+6 of the first
++  // and reads its profile in that cycle and the next, ahead of any other
++  // store access. A commit whose last word ends 6 to 11 cycles after the
++  // first swap's pulse meets those reads in some round. With a load in
++  // front, the load is pushed back instead, and a kernel read of the
++  // committed word sent 3 to 5 idle cycles behind the commit then meets the
++  // commit's write.
++  task automatic commit_store_wait();
++    logic [31:0] data;
++    int          taken;
++    int          pulse;
++    int          commit_id;
++    int          read_id;
++
++    for (int round = 0; round < 12; round++) begin
++      bit    load      = round % 2 == 1;
++      int    offset    = 6 + round / 2;
++      bit    immediate = offset % 2 == 1;
++      int    profile   = immediate ? 45 : 44;
++      string kind      = $sformatf("%s%s commit (offset %0d)", load ? "load with " : "", immediate ? "immediate" : "deferred",
++                                   offset);
++
++      wait_swaps_idle();
++      if (!load) begin
++        register_write(REG_TRAIN_CTRL, 32'h100 | 32'((offset % 4 < 2) ? PROFILE_SMOOTH : PROFILE_WIDE));
++      end
++      wait_trainer_idle();
++      request_swap(PROFILE_HIGH, 1'b0, taken);
++      request_swap(PROFILE_SHARP, 1'b0, taken);
++      wait_cycles(4);
++      require_status_bits(32'h03, 32'h03, "lacks a swap in flight and one pending");
++
++      pulse = cycle + 4;
++      pulse_at(pulse);
++      wait_until(pulse + offset - 2);
++      commit_id = post_register_write(REG_TRAIN_CTRL, (load ? 32'h100 : 32'h0) | (immediate ? 32'h600 : 32'h200) | 32'(profile));
++      read_id   = post(OP_KERNEL_READ, 16'(2 * profile), '{}, 3 + offset % 3);
++      expect_status(commit_id, 4'h0, kind);
++      require(last_transfer[commit_id] == pulse + offset,
++              $sformatf("bench scenario: %s ended in cycle %0d, expected %0d", kind, last_transfer[commit_id], pulse + offset));
++      expect_status(read_id, 4'h0, $sformatf("kernel read behind a %s", kind));
++      wait_cycles(COMMIT_BOUND);
++      require_status_bits(32'h03, 32'h03, $sformatf("lacks the second swap in flight and the %s in the slot", kind));
++
++      // second swap released, the commit follows it
++      pulse_at(cycle + 4);
++      wait_cycles(44);
++      register_read(REG_ACTIVE, data);
++      if (immediate) begin
++        require_status_bits(32'h03, 32'h00, $sformatf("still busy with the swap of a %s", kind));
++        require(data === 32'(profile), $sformatf("ACTIVE %08x after a %s, expected %0d", data, kind, profile));
++      end
++      else begin
++        require_status_bits(32'h03, 32'h01, $sformatf("lacks the swap of a %s waiting for its pulse", kind));
++        require(data === 32'(PROFILE_SHARP), $sformatf("ACTIVE %08x before the pulse of a %s, expected %0d", data, kind,
++                                                       PROFILE_SHARP));
++        pulse_at(cycle + 4);
++        wait_swaps_idle();
++        register_read(REG_ACTIVE, data);
++        require(data === 32'(profile), $sformatf("ACTIVE %08x after the pulse of a %s, expected %0d", data, kind, profile));
++      end
++      kernel_read(2 * profile);
++    end
++  endtask
++
 +  // Reset while a capture waits for its pulse, with an access from the
 +  // first cycle after reset
 +  task automatic reset_armed_capture();
@@ -493,7 +679,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    string part;
 +
 +    if (!$value$plusargs("part=%s", part)) part = "all";
-+    max_cycles = 9000;
++    max_cycles = 14000;
 +    bring_up();
 +    load_library('{PROFILE_SMOOTH, PROFILE_SHARP, PROFILE_WIDE, PROFILE_HIGH, 42, 43, 44, 45});
 +    sample_mode = MODE_UNIFORM;
@@ -510,6 +696,8 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
 +    if (part == "all" || part == "commit") refuse_commit();
 +    if (part == "all" || part == "accept") accept_commit();
 +    if (part == "all" || part == "slot") commit_behind_pulse();
++    if (part == "all" || part == "overtake") commit_overtaken();
++    if (part == "all" || part == "store") commit_store_wait();
 +    if (part == "all" || part == "reset_capture") reset_armed_capture();
 +    if (part == "all" || part == "reset_swap") reset_waiting_swap();
 +    wait_cycles(40);
@@ -519,7 +707,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
    // ----------------------------------------------------------------------------
    // Run: golden vectors from the reference model
    // ----------------------------------------------------------------------------
-@@ -1894,8 +2313,22 @@ module edc_tb;
+@@ -1894,8 +2494,22 @@ module edc_tb;
    // Run selection
    // ----------------------------------------------------------------------------
  
@@ -542,7 +730,7 @@ diff --git a/tb/edc_tb.sv b/tb/edc_tb.sv
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      generator     = new(seed);
      model         = new();
-@@ -1915,24 +2348,33 @@ module edc_tb;
+@@ -1915,24 +2529,33 @@ module edc_tb;
      reset_from.push_back(0);
      reset_to.push_back(10);
  
@@ -626,7 +814,15 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
      // packet unit
      bit           in_open;
      logic [31:0]  in_words[$];
-@@ -397,6 +405,7 @@ package edc_tb_pkg;
+@@ -309,6 +317,7 @@ package edc_tb_pkg;
+     expected_response expected[$];
+     bit           outstanding[int];
+     logic [31:0]  response_words[int][$];
++    int           response_end[int];
+     bit           out_open;
+     logic [31:0]  out_words[$];
+     int           out_header_cycle;
+@@ -397,6 +406,7 @@ package edc_tb_pkg;
        swaps_landed      = 0;
        swaps_dropped     = 0;
        captures_done     = 0;
@@ -634,7 +830,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
        last_pulse        = -100;
        out_open          = 0;
        out_stalled       = 0;
-@@ -459,6 +468,8 @@ package edc_tb_pkg;
+@@ -459,6 +469,8 @@ package edc_tb_pkg;
        report_index.delete();
        report_sign.delete();
        report_number.delete();
@@ -643,7 +839,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
        report_open         = 0;
        race_open           = 0;
        race_pending        = 0;
-@@ -525,6 +536,7 @@ package edc_tb_pkg;
+@@ -525,6 +537,7 @@ package edc_tb_pkg;
          commit_progress(c);
          alignment(c, p.dac_align);
          capture_cycle(c);
@@ -651,7 +847,39 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
          inbound(c, p, in_packet_id);
        end
  
-@@ -736,6 +748,9 @@ package edc_tb_pkg;
+@@ -583,10 +596,16 @@ package edc_tb_pkg;
+     function void apply_due(int c, int kind, logic [31:0] data);
+       case (kind)
+         int'(REG_STATUS): if (data[8]) swap_dropped = 0;
++        // The pending slot is decided in the cycle in which the write is
++        // applied, ahead of a commit that reaches the slot in that cycle.
++        // Only the acceptance of a swap that can start comes a cycle later.
+         int'(REG_SWAP_CTRL): begin
+-          due_cycle.push_back(c + 1);
+-          due_kind.push_back(256);
+-          due_data.push_back(data);
++          if (pending_valid || (flight_valid && !flight_ends(c + 1))) swap_request(c, int'(data[5:0]), data[8]);
++          else begin
++            due_cycle.push_back(c + 1);
++            due_kind.push_back(256);
++            due_data.push_back(data);
++          end
+         end
+         int'(REG_CAPTURE_CTRL): capture_write(c, data);
+         int'(REG_TRAIN_CTRL): train_write(c, data);
+@@ -637,6 +656,11 @@ package edc_tb_pkg;
+       end
+     endfunction
+ 
++    function bit flight_ends(int c);
++      if (flight_switch != null) return c == flight_switch.high + 6;
++      return flight_strobe_known && c == flight_effective + 6;
++    endfunction
++
+     function void swap_request(int c, int profile, bit immediate);
+       if (!flight_valid && !pending_valid) accept_swap(c, profile, immediate, 0, 0);
+       else if (!pending_valid) begin
+@@ -736,6 +760,9 @@ package edc_tb_pkg;
  
      function void alignment(int c, bit pulse);
        if (!pulse) return;
@@ -661,7 +889,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
        if (flight_valid && !flight_strobe_known) begin
          if (flight_lone_commit && c < commit_issued + COMMIT_BOUND)
            fail("bench scenario: dac_align too soon after a commit");
-@@ -774,10 +789,45 @@ package edc_tb_pkg;
+@@ -774,10 +801,45 @@ package edc_tb_pkg;
        return capture_state != 0 || capture_arm_due >= 0;
      endfunction
  
@@ -707,7 +935,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
          if (capture_state == 2) for (int i = 0; i < WINDOW; i++) buffer_known[i] = 0;
          capture_state     = 1;
          capture_immediate = data[1];
-@@ -974,6 +1024,9 @@ package edc_tb_pkg;
+@@ -974,6 +1036,9 @@ package edc_tb_pkg;
        response.check_data = 1;
        response.capture_later = 0;
        response.kernel_address = -1;
@@ -717,7 +945,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
        expected.push_back(response);
        outstanding[in_packet] = 1;
        return response;
-@@ -1007,6 +1060,13 @@ package edc_tb_pkg;
+@@ -1007,6 +1072,13 @@ package edc_tb_pkg;
        case (opcode)
          OP_REGISTER_WRITE: begin
            int index = register_index(address);
@@ -731,7 +959,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
            response = respond(RESPONSE_ACK, (index < 0) ? 4'h1 : 4'h0);
            if (index >= 0) begin
              due_cycle.push_back(c + 2);
-@@ -1059,7 +1119,12 @@ package edc_tb_pkg;
+@@ -1059,7 +1131,12 @@ package edc_tb_pkg;
          end
          OP_REPORT: begin
            unsettle_trainer();
@@ -745,7 +973,7 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
              report_index.push_back(int'(in_words[0][11:0]));
              report_sign.push_back(in_words[0][12]);
              report_number.push_back(int'(in_words[0][19:16]));
-@@ -1073,17 +1138,38 @@ package edc_tb_pkg;
+@@ -1073,17 +1150,38 @@ package edc_tb_pkg;
            response = respond(RESPONSE_CAPTURE, (address > 1023) ? 4'h1 : 4'h0);
            response.words = 2;
            if (address > 1023) response.data.push_back('0);
@@ -788,7 +1016,15 @@ diff --git a/tb/edc_tb_pkg.sv b/tb/edc_tb_pkg.sv
      function logic [31:0] capture_word(int address, expected_response response);
        logic [31:0] word = '0;
        int vector = address / 16;
-@@ -1143,10 +1229,18 @@ package edc_tb_pkg;
+@@ -1130,6 +1228,7 @@ package edc_tb_pkg;
+       response = expected.pop_front();
+       outstanding.delete(response.packet_id);
+       response_words[response.packet_id] = out_words;
++      response_end[response.packet_id]   = c;
+ 
+       if (response.kind == RESPONSE_ACK && response.kernel_address >= 0) begin
+         int address = response.kernel_address;
+@@ -1143,10 +1242,18 @@ package edc_tb_pkg;
          fail($sformatf("response %08x has %0d words, expected %0d", out_words[0], out_words.size(), response.words));
          return;
        end

@@ -382,11 +382,90 @@ following table gives the function check before and after the part
      - 99.65%, 98.3% (eco1_route_9)
      - 100%, 99.17%
 
-The survivor left is the bit of the tile's adder tree. Two branches stay
-uncovered: the trainer's wait for the kernel store at its commit write,
-which no run reaches, and the packet unit's count of a fourth payload
-word.
+The survivor left is the bit of the tile's adder tree. Two branches
+stayed uncovered: the trainer's wait for the kernel store at its commit
+write, which no run reached, and the packet unit's count of a fourth
+payload word.
 
-Not tested: the commit that still waits in the trainer when a
-``SWAP_CTRL`` write fills the slot first (Vandalia-EDC Interface
-Specification, section 5.3).
+Two more parts of the refusals run and two packets of the packets run
+cover them, and the known case of the Vandalia-EDC Interface
+Specification, section 5.3, in which a commit still waits. Part
+``overtake`` has four rounds, with deferred and immediate commits in turn.
+Two deferred packet swaps are requested and the first is given a pulse
+in cycle p, so its E is p+7 and the second is accepted from the slot in
+E+6. A commit whose last word ends in p+4 must be acknowledged with
+status 0, and it then waits in the trainer. A ``SWAP_CTRL`` write whose
+first word follows that acknowledge ends in E+4, is applied in E+6 and
+takes the freed slot ahead of the commit. ``STATUS`` must then show a
+swap busy, one pending and the trainer busy, with ``swap_dropped``
+clear. A trainer load (two rounds) or an error report (two rounds)
+follows, with a read of ``ACTIVE`` behind it. The load must not be
+answered, nor the read taken, within 40 cycles or before the slot frees
+13 cycles after the next pulse, and ``ACTIVE`` must then read the second
+swap's profile. The
+packet swap and the commit's swap must land in that order, the immediate
+commit without a further pulse and the deferred one after its own.
+
+Part ``store`` has twelve commits, six of them loads with commit, whose
+last word ends 6 to 11 cycles after the first swap's pulse, each with a
+kernel read of the committed word 3 to 5 idle cycles behind it. Commit
+and read must be answered with status 0, both swaps must land in order,
+and a later read must return the committed word. A copy of the kernel
+store that printed every trainer write held by the arbiter, built for
+this check only, counted 6 cycles held by a swap's profile reads and 2
+by a packet read, all in this part. The packets run sends a register
+write with five payload words and a kernel write with six, which a
+payload count that wrapped after three words would take as well formed.
+The outputs are compared with the model throughout.
+
+The bench's model had decided the pending slot for a ``SWAP_CTRL`` write
+one cycle after the write was applied, so it gave the freed slot to the
+commit. It now decides the slot in the cycle in which the write is
+applied (w+2), as the RTL does, and a swap that can start is still
+accepted in w+3. The specification does not give that cycle. Every
+earlier run passed unchanged with the new model.
+
+Each new check failed on a copy of the patched RTL altered for it alone,
+and passed on the patched RTL. With the commit ahead of the packet
+request at an empty slot, part ``overtake`` failed in its first round,
+where the packet swap was dropped. With the trainer leaving its commit
+write without the grant, part ``store`` failed on the swap of a commit
+whose write had been lost, and part ``overtake`` passed. With the payload
+count wrapping, the packets run failed at the register write with five
+payload words, which was acknowledged::
+
+    BENCH FAIL cycle 369: register 01 read 00000113, expected 00000013 (mask ffffffdf) in cycles 363 to 368
+    BENCH FAIL cycle 2020: dac_data phase 0 is f8, expected d4 (vector from cycle 2007)
+    BENCH FAIL cycle 1096: response 11000006 has 1 words, expected 2
+
+The following table gives the function check before and after these
+parts (``make eco.function``).
+
+.. list-table:: Function check with parts overtake and store
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Bench runs
+     - 15 of 15
+     - 15 of 15
+   * - Mutants, all
+     - 29 of 30
+     - 29 of 30
+   * - Mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Lines, branches
+     - 100%, 238 of 240
+     - 100%, 240 of 240
+   * - Vectors checked, refusals run
+     - 4,555
+     - 7,831
+
+The bench's runs took 5.6 s together in the sign-off's simulation. The
+survivor is still the bit of the tile's adder tree.
+
+Not tested: a ``SWAP_CTRL`` write one cycle either side of E+4, where it
+meets the full slot or the commit already in it, and a commit's store
+write that meets a packet kernel write rather than a read.

@@ -153,14 +153,15 @@ Open:
   the archive (above).
 - Functional ECO 1: the flat check's comparison of the tile's views with
   flat timing fails on release 1.1's views (rows `flat_timing` and
-  `eco1_flat_timing` in `signoff/pending`). The ECO's bench runs no
-  commit that still waits when a `SWAP_CTRL` write fills the pending slot
-  first (Vandalia-EDC Interface Specification, section 5.3). No commit
-  of the bench finds the kernel store busy at its write, so the trainer's
-  wait for that grant is not covered. A packet request sent behind a
-  commit executes only after the trainer's last store access, and no
-  swap's profile read meets the write. Its mutants leave one bit of the
-  tile's adder tree alive (record of functional ECO 1, section 5).
+  `eco1_flat_timing` in `signoff/pending`). Its mutants leave one bit of
+  the tile's adder tree alive (record of functional ECO 1, section 5).
+  The bench now runs the commit that still waits when a `SWAP_CTRL` write
+  takes the freed pending slot first, with a trainer load or an error
+  report held behind it until the next pulse (Vandalia-EDC Interface
+  Specification, section 5.3), and commits whose store write meets a
+  swap's profile reads or a packet kernel read. With two over-long
+  packets in the packets run, coverage reaches every line and all 240
+  branches.
   The ECO stage keeps its patch by structure alone: 98 registers that
   Yosys could not prove unchanged have their inputs rebuilt (1,200
   cells), where a smaller patch would reuse logic that ABC only mapped
@@ -175,8 +176,12 @@ through at every longer gap, the two preconditions of the reset case, and
 its check of the stale report's taps, which failed only on an altered copy
 of the bench. The streams hold `pkt_in_ready` low for 3 cycles after each
 packet, so a report cannot be followed by an arm fewer than 3 idle cycles
-later. Sign-off's RTL comparison of the top passes, but 3,386
-of its 4,665 compare points rest on its random runs, 2,224 points never
+later. The interface specification does not give the cycle in which a
+`SWAP_CTRL` write meets the pending slot. The bench takes the cycle in
+which the write is applied (w+2), as the RTL does, so the write that
+takes the slot ahead of a waiting commit ends in cycle E+4 of the swap in
+flight, and only that cycle is run. Sign-off's RTL comparison of the top
+passes, but 3,386 of its 4,665 compare points rest on its random runs, 2,224 points never
 changed in those runs, and the 512 write-data inputs of the capture SRAMs
 stay unknown in the RTL's random cycles and are not compared there; only the
 testbench and the gate-level simulation cover them. The testbench and the
