@@ -134,13 +134,13 @@ tables, which matched.
   +2.2 ps at FF), where release 1.1's read -1.6 ps.
 - The frozen top flow does not repeat, so ``make`` without the archived
   start builds an ECO on a different top (README, open items).
-- The bench runs no commit that still waits in the trainer when a
-  ``SWAP_CTRL`` write fills the pending slot first, and no commit that
-  finds the kernel store busy at its write.
-- Release 1.2's bench leaves the mutant ``u_trainer.commit_immediate``
-  inverted alive. Commit ce161df, after the release, adds a bench part
-  that kills it; it changes no design file, so the databases and views of
-  release 1.2 stand.
+- Release 1.2's bench runs no commit that still waits in the trainer
+  when a ``SWAP_CTRL`` write fills the pending slot first, and no commit
+  that finds the kernel store busy at its write, and it leaves the mutant
+  ``u_trainer.commit_immediate`` inverted alive. Commits ce161df and
+  cbce755, after the release, add bench parts that kill the mutant and
+  run both cases (branches 240 of 240). They change no design file, so
+  the databases and views of release 1.2 stand.
 - The ECO's patch rebuilds the inputs of 98 registers (1,200 cells), more
   than the change needs, because it is matched by structure alone.
 - As in release 1.1: the tiles' clock-pin spread, the hold delay cells at
