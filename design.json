@@ -50,16 +50,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=gaps",
+      "+test=gaps,saturation",
       "+test=swaps",
       "+test=contention",
       "+test=capture_lms",
       "+test=packets",
       "+test=collisions",
-      "+test=saturation",
       "+test=model",
       "+test=kernels",
-      "+test=training"
+      "+test=training",
+      "+test=refusals"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,7 +10,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
-set_thread_count 8
+# The flow's pinned thread count; a stage gives the same database from the
+# same inputs at this count (global placement of the top aside, which runs
+# at place_threads).
+set flow_threads 8
+set_thread_count $flow_threads
 
 # ------------------------------------------------------------------------------
 # Library views

@@ -4,6 +4,15 @@
 
 source flow/common.tcl
 source flow/scan.tcl
+
+# The placer's threads change its result: four runs of the top's stage at 8
+# threads on one grid database gave four wire lengths, and two runs of the
+# stage at one thread gave byte-identical databases (the record of release
+# run release_1_2, section 3). A level that sets place_threads runs the whole
+# stage at that count.
+if {[info exists place_threads]} {
+    set_thread_count $place_threads
+}
 load_stage 3_pdn.odb
 read_constraints $func_sdc
 set_max_fanout $max_fanout [current_design]

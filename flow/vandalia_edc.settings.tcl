@@ -119,6 +119,9 @@ set sram_grid_halo       1.0
 
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* DHL* DLL*}
 set place_density        0.60
+
+# Global placement at one thread repeats byte for byte (global_place.tcl)
+set place_threads        1
 set port_register_margin 0.5
 
 # smp_valid feeds 32 copies of the valid register, one for each 16-bit half

@@ -49,15 +49,13 @@ if {$view eq "netlist"} {
 read_libraries $view
 read_spef $build_dir/9_final.spef
 
-# The boundary tables below stay off. With them, the views read hold across
-# the tiles' boundary within 1 ps of flat timing (run top_route_8a's
-# netlists), and the same layout then misses hold at FF into the tiles by
-# 1.9 ps through them. Built with them, and with the tiles' clock pins
-# balanced and delay cells moved beside the tiles' pins, the candidate run
-# top_route_8b put 1,218 delay cells in its ECO, and its top failed
-# sign-off on slew, capacitance, setup, port skew, IR drop and one short
-# (runs/release_1_1.rst). Release 1.1 ships the raw model.
-set model_boundary_tables 0
+# The views carry the boundary tables below: the tile's derates inside the
+# checks, the clock pin's and each input's slew, the early clock-to-output
+# at FF and setup guards. Without them (0), the view is the raw model,
+# which read hold across the tiles' boundary 12 to 18 ps better than flat
+# timing (release 1.1's views); with them, the views read the same
+# netlists within 1 ps of flat for hold (run top_route_8a's netlists).
+set model_boundary_tables 1
 
 # Tables of the rewritten model (see below): the clock port's slew from none
 # to past the 60 ps that the top's clock pins are held to at TT, each input's

@@ -61,6 +61,8 @@ STATUS_SWAP_DROPPED     = 1 << 8
 # response status
 RESPONSE_OK         = 0
 RESPONSE_RANGE      = 1
+RESPONSE_PENDING    = 2
+RESPONSE_REFUSED    = 3
 
 PASS_THROUGH_COEFFICIENTS = (0, 64, 0, 0, 0, 0)
 
@@ -303,6 +305,14 @@ class SwapControl:
     def busy(self):
         return self.flight is not None
 
+    # A deferred swap waits for its pulse from A to P. The strobe is already
+    # set in P, because begin() runs ahead of the packet unit.
+    def waiting(self, cycle):
+        flight = self.flight
+        if flight is None or flight.immediate:
+            return False
+        return flight.strobe is None or cycle <= flight.strobe - 4
+
 # ----------------------------------------------------------------------------
 # Capture buffer
 # ----------------------------------------------------------------------------
@@ -315,6 +325,7 @@ class CaptureUnit:
     def __init__(self):
         self.buffer = [[0] * PHASES for _ in range(CAPTURE_VECTORS)]
         self.log = []
+        self.packet_read = None
         self.reset()
 
     def reset(self):
@@ -347,6 +358,10 @@ class CaptureUnit:
         if self.state == "armed" and self.start is None and align:
             self.start = cycle
 
+        # Armed up to the start cycle, running from the cycle after it
+        if self.state == "armed" and self.start is not None and cycle > self.start:
+            self.state = "running"
+
         if self.blocked and self.start is not None:
             if self.start <= cycle < self.start + CAPTURE_VECTORS:
                 self.writes[cycle + self.WRITE_DELAY] = (cycle - self.start,
@@ -357,7 +372,6 @@ class CaptureUnit:
             return
         word, data = landing
         self.buffer[word] = data
-        self.state = "running"
         if word == CAPTURE_VECTORS - 1:
             self.state = "idle"
             self.window_valid = True
@@ -367,6 +381,10 @@ class CaptureUnit:
 
     def sample(self, index):
         return self.buffer[index // PHASES][index % PHASES]
+
+    def registers(self):
+        return {"state": self.state, "window_valid": self.window_valid,
+                "window_id": self.window_id}
 
 # ----------------------------------------------------------------------------
 # LMS trainer
@@ -384,10 +402,11 @@ class Trainer:
         self.applied   = 0
         self.discarded = 0
         self.command   = None
+        self.job       = None
 
     @property
     def busy(self):
-        return self.command is not None
+        return self.command is not None or self.job is not None
 
     def start(self, cycle, profile, load, commit, immediate):
         stages = (["load"] if load else []) + (["write", "request"] if commit else [])
@@ -395,25 +414,56 @@ class Trainer:
             self.command = {"profile": profile, "immediate": immediate,
                             "stages": stages, "start": cycle + 1}
 
-    # A report is applied in the cycle it is taken, so trainer_busy covers
-    # only loads and commits
-    def report(self, index, error_sign, number, capture):
-        if not capture.window_valid or number != capture.window_id:
-            self.discarded = (self.discarded + 1) & 0xFFFF
-            return False
+    def take_report(self, cycle, index, error_sign, number):
+        self.job = {"index": index, "error_sign": error_sign, "number": number,
+                    "read": cycle + 1, "update": None}
+
+    def discard(self):
+        self.discarded = (self.discarded + 1) & 0xFFFF
+        self.job = None
+
+    # The buffer read sees the capture registers as they were before the
+    # packet unit's write in the same cycle. A capture armed and not started
+    # may never get its pulse, so a report that meets one is discarded.
+    def read_report(self, cycle, capture, seen):
+        job = self.job
+        if seen["state"] == "armed":
+            self.discard()
+            return
+        if seen["state"] == "running" or capture.packet_read == cycle:
+            return
+        if not seen["window_valid"] or job["number"] != seen["window_id"]:
+            self.discard()
+            return
 
         half = self.taps_count // 2
-        error_term = 1 if error_sign else -1
+        regressors = []
         for k in range(self.taps_count):
-            j = index + k - half
+            j = job["index"] + k - half
             if 0 <= j < CAPTURE_SAMPLES:
-                regressor_term = 1 if field(capture.sample(j)) >= 64 else -1
-                self.taps[k] = sat8(self.taps[k]
-                                    - self.step * error_term * regressor_term)
-        self.applied = (self.applied + 1) & 0xFFFF
-        return True
+                regressors.append(1 if field(capture.sample(j)) >= 64 else -1)
+            else:
+                regressors.append(None)
+        job["regressors"] = regressors
+        job["update"] = cycle + 2
 
-    def clock(self, cycle, swap):
+    def update_taps(self, step):
+        job = self.job
+        error_term = 1 if job["error_sign"] else -1
+        for k, regressor_term in enumerate(job["regressors"]):
+            if regressor_term is not None:
+                self.taps[k] = sat8(self.taps[k] - step * error_term * regressor_term)
+        self.applied = (self.applied + 1) & 0xFFFF
+        self.job = None
+
+    def clock(self, cycle, swap, capture, seen, step):
+        job = self.job
+        if job is not None and cycle >= job["read"]:
+            if job["update"] is None:
+                self.read_report(cycle, capture, seen)
+            elif cycle == job["update"]:
+                self.update_taps(step)
+
         command = self.command
         if command is None or cycle < command["start"]:
             return
@@ -484,12 +534,21 @@ class PacketUnit:
         if last:
             self.packet = None
 
+    # The status is fixed here, in the cycle the request executes, and the
+    # response waits with the request until the outbound stream is empty
     def respond(self, opcode, tag, status, address, data_words=()):
         header = ((opcode << 28) | (tag << 24) | (status << 20)
                   | (address & 0xFFFF))
-        words = [header] + list(data_words)
+        self.request["response"] = [header] + list(data_words)
+
+    def release(self):
+        request = self.request
+        if request is None or "response" not in request or self.outbound:
+            return
+        words = request["response"]
         for i, word in enumerate(words):
             self.outbound.append((word, i == 0, i == len(words) - 1))
+        self.request = None
 
 # ----------------------------------------------------------------------------
 # Block
@@ -600,13 +659,20 @@ class VandaliaEdc:
         address  = request["low_bits"] & 0xFFFF
         payload  = request["payload"]
         packets  = self.packets
-
-        if opcode != OP_ERROR_REPORT and packets.outbound:
-            return
+        capture  = self.capture
 
         if opcode == OP_REGISTER_WRITE:
             data = payload[0]
-            if address == REG_TRAIN_CTRL and data & 0x300 and self.trainer.busy:
+
+            # A commit is refused while the pending slot is full behind a
+            # deferred swap that waits for its pulse, because the slot would
+            # not empty before that pulse. The refusal does not wait for the
+            # trainer.
+            if (address == REG_TRAIN_CTRL and data & 0x200
+                    and self.swap.pending is not None and self.swap.waiting(cycle)):
+                packets.respond(opcode, tag, RESPONSE_REFUSED, address)
+                return
+            if address == REG_TRAIN_CTRL and self.trainer.busy:
                 return
             status = self.write_register(cycle, address, data)
             packets.respond(opcode, tag, status, address)
@@ -635,23 +701,25 @@ class VandaliaEdc:
                 packets.respond(opcode, tag, RESPONSE_RANGE, address, [0, 0])
 
         elif opcode == OP_ERROR_REPORT:
-            if self.capture.blocked or self.trainer.busy:
+            if self.trainer.busy:
                 return
             low_bits = request["low_bits"]
-            self.trainer.report(low_bits & 0xFFF, (low_bits >> 12) & 1,
-                                (low_bits >> 16) & 0xF, self.capture)
+            self.trainer.take_report(cycle, low_bits & 0xFFF, (low_bits >> 12) & 1,
+                                     (low_bits >> 16) & 0xF)
+            packets.request = None
 
+        # A read that meets an armed capture completes at once, because the
+        # pulse that starts the capture may never come
         elif opcode == OP_CAPTURE_READ:
-            if self.capture.blocked:
-                return
-            if address < CAPTURE_READ_WORDS:
-                samples = [self.capture.sample(4 * address + j) for j in range(4)]
+            if address >= CAPTURE_READ_WORDS:
+                packets.respond(opcode, tag, RESPONSE_RANGE, address, [0])
+            elif capture.state == "armed":
+                packets.respond(opcode, tag, RESPONSE_PENDING, address, [0])
+            elif not capture.blocked:
+                capture.packet_read = cycle
+                samples = [capture.sample(4 * address + j) for j in range(4)]
                 packets.respond(opcode, tag, RESPONSE_OK, address,
                                 [encode_bytes(samples)])
-            else:
-                packets.respond(opcode, tag, RESPONSE_RANGE, address, [0])
-
-        packets.request = None
 
     # ------------------------------------------------------------------------
     # Datapath
@@ -744,9 +812,14 @@ class VandaliaEdc:
         self.store.claimed = False
         self.swap.begin(cycle, align)
         self.capture.clock(cycle, align, intensities)
-        if self.packets.request is not None and cycle >= self.packets.request["ready_at"]:
-            self.execute_request(cycle)
-        self.trainer.clock(cycle, self.swap)
+        seen = self.capture.registers()
+        step = self.trainer.step
+        request = self.packets.request
+        if request is not None and cycle >= request["ready_at"]:
+            if "response" not in request:
+                self.execute_request(cycle)
+            self.packets.release()
+        self.trainer.clock(cycle, self.swap, self.capture, seen, step)
 
         # Streams
         if pkt_in_valid and outputs["pkt_in_ready"]:

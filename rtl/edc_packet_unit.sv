@@ -22,6 +22,7 @@ module edc_packet_unit (
   output logic [15:0] register_address,
   output logic [31:0] register_write_data,
   input  logic        register_write_ready,
+  input  logic        register_write_refused,
   input  logic        register_address_valid,
   input  logic [31:0] register_read_data,
 
@@ -36,6 +37,7 @@ module edc_packet_unit (
   output logic [9:0]  capture_address,
   input  logic        capture_grant,
   input  logic [31:0] capture_read_data,
+  input  logic        capture_armed,
 
   output logic        report_valid,
   output logic [11:0] report_index,
@@ -264,7 +266,7 @@ module edc_packet_unit (
   // Register file
   assign register_address    = request_field[15:0];
   assign register_write_data = request_low;
-  assign register_write      = executing & is_register_write & register_address_valid & register_write_ready;
+  assign register_write      = executing & is_register_write & register_address_valid & register_write_ready & ~register_write_refused;
 
   // Kernel store
   assign kernel_request    = executing & (is_kernel_write | is_kernel_read) & kernel_in_range;
@@ -284,15 +286,18 @@ module edc_packet_unit (
 
   logic action;
   logic out_of_range;
+  logic refusal;
 
   // Completion and status
   always_comb begin
     action       = 1'b0;
     out_of_range = 1'b0;
+    refusal      = 1'b0;
     case (request_opcode)
       REGISTER_WRITE: begin
-        action       = ~register_address_valid | register_write_ready;
+        action       = ~register_address_valid | register_write_refused | register_write_ready;
         out_of_range = ~register_address_valid;
+        refusal      = register_address_valid & register_write_refused;
       end
       REGISTER_READ: begin
         action       = 1'b1;
@@ -307,8 +312,9 @@ module edc_packet_unit (
         out_of_range = ~kernel_in_range;
       end
       CAPTURE_READ: begin
-        action       = ~capture_in_range;
+        action       = ~capture_in_range | capture_armed;
         out_of_range = ~capture_in_range;
+        refusal      = capture_in_range & capture_armed;
       end
       default: begin
         action = report_ready;
@@ -334,7 +340,7 @@ module edc_packet_unit (
     else if (executing & is_register_read) begin
       request_low <= register_read_data;
     end
-    else if (executing & action & out_of_range) begin
+    else if (executing & action & (out_of_range | refusal)) begin
       request_low  <= '0;
       request_high <= '0;
     end
@@ -353,6 +359,19 @@ module edc_packet_unit (
     end
     else if (finish) begin
       request_valid <= 1'b0;
+    end
+  end
+
+  // A refusal is kept for the response: the capture and swap state that
+  // decided it can change before the response buffer is free.
+  logic request_refused;
+
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      request_refused <= 1'b0;
+    end
+    else if (executing & action) begin
+      request_refused <= refusal;
     end
   end
 
@@ -409,13 +428,19 @@ module edc_packet_unit (
     endcase
   end
 
+  // Status: 1 out of range, 2 capture pending, 3 commit refused
+  logic [1:0] status;
+
+  assign status[0] = out_of_range | (request_refused & is_register_write);
+  assign status[1] = request_refused;
+
   assign has_response = ~is_error_report;
   assign finish       = request_valid & request_done & (~has_response | ~response_busy);
   assign out_advance  = ~pkt_out_valid | pkt_out_ready;
 
   always_ff @(posedge clk) begin
     if (finish & has_response) begin
-      response_header <= {request_opcode, request_tag, 3'b000, out_of_range, 4'b0000, request_field[15:0]};
+      response_header <= {request_opcode, request_tag, 2'b00, status, 4'b0000, request_field[15:0]};
       response_low    <= request_low;
       response_high   <= request_high;
       response_length <= length;

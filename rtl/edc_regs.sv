@@ -14,6 +14,7 @@ module edc_regs #(
   input  logic [31:0]          write_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                 write_ready,
+  output logic                 write_refused,
   output logic                 address_valid,
   output logic [31:0]          read_data,
 
@@ -22,6 +23,7 @@ module edc_regs #(
   output logic                 swap_immediate,
   input  logic                 swap_busy,
   input  logic                 swap_pending,
+  input  logic                 swap_waiting,
   input  logic                 swap_dropped,
   input  logic [5:0]           active_profile,
   input  logic                 active_pass_through,
@@ -88,6 +90,11 @@ module edc_regs #(
 
   // A TRAIN_CTRL write waits in the packet unit until the trainer is idle.
   assign write_ready = (address != TRAIN_CTRL) | trainer_ready;
+
+  // A commit that would find the pending slot full behind a deferred swap
+  // still waiting for its pulse is refused, because the slot would not
+  // empty before that pulse.
+  assign write_refused = (address == TRAIN_CTRL) & write_data[9] & swap_pending & swap_waiting;
 
   // Control writes
   assign swap_write     = write & (address == SWAP_CTRL);

@@ -24,6 +24,7 @@ module edc_swap_ctrl #(
 
   output logic             busy,
   output logic             pending,
+  output logic             waiting,
   output logic [5:0]       active_profile,
   output logic             active_pass_through,
 
@@ -195,7 +196,6 @@ module edc_swap_ctrl #(
   // A deferred swap takes the first pulse seen from its acceptance cycle on.
   // The pulse then reaches the strobe through three registers, which is
   // longer than the profile read, so the arbiter can never delay it.
-  logic       waiting;
   logic [3:1] fire;
   logic       strobe;
 

@@ -27,6 +27,7 @@ module edc_trainer #(
   output logic [5:0]           capture_address_a,
   output logic [5:0]           capture_address_b,
   input  logic                 capture_grant,
+  input  logic                 capture_armed,
   input  logic                 window_valid,
   input  logic [3:0]           window_id,
   input  logic [63:0]          capture_signs,
@@ -134,11 +135,13 @@ module edc_trainer #(
             state <= REPORT_READ;
           end
         end
+        // A capture armed and not started may wait for ever for its
+        // pulse, so a report that meets one is discarded at once.
         REPORT_READ: begin
           if (capture_grant & window_match) begin
             state <= REPORT_SIGNS;
           end
-          else if (capture_grant) begin
+          else if (capture_grant | capture_armed) begin
             state <= IDLE;
           end
         end
@@ -201,7 +204,7 @@ module edc_trainer #(
     else if (state == REPORT_UPDATE) begin
       applied <= applied + 16'd1;
     end
-    else if ((state == REPORT_READ) & capture_grant & ~window_match) begin
+    else if ((state == REPORT_READ) & ((capture_grant & ~window_match) | capture_armed)) begin
       discarded <= discarded + 16'd1;
     end
   end

@@ -249,6 +249,7 @@ module vandalia_edc #(
   logic       commit_taken;
   logic       swap_busy;
   logic       swap_pending;
+  logic       swap_waiting;
   logic [5:0] active_profile;
   logic       active_pass_through;
 
@@ -269,6 +270,7 @@ module vandalia_edc #(
     .commit_taken        (commit_taken),
     .busy                (swap_busy),
     .pending             (swap_pending),
+    .waiting             (swap_waiting),
     .active_profile      (active_profile),
     .active_pass_through (active_pass_through),
     .kernel_read         (swap_read),
@@ -369,6 +371,7 @@ module vandalia_edc #(
     .capture_address_a (trainer_capture_address_a),
     .capture_address_b (trainer_capture_address_b),
     .capture_grant     (trainer_capture_grant),
+    .capture_armed     (capture_armed),
     .window_valid      (window_valid),
     .window_id         (window_id),
     .capture_signs     (trainer_capture_signs),
@@ -395,6 +398,7 @@ module vandalia_edc #(
   logic [15:0] register_address;
   logic [31:0] register_write_data;
   logic        register_write_ready;
+  logic        register_write_refused;
   logic        register_address_valid;
   logic [31:0] register_read_data;
   logic [15:0] packet_errors;
@@ -416,6 +420,7 @@ module vandalia_edc #(
     .register_address       (register_address),
     .register_write_data    (register_write_data),
     .register_write_ready   (register_write_ready),
+    .register_write_refused (register_write_refused),
     .register_address_valid (register_address_valid),
     .register_read_data     (register_read_data),
     .kernel_request         (packet_kernel_request),
@@ -428,6 +433,7 @@ module vandalia_edc #(
     .capture_address        (packet_capture_address),
     .capture_grant          (packet_capture_grant),
     .capture_read_data      (packet_capture_data),
+    .capture_armed          (capture_armed),
     .report_valid           (report_valid),
     .report_index           (report_index),
     .report_sign            (report_sign),
@@ -445,6 +451,7 @@ module vandalia_edc #(
     .address             (register_address),
     .write_data          (register_write_data),
     .write_ready         (register_write_ready),
+    .write_refused       (register_write_refused),
     .address_valid       (register_address_valid),
     .read_data           (register_read_data),
     .swap_write          (swap_write),
@@ -452,6 +459,7 @@ module vandalia_edc #(
     .swap_immediate      (swap_immediate),
     .swap_busy           (swap_busy),
     .swap_pending        (swap_pending),
+    .swap_waiting        (swap_waiting),
     .swap_dropped        (swap_dropped),
     .active_profile      (active_profile),
     .active_pass_through (active_pass_through),

@@ -188,6 +188,9 @@ package edc_tb_pkg;
     int           kernel_address;
     bit           capture_later;
     int           capture_address;
+    bit           pending_check;
+    bit           armed_seen;
+    bit           other_seen;
   endclass
 
   // ----------------------------------------------------------------------------
@@ -283,6 +286,7 @@ package edc_tb_pkg;
     int           report_index[$];
     bit           report_sign[$];
     int           report_number[$];
+    int           discard_until;
 
     // A report directly followed by an arm may be read on either side of
     // the arm, so the discarded outcome is kept beside the applied one
@@ -298,6 +302,10 @@ package edc_tb_pkg;
     bit           race_sign;
     int           race_number;
 
+    // refused commits, and the cycle up to which a pulse would change one
+    int           commits_refused;
+    int           refusal_until;
+
     // packet unit
     bit           in_open;
     logic [31:0]  in_words[$];
@@ -309,6 +317,7 @@ package edc_tb_pkg;
     expected_response expected[$];
     bit           outstanding[int];
     logic [31:0]  response_words[int][$];
+    int           response_end[int];
     bit           out_open;
     logic [31:0]  out_words[$];
     int           out_header_cycle;
@@ -397,6 +406,7 @@ package edc_tb_pkg;
       swaps_landed      = 0;
       swaps_dropped     = 0;
       captures_done     = 0;
+      commits_refused   = 0;
       last_pulse        = -100;
       out_open          = 0;
       out_stalled       = 0;
@@ -459,6 +469,8 @@ package edc_tb_pkg;
       report_index.delete();
       report_sign.delete();
       report_number.delete();
+      discard_until       = -1;
+      refusal_until       = -1;
       report_open         = 0;
       race_open           = 0;
       race_pending        = 0;
@@ -525,6 +537,7 @@ package edc_tb_pkg;
         commit_progress(c);
         alignment(c, p.dac_align);
         capture_cycle(c);
+        watch_capture_reads(c);
         inbound(c, p, in_packet_id);
       end
 
@@ -583,10 +596,16 @@ package edc_tb_pkg;
     function void apply_due(int c, int kind, logic [31:0] data);
       case (kind)
         int'(REG_STATUS): if (data[8]) swap_dropped = 0;
+        // The pending slot is decided in the cycle in which the write is
+        // applied, ahead of a commit that reaches the slot in that cycle.
+        // Only the acceptance of a swap that can start comes a cycle later.
         int'(REG_SWAP_CTRL): begin
-          due_cycle.push_back(c + 1);
-          due_kind.push_back(256);
-          due_data.push_back(data);
+          if (pending_valid || (flight_valid && !flight_ends(c + 1))) swap_request(c, int'(data[5:0]), data[8]);
+          else begin
+            due_cycle.push_back(c + 1);
+            due_kind.push_back(256);
+            due_data.push_back(data);
+          end
         end
         int'(REG_CAPTURE_CTRL): capture_write(c, data);
         int'(REG_TRAIN_CTRL): train_write(c, data);
@@ -635,6 +654,11 @@ package edc_tb_pkg;
           accept_swap(c, pending_profile, pending_immediate, pending_commit, 0);
         end
       end
+    endfunction
+
+    function bit flight_ends(int c);
+      if (flight_switch != null) return c == flight_switch.high + 6;
+      return flight_strobe_known && c == flight_effective + 6;
     endfunction
 
     function void swap_request(int c, int profile, bit immediate);
@@ -736,6 +760,9 @@ package edc_tb_pkg;
 
     function void alignment(int c, bit pulse);
       if (!pulse) return;
+      if (c <= refusal_until) fail("bench scenario: dac_align too close to a commit that meets a waiting swap");
+      if (c <= discard_until && capture_waiting())
+        fail("bench scenario: dac_align too close to a report that meets an armed capture");
       if (flight_valid && !flight_strobe_known) begin
         if (flight_lone_commit && c < commit_issued + COMMIT_BOUND)
           fail("bench scenario: dac_align too soon after a commit");
@@ -774,10 +801,45 @@ package edc_tb_pkg;
       return capture_state != 0 || capture_arm_due >= 0;
     endfunction
 
+    // armed, deferred and still without its pulse
+    function bit capture_waiting();
+      return capture_state == 1 && !capture_immediate && capture_start < 0;
+    endfunction
+
+    // Reports that reach the trainer's buffer read while a capture waits for
+    // its pulse are discarded there, one by one.
+    function void discard_reports(int c);
+      while (report_index.size() > 0) begin
+        void'(report_index.pop_front());
+        void'(report_sign.pop_front());
+        void'(report_number.pop_front());
+        discarded = (discarded + 1) % 65536;
+      end
+      discard_until = c + 8;
+    endfunction
+
+    function void watch_capture_reads(int c);
+      bit open = capture_soft(c);
+      foreach (expected[i]) begin
+        if (!expected[i].pending_check) continue;
+        if (capture_state == 1 || open) expected[i].armed_seen = 1;
+        if (capture_state != 1 || open) expected[i].other_seen = 1;
+      end
+    endfunction
+
     function void capture_write(int c, logic [31:0] data);
       capture_arm_due = -1;
       mark_soft(c - 1, c + 3);
       if (data[0]) begin
+        if (report_index.size() > 0 && data[1])
+          fail("bench scenario: reports waiting across an immediate re-arm");
+        if (report_index.size() > 0) discard_reports(c);
+        if (race_pending && !data[1]) begin
+          exchange_outcomes();
+          discarded = (discarded + 1) % 65536;
+          exchange_outcomes();
+          race_pending = 0;
+        end
         if (capture_state == 2) for (int i = 0; i < WINDOW; i++) buffer_known[i] = 0;
         capture_state     = 1;
         capture_immediate = data[1];
@@ -974,6 +1036,9 @@ package edc_tb_pkg;
       response.check_data = 1;
       response.capture_later = 0;
       response.kernel_address = -1;
+      response.pending_check  = 0;
+      response.armed_seen     = 0;
+      response.other_seen     = 0;
       expected.push_back(response);
       outstanding[in_packet] = 1;
       return response;
@@ -1007,6 +1072,13 @@ package edc_tb_pkg;
       case (opcode)
         OP_REGISTER_WRITE: begin
           int index = register_index(address);
+          if (index == int'(REG_TRAIN_CTRL) && in_words[1][9] && commit_refused(c)) begin
+            note("commit refused behind a deferred swap waiting with the slot full");
+            response = respond(RESPONSE_ACK, 4'h3);
+            commits_refused++;
+            last_request_end = c;
+            return;
+          end
           response = respond(RESPONSE_ACK, (index < 0) ? 4'h1 : 4'h0);
           if (index >= 0) begin
             due_cycle.push_back(c + 2);
@@ -1059,7 +1131,12 @@ package edc_tb_pkg;
         end
         OP_REPORT: begin
           unsettle_trainer();
-          if (capture_busy()) begin
+          if (capture_waiting()) begin
+            note("report meets an armed capture and is discarded");
+            discarded     = (discarded + 1) % 65536;
+            discard_until = c + 8;
+          end
+          else if (capture_busy()) begin
             report_index.push_back(int'(in_words[0][11:0]));
             report_sign.push_back(in_words[0][12]);
             report_number.push_back(int'(in_words[0][19:16]));
@@ -1073,15 +1150,36 @@ package edc_tb_pkg;
           response = respond(RESPONSE_CAPTURE, (address > 1023) ? 4'h1 : 4'h0);
           response.words = 2;
           if (address > 1023) response.data.push_back('0);
-          else if (capture_busy()) begin
-            response.capture_later   = 1;
-            response.capture_address = int'(address);
+          else begin
+            response.pending_check = 1;
+            response.armed_seen    = capture_state == 1;
+            response.other_seen    = capture_state != 1;
+            if (capture_busy()) begin
+              response.capture_later   = 1;
+              response.capture_address = int'(address);
+            end
+            else response.data.push_back(capture_word(int'(address), response));
           end
-          else response.data.push_back(capture_word(int'(address), response));
         end
         default: ;
       endcase
       last_request_end = c;
+    endfunction
+
+    // A commit is refused when the pending slot is full and the swap in
+    // flight is deferred and has had no pulse. A pulse or a swap request
+    // close to the decision leaves the outcome open, so the bench avoids it.
+    function bit commit_refused(int c);
+      bit refused  = pending_valid && flight_valid && !flight_strobe_known;
+      int requests = 0;
+      foreach (due_kind[i]) if (due_kind[i] == int'(REG_SWAP_CTRL) || due_kind[i] == 256) requests++;
+      if (requests > 0 && (flight_valid || requests > 1))
+        fail("bench scenario: commit right behind a swap request");
+      if (commit_waiting) fail("bench scenario: commit while another waits");
+      if (pending_valid && flight_valid && last_pulse >= c - 3)
+        fail("bench scenario: commit right after a pulse with the slot full");
+      if (pending_valid && flight_valid && !flight_strobe_known) refusal_until = c + 4;
+      return refused;
     endfunction
 
     function logic [31:0] capture_word(int address, expected_response response);
@@ -1130,6 +1228,7 @@ package edc_tb_pkg;
       response = expected.pop_front();
       outstanding.delete(response.packet_id);
       response_words[response.packet_id] = out_words;
+      response_end[response.packet_id]   = c;
 
       if (response.kind == RESPONSE_ACK && response.kernel_address >= 0) begin
         int address = response.kernel_address;
@@ -1143,10 +1242,18 @@ package edc_tb_pkg;
         fail($sformatf("response %08x has %0d words, expected %0d", out_words[0], out_words.size(), response.words));
         return;
       end
+      if (response.pending_check && out_words[0] === {response.header[31:24], 4'h2, response.header[19:0]}) begin
+        if (!response.armed_seen) fail($sformatf("capture read answered as pending with no capture armed, header %08x",
+                                                 out_words[0]));
+        if (out_words[1] !== 32'h0) fail($sformatf("pending capture read returned %08x, expected 0", out_words[1]));
+        return;
+      end
       if (out_words[0] !== response.header) begin
         fail($sformatf("response header %08x, expected %08x", out_words[0], response.header));
         return;
       end
+      if (response.pending_check && !response.other_seen)
+        fail("capture read answered with status 0 while the capture waited for its pulse");
 
       case (response.kind)
         RESPONSE_REGISTER: begin

@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT))
 from model import gen_vectors  # noqa: E402
 from model.edc_model import (  # noqa: E402
     ACTIVE_PASS_THROUGH,
+    OP_CAPTURE_READ,
     OP_REGISTER_READ,
     OP_REGISTER_WRITE,
     OP_STORE_READ,
@@ -30,9 +31,16 @@ from model.edc_model import (  # noqa: E402
     REG_TRAIN_CTRL,
     REG_TRAIN_STEP,
     REG_TRAIN_TAP,
+    RESPONSE_OK,
+    RESPONSE_PENDING,
+    RESPONSE_RANGE,
+    RESPONSE_REFUSED,
+    STATUS_CAPTURE_ARMED,
+    STATUS_CAPTURE_RUNNING,
     STATUS_SWAP_BUSY,
     STATUS_SWAP_DROPPED,
     STATUS_SWAP_PENDING,
+    STATUS_TRAINER_BUSY,
     KernelStore,
     SwapControl,
     VandaliaEdc,
@@ -108,13 +116,19 @@ class Bench:
         while not self.model.outputs()["pkt_in_ready"]:
             self.tick()
 
-    def send(self, words):
+    # A word that is not taken within 1,000 cycles fails the test instead of
+    # hanging it
+    def send(self, words, on_last=None):
         for i, word in enumerate(words):
+            last = i == len(words) - 1
+            overrides = dict(on_last or {}) if last else {}
+            offered = self.cycle
             while True:
                 cycle = self.cycle
+                assert cycle - offered < 1000, "pkt_in_ready stayed low"
                 out = self.tick(pkt_in_valid=1, pkt_in_data=word,
                                 pkt_in_first=int(i == 0),
-                                pkt_in_last=int(i == len(words) - 1))
+                                pkt_in_last=int(last), **overrides)
                 if out["pkt_in_ready"]:
                     break
         return cycle
@@ -559,15 +573,192 @@ def test_stale_and_waiting_reports_are_discarded():
     bench.settle()
     assert bench.read_register(REG_REPORT_COUNT) == (1 << 16) | 1
 
-    # a report for window 1 sent while capture 2 runs waits and then finds window 2
+    # a report for window 1 sent while capture 2 runs waits in the trainer,
+    # with the packet unit free, and then finds window 2
     bench.send(register_write_packet(REG_CAPTURE_CTRL, capture_ctrl_value(True, True)))
     bench.settle()
     bench.send(error_report_packet(100, 1, 1))
-    waiting = bench.cycle
-    bench.settle(20)
-    assert not any(out["pkt_in_ready"] for out in bench.outputs[waiting:waiting + 20])
+    bench.settle()
+    status = bench.read_register(REG_STATUS)
+    assert status & STATUS_CAPTURE_RUNNING and status & STATUS_TRAINER_BUSY
     bench.settle(60)
     assert bench.read_register(REG_REPORT_COUNT) == (2 << 16) | 1
+
+
+def status_of(response):
+    return (response[0] >> 20) & 0xF
+
+
+def test_capture_read_at_an_armed_capture_completes_with_status_2():
+    bench = started_bench(seed=21)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, False))
+    assert bench.model.status() & STATUS_CAPTURE_ARMED
+
+    # No pulse comes. The range is checked first.
+    first = len(bench.responses)
+    bench.send(capture_read_packet(5, tag=1))
+    bench.settle()
+    bench.send(capture_read_packet(1024, tag=2))
+    bench.settle()
+    assert bench.responses[first:] == [
+        [packet_header(OP_CAPTURE_READ, 5, 1) | (RESPONSE_PENDING << 20), 0],
+        [packet_header(OP_CAPTURE_READ, 1024, 2) | (RESPONSE_RANGE << 20), 0],
+    ]
+
+    # A read executed in the start cycle still finds the capture armed. Its
+    # status stays while the response waits for pkt_out_ready.
+    w = bench.send(capture_read_packet(6, tag=3))
+    bench.tick(dac_align=1, pkt_out_ready=0)
+    bench.run(10, pkt_out_ready=0)
+    assert bench.model.capture.start == w + 2
+    assert bench.model.status() & STATUS_CAPTURE_RUNNING
+    bench.settle()
+    assert bench.responses[-1] == [packet_header(OP_CAPTURE_READ, 6, 3)
+                                   | (RESPONSE_PENDING << 20), 0]
+
+
+def test_capture_read_at_a_running_capture_waits_for_the_new_window():
+    bench = started_bench(seed=22)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, True))
+    bench.settle(80)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, False))
+
+    # The pulse with the read's last word starts the capture one cycle before
+    # the read executes
+    first = len(bench.responses)
+    w = bench.send(capture_read_packet(5, tag=1), on_last={"dac_align": 1})
+    start = w + 1
+    bench.settle(30)
+    assert bench.responses[first:] == []
+    assert not any(out["pkt_in_ready"] for out in bench.outputs[w + 1:])
+    bench.settle(50)
+
+    samples = bench.inputs[start]["smp_data"][20:24]
+    assert bench.model.capture.log[-1]["start"] == start
+    assert bench.responses[first:] == [[packet_header(OP_CAPTURE_READ, 5, 1)
+                                | (RESPONSE_OK << 20), encode_bytes(samples)]]
+
+
+def test_report_at_an_armed_capture_is_discarded():
+    bench = started_bench(samples=pattern)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, True))
+    bench.settle(80)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, False))
+
+    # Taken in w+2, read and discarded in w+3
+    w = bench.send(error_report_packet(100, 1, 0))
+    bench.settle()
+    assert bench.snapshots[w + 3]["status"] & STATUS_TRAINER_BUSY
+    assert not bench.snapshots[w + 4]["status"] & STATUS_TRAINER_BUSY
+    assert bench.read_register(REG_REPORT_COUNT) == 1 << 16
+    assert bench.model.trainer.taps == list(PASS_TAPS)
+    assert bench.model.status() & STATUS_CAPTURE_ARMED
+
+
+def test_waiting_report_meets_a_rearmed_capture():
+    bench = started_bench(samples=pattern)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, True))
+    bench.settle(80)
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, True))
+    bench.send(error_report_packet(100, 1, 1))
+    bench.settle()
+    status = bench.model.status()
+    assert status & STATUS_CAPTURE_RUNNING and status & STATUS_TRAINER_BUSY
+
+    # The write in w+2 cancels capture 1 and arms capture 2, which gets no
+    # pulse. The report still waits in w+2 and is discarded in w+3.
+    w = bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, False))
+    assert bench.snapshots[w + 3]["status"] & STATUS_TRAINER_BUSY
+    assert not bench.snapshots[w + 4]["status"] & STATUS_TRAINER_BUSY
+    assert bench.read_register(REG_REPORT_COUNT) == 1 << 16
+    assert bench.model.trainer.taps == list(PASS_TAPS)
+    assert bench.model.capture.state == "armed"
+
+
+def pending_behind_deferred_swap(seed):
+    bench = started_bench(seed=seed)
+    bench.load_profile(1, *MILD_KERNEL)
+    bench.load_profile(2, PASS_TAPS, (5, 64, 0, 0, 0, 0))
+    bench.swap(1, False)
+    bench.settle(8)
+    bench.swap(2, True)
+    bench.settle(8)
+    assert bench.model.status() & STATUS_SWAP_PENDING
+    assert bench.model.swap.waiting(bench.cycle)
+    return bench
+
+
+def test_commit_behind_a_waiting_deferred_swap_is_refused():
+    bench = pending_behind_deferred_swap(seed=23)
+    store = list(bench.model.store.words)
+
+    # The trainer holds a report behind a running capture, and the refusal
+    # does not wait for it
+    bench.write_register(REG_CAPTURE_CTRL, capture_ctrl_value(True, True))
+    bench.send(error_report_packet(0, 1, 0))
+    bench.settle()
+    bench.send(register_write_packet(REG_TRAIN_CTRL,
+                                     train_ctrl_value(9, load=True, commit=True), tag=4))
+    bench.settle()
+    assert bench.responses[-1] == [packet_header(OP_REGISTER_WRITE, REG_TRAIN_CTRL, 4)
+                                   | (RESPONSE_REFUSED << 20)]
+    assert bench.model.status() & STATUS_CAPTURE_RUNNING
+    assert bench.model.trainer.command is None
+
+    bench.tick(dac_align=1)
+    bench.settle(100)
+    assert bench.model.store.words == store
+    assert [(entry["profile"], entry["source"]) for entry in bench.model.swap.log] == \
+        [(1, "packet"), (2, "packet")]
+
+
+@pytest.mark.parametrize("pulse_with_last_word, expected", [
+    (False, RESPONSE_REFUSED),
+    (True, RESPONSE_OK),
+])
+def test_commit_refusal_ends_with_the_pulse(pulse_with_last_word, expected):
+    bench = pending_behind_deferred_swap(seed=24)
+    words = register_write_packet(REG_TRAIN_CTRL, train_ctrl_value(9, commit=True), tag=5)
+
+    # The write executes in w+2, which is P for a pulse at the port in w+1
+    # and P+1 for one in w
+    if pulse_with_last_word:
+        w = bench.send(words, on_last={"dac_align": 1})
+    else:
+        w = bench.send(words)
+        bench.tick(dac_align=1)
+    bench.settle(40)
+    assert bench.model.swap.log[0]["strobe"] == (w + 1 if pulse_with_last_word else w + 2) + 4
+    assert status_of(bench.responses[-1]) == expected
+
+    # An accepted commit waits for the slot as in release 1.1
+    sources = [(entry["profile"], entry["source"]) for entry in bench.model.swap.log]
+    if expected == RESPONSE_OK:
+        assert sources == [(1, "packet"), (2, "packet"), (9, "trainer")]
+    else:
+        assert sources == [(1, "packet"), (2, "packet")]
+
+
+def test_commit_with_an_empty_slot_is_taken():
+    bench = started_bench(seed=25)
+    bench.load_profile(1, *MILD_KERNEL)
+    bench.swap(1, False)
+    bench.settle(8)
+    assert bench.model.swap.waiting(bench.cycle)
+    assert not bench.model.status() & STATUS_SWAP_PENDING
+
+    bench.send(register_write_packet(REG_TRAIN_CTRL, train_ctrl_value(9, commit=True), tag=6))
+    bench.settle(10)
+    assert bench.responses[-1] == [packet_header(OP_REGISTER_WRITE, REG_TRAIN_CTRL, 6)]
+    assert bench.model.swap.pending == (9, False, "trainer")
+    assert bench.model.store.words[18] == encode_bytes(PASS_TAPS)
+
+    bench.tick(dac_align=1)
+    bench.settle(40)
+    log = bench.model.swap.log
+    assert [(entry["profile"], entry["source"]) for entry in log] == \
+        [(1, "packet"), (9, "trainer")]
+    assert log[1]["strobe"] is None
 
 
 def test_cancel_leaves_window_invalid():
