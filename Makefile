@@ -264,7 +264,7 @@ include scripts/checks.mk
 # unconnected supply pin.
 PYTHON := /usr/bin/python3
 
-.PHONY: ci-model ci-function ci-flow ci-check ci-early ci-eco
+.PHONY: ci-model ci-function ci-flow ci-check ci-early
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 
@@ -284,49 +284,34 @@ ci-check:
 
 ci-early:
 	$(MAKE) edc_tile.early vandalia_edc.early $(CI_VIEWS)
-ci-eco:
-	$(MAKE) eco.model eco.function
-	$(MAKE) eco.early $(CI_VIEWS)
 
-ci: ci-model ci-function ci-flow ci-check ci-early ci-eco
+ci: ci-model ci-function ci-flow ci-check ci-early
 
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
 
 # Every level from the RTL to GDS and views, the sign-off command on each, and
-# the own checks on the routed databases, then functional ECO 1 on the routed
-# top with its own sign-off and checks. The ECO runs beside the released
-# top's sign-off, which it does not read. It takes hours and runs outside CI.
-.PHONY: signoff signoff.levels signoff.checks
+# the own checks on the routed databases. It takes hours and runs outside CI.
 # Every check runs even when an earlier one fails, and the target fails if
-# any of them did. Sign-off runs that record their figures never overlap.
-#
-# A release of the ECO gives ECO_START_FROM, release 1.1's archived routed
-# top (eco/eco.mk). The released top is then neither rebuilt nor signed off
-# again, since release 1.1's sign-off stands for that very database: the
-# tile and the ECO's top are built, signed off and checked.
-SIGNOFF_TOP := $(if $(ECO_START_FROM),,vandalia_edc)
-TILE_CHECKS := edc_tile.loads edc_tile.scan_sim edc_tile.floorplan_check edc_tile.slvt
-
+# any of them did.
+.PHONY: signoff signoff.levels signoff.checks
 signoff:
-	$(MAKE) edc_tile.views $(if $(SIGNOFF_TOP),vandalia_edc.views)
-	status=0; \
-	$(MAKE) -j2 -k signoff.levels eco.layout || status=1; \
-	$(MAKE) -j2 -k signoff.checks eco.signoff || status=1; \
-	$(MAKE) eco.checks || status=1; \
-	exit $$status
+	$(MAKE) edc_tile.views vandalia_edc.views
+	$(MAKE) -k signoff.levels signoff.checks
 
+# The sign-off runs stay out of any line that calls make, because make -n
+# runs such lines, and --record would then write runs/signoff.csv.
 signoff.levels:
 	status=0; \
 	$(SIGNOFF) run signoff/edc_tile.toml --record --out build/signoff/edc_tile || status=1; \
-	$(if $(SIGNOFF_TOP),$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1;) \
+	$(SIGNOFF) run signoff/vandalia_edc.toml --record --out build/signoff/vandalia_edc || status=1; \
 	exit $$status
 
 signoff.checks:
-	$(MAKE) -k $(if $(SIGNOFF_TOP),checks flat_timing pin_order.check,$(TILE_CHECKS)) CHECK_STAGE=9_final
+	$(MAKE) -k checks flat_timing pin_order.check CHECK_STAGE=9_final
 
 clean:
 	rm -rf build/edc_tile build/vandalia_edc
+
 include scripts/handoff.mk
-include eco/eco.mk

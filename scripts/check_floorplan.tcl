@@ -353,8 +353,8 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     }
     lappend lengths $length
 }
-# A flop that is not a scan flop escapes every chain: an ECO's added
-# register must be swapped like the rest.
+# A flop that is not a scan flop escapes every chain, so a register added
+# after scan insertion must be swapped like the rest.
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -5,7 +5,7 @@
 # Every check reads the database of CHECK_STAGE, the placed one until the
 # flow routes: make edc_tile.loads CHECK_STAGE=9_final
 CHECK_STAGE ?= 5_place
-CHECKS      ?= build/checks
+CHECKS      := build/checks
 CHECK_SHELL := openroad -exit -no_init -no_splash -threads 3
 CHECK_STA   := sta -no_init -no_splash -threads 3 -exit
 CHECK_PY    := /usr/bin/python3
@@ -22,9 +22,8 @@ checks: edc_tile.loads vandalia_edc.loads vandalia_edc.latency xprop \
 # The checks read the flow's databases but never name them as prerequisites,
 # because that would start the flow in a checkout where another stage is
 # running. A missing database fails the check.
-# LEVEL_DATABASE names another database of a level, such as an ECO's.
 define database
-$(if $($(1)_DATABASE),$(if $(wildcard $($(1)_DATABASE)),$($(1)_DATABASE),$(error $($(1)_DATABASE) is missing)),$(if $(wildcard build/$(1)/$(CHECK_STAGE).odb),build/$(1)/$(CHECK_STAGE).odb,$(error build/$(1)/$(CHECK_STAGE).odb is missing)))
+$(if $(wildcard build/$(1)/$(CHECK_STAGE).odb),build/$(1)/$(CHECK_STAGE).odb,$(error build/$(1)/$(CHECK_STAGE).odb is missing))
 endef
 
 # ------------------------------------------------------------------------------
@@ -81,8 +80,7 @@ vandalia_edc.latency: $(CHECKS)/edc_tile.v $(CHECKS)/vandalia_edc.v
 # Four-state reset
 # ------------------------------------------------------------------------------
 
-XPROP_RTL     ?= rtl
-XPROP_SOURCES := $(sort $(wildcard $(XPROP_RTL)/*.sv)) $(sort $(wildcard macros/*.sv)) \
+XPROP_SOURCES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard macros/*.sv)) \
                  tests/xprop/icg_model.v tests/xprop/xprop_tb.sv
 
 $(CHECKS)/xprop/xprop.vvp: $(XPROP_SOURCES)
@@ -140,8 +138,8 @@ edc_tile.scan_sim vandalia_edc.scan_sim: %.scan_sim: $(CHECKS)/scan/%.obj/scan_s
 
 # Final netlists and parasitics of both levels, as the sign-off runs write
 # them. flat_timing.placed times the placed netlists without parasitics.
-FLAT_TILE_RUN ?= build/signoff/edc_tile
-FLAT_TOP_RUN  ?= build/signoff/vandalia_edc
+FLAT_TILE_RUN := build/signoff/edc_tile
+FLAT_TOP_RUN  := build/signoff/vandalia_edc
 FLAT_SESSIONS := func.SS func.FF shift.SS shift.FF
 
 # flat_sessions TILE TOP TILE_PARASITICS TOP_PARASITICS REPORTS [MODEL_SUFFIX]

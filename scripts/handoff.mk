@@ -3,14 +3,11 @@
 # ==============================================================================
 
 # Everything is read from HANDOFF_BUILD: the final databases, the views that
-# make LEVEL.views wrote, and the sign-off runs. A sign-off run names its
-# database as its configuration does (build/LEVEL/9_final.odb unless
-# HANDOFF_RUN_KEY_LEVEL says otherwise, as for an ECO's top), and HANDOFF
-# names the folder written. None of them is named as a
+# make LEVEL.views wrote, and the sign-off runs. None of them is named as a
 # prerequisite, because that would start the flow in a checkout where another
 # stage is running. A missing or stale input fails the target instead.
 HANDOFF_BUILD  ?= build
-HANDOFF        ?= build/handoff
+HANDOFF        := build/handoff
 HANDOFF_LEVELS := edc_tile vandalia_edc
 HANDOFF_SHELL  := nice openroad -exit -no_init -no_splash -threads 2
 HANDOFF_PY     := /usr/bin/python3
@@ -58,7 +55,7 @@ handoff.$(1):
 	\
 	database_hash=$$$$(sha256sum $$$$database | cut -d' ' -f1); \
 	run_hash=$$$$($(HANDOFF_PY) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' \
-	    $$$$run/report.json $(or $(HANDOFF_RUN_KEY_$(1)),build/$(1)/9_final.odb)); \
+	    $$$$run/report.json build/$(1)/9_final.odb); \
 	[[ $$$$run_hash == $$$$database_hash ]] || { echo "FAIL hand-off $(1): $$$$run was not run on $$$$database"; failed=1; }; \
 	for corner in SS TT FF; do \
 	    test -f $$$$run/parasitics/$$$$corner.spef || { echo "FAIL hand-off $(1): $$$$run/parasitics/$$$$corner.spef is missing"; failed=1; }; \
