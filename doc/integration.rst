@@ -10,22 +10,19 @@ Vandalia-EDC Integration Notes
 Vandalia-EDC (``vandalia_edc``) is a hard macro of 254.72 x 509.44 um, placed
 once for each of the eight lanes. It contains 16 instances of the hardened
 tile ``edc_tile`` and three SRAMs, and has one clock, ``clk``, and one supply
-pair, ``VDD`` and ``VSS``. Release 1.1 (Vandalia-EDC Release Notes 1.1)
-is built by commit 8d4011f in the release run release_1_1, which read
-SIGNOFF PASS for the tile and the top and repeats run top_route_7b in every
-figure; its views are what ``make handoff`` delivers. Each figure below
-names the run that gave it (run top_route_7b, equal in the release run
-release_1_1; the release run release_1_0 where run 7b did not change it;
-and runs tile_route_2 and top_route_2 where neither measured it), and
-figures that rest on the SRAM models are marked as estimates.
+pair, ``VDD`` and ``VSS``.
 
-Release 1.2 (Vandalia-EDC Release Notes 1.2), built by commit 6c85cc2 in
-the release run release_1_2b, is functional ECO 1 on release 1.1's routed
-top, with release 1.1's tile. Its ports, pins, pin order and outline are
-release 1.1's, and ``make eco.handoff`` delivers its views in the form of
-section 1 into ``build/handoff_eco1/LEVEL/``. The top's figures that the
-ECO changed are given in those release notes, section 2. The figures below
-are release 1.1's.
+Release 2.0 is built from RTL that carries functional ECO 1 (section 5) and
+has not been built or signed off yet, so the figures below are those of
+release 1.1 (Vandalia-EDC Release Notes 1.1), built by commit 8d4011f in the
+release run release_1_1, which read SIGNOFF PASS for the tile and the top
+and repeats run top_route_7b in every figure. Each figure names the run that
+gave it (run top_route_7b, equal in the release run release_1_1; the release
+run release_1_0 where run 7b did not change it; and runs tile_route_2 and
+top_route_2 where neither measured it), and figures that rest on the SRAM
+models are marked as estimates. Release 1.2 (Vandalia-EDC Release Notes
+1.2) kept release 1.1's tile, ports, pins, pin order and outline, and the
+top's figures that it changed are given in those release notes, section 2.
 
 1. Hand-off Views
 =================
@@ -177,14 +174,13 @@ new packet, so a packet that it cuts short is dropped and counted in
 with ``pkt_out_first`` arrives. The formats and registers are given in the
 Vandalia-EDC Interface Specification, sections 9 and 10.
 
-From release 1.2 on (functional ECO 1) a request never waits on a capture or
-swap that has not started. The host's software must read two new response
-statuses: 2, a capture read that met an armed capture (its data word is 0),
-and 3, a ``TRAIN_CTRL`` commit refused behind a full pending slot and a
-deferred swap still waiting for its ``dac_align`` pulse, which the host sends
-again after the pulse. Release 1.1 uses statuses 0 and 1 alone. The ports,
-pins, pin order and outline of the top are those of release 1.1. Release 1.2
-(Vandalia-EDC Release Notes 1.2) carries the change.
+A request never waits on a capture or swap that has not started
+(functional ECO 1, from release 1.2 on). The host's software must read two
+response statuses beside 0 and 1: 2, a capture read that met an armed
+capture (its data word is 0), and 3, a ``TRAIN_CTRL`` commit refused behind
+a full pending slot and a deferred swap still waiting for its ``dac_align``
+pulse, which the host sends again after the pulse. Release 1.1 uses
+statuses 0 and 1 alone.
 
 6. Latency and Aligned Swaps
 ============================
@@ -296,11 +292,15 @@ and the release run release_1_1 (SIGNOFF PASS at both levels):
   timing model reads +10.8 ps: compared by boundary class on the release
   run's netlists, the tile's views read hold at FF 12.4 ps better than flat
   from the top into the tiles, 6.7 ps from the tiles and 18.1 ps between
-  them. A chip that times the block flat sees that miss. The block's own
-  Liberty views are written the same way (raw ``write_timing_model``
-  models), so hold through them is likely optimistic as well; they were not
-  compared with the block's netlist. Flat setup equals sign-off's (+7.7 ps
-  at SS).
+  them. A chip that times the block flat sees that miss. Release 1.1's
+  own Liberty views of the block are written the same way (raw
+  ``write_timing_model`` models), so hold through them is likely
+  optimistic as well. They were not compared with the block's netlist.
+  Flat setup equals sign-off's (+7.7 ps at SS). From release 2.0 on, the
+  views of both levels carry boundary tables (the derates, the clock-pin
+  and input slew, the early clock-to-output at FF and setup guards), which
+  read hold across the tile's boundary within 1 ps of flat on the release
+  run's netlists (commit 4bfd610).
 - The chains hold no lockup latch between the top's segment and the tiles.
 - ``scan_en`` is timed as a static signal in each mode, so the tester must
   let it settle over a full shift cycle before and after each capture.

@@ -25,6 +25,14 @@ The archived start is needed because the frozen flow does not rebuild
 release 1.1's routed top byte for byte. The earlier clean run release_1_2
 rebuilt it and failed sign-off at the top (runs/release_1_2.rst).
 
+Release 1.2 is built again only at its commit 6c85cc2, by ``make signoff
+ECO_START_FROM=FILE`` with release 1.1's archived routed top as ``FILE``.
+That database is kept outside the repository, as no routed database is
+committed. Later commits no longer carry the patches, the ECO stage on
+release 1.1's top or its make targets. From release 2.0 on, the change
+is part of the RTL, the reference model and the testbench, and the flow
+builds both levels from them.
+
 1. What Changed in Behaviour
 ============================
 

@@ -908,3 +908,11 @@ The changes after the freeze are given in the following table.
                              repair needed thousands of buffers     buffers after the tree and 5,933 in the
                                                                     ECO stage
    ========================  =====================================  ==========================================
+
+Functional ECO 1 changed the packet unit, the registers, the swap control,
+the trainer and the top after the freeze (sections 6.1, 6.3 and 7). Its
+reason is the change request that lets no packet request wait on a capture
+or swap that has not started, and its review findings E1 to E5 are given in
+the Vandalia-EDC Design Review, section 1. Release 1.2 applied it as a change
+to release 1.1's routed top. From release 2.0 on it is part of the RTL, and
+the flow builds both levels from it.
