@@ -82,6 +82,17 @@ floorplan and scan targets, SLVT share, pin order.
 - The SRAMs are the kit's fakeram7 models, with a typical view only and no
   layout; they must be replaced by memories of the same footprint and pins.
 
+After the release, commit 8b27040 put the three steps of run top_route_8b
+(the views' boundary tables, the tiles' clock pins balanced and the delay
+cells moved beside the tiles' pins) behind settings that are off, so that
+the flow builds what the release run built. With them off, the view script
+wrote the tile's SS and FF views byte-identical to the release run's. That
+the rest of the flow builds the same was argued from the code, where each
+new step is skipped without its setting, and was not shown by a run. The
+clean run release_1_2 later showed that the top's global placement does not
+repeat at 8 threads (runs/release_1_2.rst), so ``make`` does not rebuild
+release 1.1's routed top byte for byte.
+
 4. Views Delivered
 ==================
 
