@@ -298,10 +298,15 @@ ci: ci-model ci-function ci-flow ci-check ci-early
 .PHONY: signoff signoff.levels signoff.checks
 signoff:
 	$(MAKE) edc_tile.views vandalia_edc.views
-	$(MAKE) -k signoff.levels signoff.checks
+	status=0; \
+	$(MAKE) signoff.levels || status=1; \
+	$(MAKE) signoff.checks || status=1; \
+	exit $$status
 
 # The sign-off runs stay out of any line that calls make, because make -n
-# runs such lines, and --record would then write runs/signoff.csv.
+# runs such lines, and --record would then write runs/signoff.csv. The
+# checks start after both runs, whose netlists and parasitics flat timing
+# reads.
 signoff.levels:
 	status=0; \
 	$(SIGNOFF) run signoff/edc_tile.toml --record --out build/signoff/edc_tile || status=1; \
