@@ -285,7 +285,15 @@ ci-check:
 ci-early:
 	$(MAKE) edc_tile.early vandalia_edc.early $(CI_VIEWS)
 
-ci: ci-model ci-function ci-flow ci-check ci-early
+# Each part's time is printed, so that a slow part shows in the CI log.
+CI_PARTS := ci-model ci-function ci-flow ci-check ci-early
+
+ci:
+	@for part in $(CI_PARTS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) $$part || exit 1; \
+	    echo "$$part took $$(( $$(date +%s) - start )) s"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Full sign-off
