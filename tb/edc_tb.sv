@@ -2384,6 +2384,142 @@ module edc_tb;
     end
   endtask
 
+  // A SWAP_CTRL write meets the pending slot in its apply cycle. The slot
+  // frees in E+6 of the released swap, where a commit waits for it, so a
+  // write ending in E+3 finds the slot full and one ending in E+5 finds the
+  // commit in it. Both are dropped. One ending in E+4 takes the slot.
+  task automatic slot_edge();
+    logic [31:0] data;
+    int          taken;
+    int          pulse;
+    int          write_end;
+    int          commit_id;
+    int          swap_id;
+    int          landed;
+
+    for (int round = 0; round < 6; round++) begin
+      int    offset    = 3 + round % 3;
+      bit    immediate = round >= 3;
+      bit    overtakes = offset == 4;
+      int    profile   = immediate ? 43 : 42;
+      int    second    = overtakes ? PROFILE_WIDE : profile;
+      string kind      = $sformatf("%s commit, swap request ending in E+%0d", immediate ? "immediate" : "deferred", offset);
+
+      wait_swaps_idle();
+      wait_trainer_idle();
+      register_write(REG_STATUS, 32'h100);
+      request_swap(PROFILE_HIGH, 1'b0, taken);
+      request_swap(PROFILE_SHARP, 1'b0, taken);
+      wait_cycles(4);
+      require_status_bits(32'h103, 32'h003, "lacks a swap in flight and one pending");
+
+      // commit behind the released swap, then the request at the slot
+      pulse = cycle + 4;
+      pulse_at(pulse);
+      wait_until(pulse + 2);
+      commit_id = post_register_write(REG_TRAIN_CTRL, (immediate ? 32'h600 : 32'h200) | 32'(profile));
+      write_end = pulse + 7 + offset;
+      wait_until(write_end - 2);
+      swap_id = post_register_write(REG_SWAP_CTRL, 32'(PROFILE_WIDE));
+      expect_status(commit_id, 4'h0, kind);
+      expect_status(swap_id, 4'h0, kind);
+      require(last_transfer[swap_id] == write_end,
+              $sformatf("bench scenario: %s ended in cycle %0d, expected %0d", kind, last_transfer[swap_id], write_end));
+      if (overtakes) require_status_bits(32'h123, 32'h023, $sformatf("lacks the request in the slot and the commit waiting (%s)", kind));
+      else require_status_bits(32'h123, 32'h103, $sformatf("lacks the commit in the slot and swap_dropped (%s)", kind));
+      register_read(REG_ACTIVE, data);
+      require(data === 32'(PROFILE_HIGH), $sformatf("ACTIVE %08x, expected %0d (%s)", data, PROFILE_HIGH, kind));
+
+      // second swap released, then what holds the slot
+      pulse_at(cycle + 4);
+      wait_cycles(44);
+      register_read(REG_ACTIVE, data);
+      landed = (immediate && !overtakes) ? profile : PROFILE_SHARP;
+      require(data === 32'(landed), $sformatf("ACTIVE %08x after the second pulse, expected %0d (%s)", data, landed, kind));
+      if (overtakes) begin
+        pulse_at(cycle + 4);
+        wait_cycles(44);
+        register_read(REG_ACTIVE, data);
+        landed = immediate ? profile : PROFILE_WIDE;
+        require(data === 32'(landed), $sformatf("ACTIVE %08x after the third pulse, expected %0d (%s)", data, landed, kind));
+      end
+      if (!immediate) begin
+        require_status_bits(32'h03, 32'h01, $sformatf("lacks the commit's swap waiting for its pulse (%s)", kind));
+        pulse_at(cycle + 4);
+        wait_swaps_idle();
+        register_read(REG_ACTIVE, data);
+        require(data === 32'(profile), $sformatf("ACTIVE %08x after the commit's pulse, expected %0d (%s)", data, profile, kind));
+      end
+      require_status_bits(32'h23, 32'h00, $sformatf("still busy after the commit's swap (%s)", kind));
+    end
+    register_write(REG_STATUS, 32'h100);
+    kernel_read(84);
+    kernel_read(86);
+  endtask
+
+  // A kernel write sent straight behind a load with commit. With the load's
+  // read held by the second swap's profile reads, the commit writes word 2p
+  // one cycle before the packet write executes, which is the closest the
+  // streams allow. The packet write lands last, so word 2p holds its data
+  // and the commit's swap takes it. Rounds alternate between word 2p and
+  // word 2p+1, and move the commit by a cycle against the pulse.
+  task automatic commit_store_write();
+    logic [31:0]  data;
+    logic [127:0] kernel;
+    int           taken;
+    int           pulse;
+    int           commit_id;
+    int           write_id;
+
+    for (int round = 0; round < 8; round++) begin
+      int    offset    = 9 + round / 2;
+      bit    immediate = offset % 2 == 1;
+      int    profile   = immediate ? 45 : 44;
+      int    word      = 2 * profile + round % 2;
+      string kind      = $sformatf("kernel write of word %0d behind a load with %s commit (offset %0d)", word,
+                                   immediate ? "immediate" : "deferred", offset);
+
+      wait_swaps_idle();
+      wait_trainer_idle();
+      kernel = random_kernel();
+      request_swap(PROFILE_HIGH, 1'b0, taken);
+      request_swap(PROFILE_SHARP, 1'b0, taken);
+      wait_cycles(4);
+      require_status_bits(32'h03, 32'h03, "lacks a swap in flight and one pending");
+
+      pulse = cycle + 4;
+      pulse_at(pulse);
+      wait_until(pulse + offset - 2);
+      commit_id = post_register_write(REG_TRAIN_CTRL, 32'h100 | (immediate ? 32'h600 : 32'h200) | 32'(profile));
+      write_id  = post_kernel_write(16'(word), (round % 2 == 0) ? kernel[63:0] : kernel[127:64]);
+      expect_status(commit_id, 4'h0, kind);
+      require(last_transfer[commit_id] == pulse + offset,
+              $sformatf("bench scenario: commit of the %s ended in cycle %0d, expected %0d", kind,
+                        last_transfer[commit_id], pulse + offset));
+      expect_status(write_id, 4'h0, kind);
+      require(first_transfer[write_id] == last_transfer[commit_id] + 4,
+              $sformatf("bench scenario: %s began in cycle %0d, expected %0d", kind, first_transfer[write_id],
+                        last_transfer[commit_id] + 4));
+      kernel_read(word);
+      wait_cycles(COMMIT_BOUND);
+      require_status_bits(32'h03, 32'h03, $sformatf("lacks the second swap in flight and the commit in the slot (%s)", kind));
+
+      // second swap released, the commit follows it with the written word
+      pulse_at(cycle + 4);
+      wait_cycles(44);
+      register_read(REG_ACTIVE, data);
+      if (!immediate) begin
+        require_status_bits(32'h03, 32'h01, $sformatf("lacks the commit's swap waiting for its pulse (%s)", kind));
+        pulse_at(cycle + 4);
+        wait_swaps_idle();
+        register_read(REG_ACTIVE, data);
+      end
+      require(data === 32'(profile), $sformatf("ACTIVE %08x after the commit's swap, expected %0d (%s)", data, profile, kind));
+      kernel_read(2 * profile);
+      if (round % 2 == 1) load_profile(profile, profile_kernel(profile));
+    end
+  endtask
+
   // Reset while a capture waits for its pulse, with an access from the
   // first cycle after reset
   task automatic reset_armed_capture();
@@ -2469,6 +2605,8 @@ module edc_tb;
     if (part == "all" || part == "slot") commit_behind_pulse();
     if (part == "all" || part == "overtake") commit_overtaken();
     if (part == "all" || part == "store") commit_store_wait();
+    if (part == "all" || part == "edge") slot_edge();
+    if (part == "all" || part == "store_write") commit_store_write();
     if (part == "all" || part == "reset_capture") reset_armed_capture();
     if (part == "all" || part == "reset_swap") reset_waiting_swap();
     wait_cycles(40);
