@@ -290,6 +290,35 @@ write to ``SWAP_CTRL`` while a request is already pending is dropped and sets
 waits until it is free. When a packet request and a trainer commit reach an
 empty slot in one cycle, the packet request takes it and the commit waits.
 
+A ``SWAP_CTRL`` write meets the pending slot in the cycle in which it is
+applied, w+2 for a write whose last word is transferred in cycle w (section
+9.3). The pending request leaves the slot in cycle E+6 of the swap in flight,
+when it is accepted, and a commit that waits for the slot reaches it in the
+same cycle. The outcome of a write near that cycle is given in the following
+table.
+
+.. list-table:: SWAP_CTRL write at the freed slot, commit waiting
+   :header-rows: 1
+
+   * - Last word
+     - Applied
+     - Slot in that cycle
+     - Outcome
+   * - E+3
+     - E+5
+     - Pending request
+     - Dropped, ``STATUS.swap_dropped`` set. The commit takes the slot in E+6
+   * - E+4
+     - E+6
+     - Empty
+     - The write takes the slot. The commit waits until it frees again
+   * - E+5
+     - E+7
+     - The commit
+     - Dropped, ``STATUS.swap_dropped`` set
+
+With no commit waiting, a write applied in E+6 or later finds the slot empty.
+
 A write to ``TRAIN_CTRL`` with ``commit`` set is refused when, in a cycle in
 which the packet unit executes it, the pending slot is full
 (``STATUS.swap_pending``) and the swap in flight is deferred and has not yet had
@@ -323,6 +352,16 @@ two packet writes (one a word) while a swap of it is accepted can be swapped in
 with one old and one new word. The host avoids this by waiting for the second
 write's acknowledge before requesting the swap. A read of a word returns the
 last value written to it before the read.
+
+When the store write of a ``TRAIN_CTRL`` commit and a packet kernel write
+request the store in one cycle, the packet write is made in that cycle and the
+commit's write in the next cycle that no swap read takes, so a word written by
+both holds the trainer's taps. This cannot be brought about from the ports.
+The commit's store write is made before any packet kernel write that executes
+after the ``TRAIN_CTRL`` write, even when a swap's profile reads hold the
+trainer. Such a kernel write therefore lands last. Written to word 2p of the
+committed profile, it replaces the trainer's taps, and the commit's swap reads
+the packet's word when it is accepted.
 
 6. Reset
 ========
