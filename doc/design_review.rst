@@ -63,7 +63,9 @@ findings are given in the following table.
        the offset copy is done, and a further request waits or is dropped as
        the Interface Specification, section 5.3, gives.
      - collisions, with back-to-back requests from packets and from a trainer
-       commit
+       commit, and refusals, part edge, with a ``SWAP_CTRL`` write ending in
+       E+3, E+4 and E+5 of the swap in flight while a commit waits for the
+       slot
    * - R4
      - A reset between the tap copy and the Volterra copy cleared the delayed
        strobe but left the active registers as they were. The lane then ran on
@@ -132,7 +134,9 @@ findings are given in the following table.
        load takes a fixed time, and the delay from pulse to strobe is longer
        than that time. A request accepted no later than the cycle after a
        pulse, with no other swap in flight, uses that pulse.
-     - contention
+     - contention, and refusals, parts store and store_write, with commit
+       writes held by a swap's profile reads and a kernel write sent
+       straight behind a commit
    * - S4
      - The load check counted only registers, clock gates and macro pins, so a
        coefficient bit that drives 30 multiplier gates would pass.
@@ -224,7 +228,8 @@ split was not reviewed again.
        full behind that swap waits for ever.
      - medium
      - Only that commit is refused, before word 2p is written, with status 3.
-     - ECO bench, run refusals, parts commit and accept
+     - ECO bench, run refusals, parts commit, accept, slot, overtake and
+       edge
    * - E3
      - The ECO's new status register would join the clock tree but not a scan
        chain, so the top would no longer be full scan and no check would say
