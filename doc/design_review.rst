@@ -228,8 +228,7 @@ split was not reviewed again.
        full behind that swap waits for ever.
      - medium
      - Only that commit is refused, before word 2p is written, with status 3.
-     - ECO bench, run refusals, parts commit, accept, slot, overtake and
-       edge
+     - bench, run refusals, parts commit, accept, slot, overtake and edge
    * - E3
      - The ECO's new status register would join the clock tree but not a scan
        chain, so the top would no longer be full scan and no check would say
@@ -238,8 +237,8 @@ split was not reviewed again.
      - Each added register is a scan flop, stitched into the nearest chain
        and clocked from the nearest leaf. The floorplan and scan check fails
        on any flop that is not a scan flop.
-     - ECO scan shift simulation and floorplan and scan check, in make
-       signoff
+     - the top's scan shift simulation and floorplan and scan check, in
+       make signoff
    * - E4
      - CI has no routed start database, so it cannot run the ECO's layout
        checks.
@@ -247,12 +246,12 @@ split was not reviewed again.
      - CI runs the ECO's bench, coverage and mutants and the early sign-off of
        the patched RTL's synthesized netlist. make signoff runs the layout
        checks.
-     - CI (make ci-eco), make signoff
+     - CI (make ci-function, make ci-early), make signoff
    * - E5
      - The reference model would stay at release 1.1.
      - low
      - The model is patched first, with one test for each rule.
-     - make eco.model
+     - the model's tests (make ci-model)
 
 2. Not Raised
 =============
