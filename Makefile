@@ -304,11 +304,18 @@ ci:
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did.
 .PHONY: signoff signoff.levels signoff.checks
+# The top's repair stage on extracted wires saves its database even when it
+# ends with a miss that it did not start with, so that sign-off and flat
+# timing measure it, and lists the misses in 8_eco.violations, which fails
+# this target.
 signoff:
 	$(MAKE) edc_tile.views vandalia_edc.views
 	status=0; \
 	$(MAKE) signoff.levels || status=1; \
 	$(MAKE) signoff.checks || status=1; \
+	if [ -e build/vandalia_edc/8_eco.violations ]; then \
+	    echo "new misses in the top's repair stage:"; cat build/vandalia_edc/8_eco.violations; status=1; \
+	fi; \
 	exit $$status
 
 # The sign-off runs stay out of any line that calls make, because make -n

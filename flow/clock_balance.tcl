@@ -318,3 +318,89 @@ proc balance_port_leaves {stage remeasure} {
     utl::info FLW 67 [format "%s: %d leaves with port registers outside their band tried on %d other nets, %d moved; %d port registers beyond 50 ps of the mean" \
         $stage $outside $tried $moved $beyond]
 }
+
+
+# ------------------------------------------------------------------------------
+# Hardened blocks' clock pins
+# ------------------------------------------------------------------------------
+
+proc block_clock_arrivals {masters} {
+    global macro_clock_pin
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        set iterm [$inst findITerm $macro_clock_pin]
+        lappend found [list $iterm [get_property [get_pins [$inst getName]/$macro_clock_pin] arrival_max_rise]]
+    }
+    return $found
+}
+
+proc report_block_clock_pins {stage masters} {
+    set arrivals [lmap entry [block_clock_arrivals $masters] {lindex $entry 1}]
+    utl::info FLW 124 [format "%s: %d block clock pins from %.1f to %.1f ps at SS" \
+        $stage [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Count clock buffers of MASTER between a block's clock pin and its net,
+# beside the pin
+proc extend_block_clock_chain {iterm master count} {
+    global block_trim_count
+    set block [ord::get_db_block]
+    lassign [beside_block_pin $iterm $master] x y
+    set previous [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set name clkbuf_trim_[incr block_trim_count]
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $output
+        set previous $output
+    }
+    $iterm connect $previous
+}
+
+# Every block clock pin more than TOLERANCE before the latest gets clock
+# buffers beside it, at most MAX_BUFFERS, in three passes: the first guesses
+# 10 ps a buffer, the others use what each pin's buffers gave.
+proc balance_block_clock_pins {stage masters master_name tolerance max_buffers remeasure} {
+    global block_trim_count
+    if {![info exists block_trim_count]} {
+        set block_trim_count 0
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set first [block_clock_arrivals $masters]
+    set target [tcl::mathfunc::max {*}[lmap entry $first {lindex $entry 1}]]
+    set added [dict create]
+    set start [dict create]
+    foreach entry $first {
+        lassign $entry iterm arrival
+        dict set start [$iterm getId] $arrival
+        dict set added [$iterm getId] 0
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set changed 0
+        foreach entry [block_clock_arrivals $masters] {
+            lassign $entry iterm arrival
+            set id [$iterm getId]
+            set short [expr {$target - $arrival}]
+            if {$short <= $tolerance} continue
+            set have [dict get $added $id]
+            set step 10.0
+            if {$have > 0} {
+                set step [expr {max(2.0, ($arrival - [dict get $start $id]) / $have)}]
+            }
+            set count [expr {min($max_buffers - $have, int(round($short / $step)))}]
+            if {$count < 1} continue
+            extend_block_clock_chain $iterm $master $count
+            dict set added $id [expr {$have + $count}]
+            incr changed $count
+        }
+        if {!$changed} break
+        uplevel #0 $remeasure
+        utl::info FLW 128 [format "%s: pass %d, %d clock buffers beside block clock pins, target %.1f ps" $stage $pass $changed $target]
+    }
+}

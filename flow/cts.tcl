@@ -411,6 +411,233 @@ if {[info exists block_balance_masters]} {
 }
 
 # ------------------------------------------------------------------------------
+# Tile column
+# ------------------------------------------------------------------------------
+
+# The tiles stand in one column with their clock pins on one vertical line,
+# each on its tile's north edge, so a binary tree of clock buffers in the
+# channels serves them. A pair of tiles is driven by one buffer beside the
+# southern pin, and each buffer above stands in the channel midway between
+# its two children, so that both of its wires have one length; only the
+# pair's own wires differ, by one tile pitch. The column's root is fed from
+# the clock port by a chain of buffers down the channels above it, whose
+# length brings the tiles' registers, through the insertion delay of the
+# tile's slow view, nearest the mean arrival of the top's registers. The
+# tree builder has already delayed the top's registers by that insertion
+# delay, since it balanced them against the tiles' pins.
+
+# The channel place nearest y above the tile column's pins, in DBU
+proc column_place {x y} {
+    global column_rows
+    set best {}
+    foreach row_y $column_rows {
+        if {![llength $best] || abs($row_y - $y) < abs($best - $y)} {
+            set best $row_y
+        }
+    }
+    return [list $x $best]
+}
+
+proc column_buffer {name x y} {
+    global block sram_buffer_master column_buffers
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation [expr {int($x - [$sram_buffer_master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $output
+    lappend column_buffers $buffer $output
+    return $buffer
+}
+
+# A subtree over PINS, a list of {iterm x y} from north to south; returns
+# its top buffer, the x of its centre and the y of its row
+proc column_subtree {pins level index} {
+    set name clkbuf_column_${level}_$index
+    if {[llength $pins] == 2} {
+        lassign [lindex $pins 1] iterm x y
+        lassign [beside_block_pin $iterm $::sram_buffer_master] place_x y
+        set buffer [column_buffer $name $x $y]
+        foreach pin $pins {
+            [lindex $pin 0] connect [[$buffer findITerm Y] getNet]
+        }
+        return [list $buffer $x $y]
+    }
+    set half [expr {[llength $pins] / 2}]
+    lassign [column_subtree [lrange $pins 0 [expr {$half - 1}]] [expr {$level + 1}] [expr {2 * $index}]] north north_x north_y
+    lassign [column_subtree [lrange $pins $half end] [expr {$level + 1}] [expr {2 * $index + 1}]] south south_x south_y
+    set x [expr {($north_x + $south_x) / 2}]
+    set y [expr {($north_y + $south_y) / 2}]
+    set buffer [column_buffer $name $x $y]
+    [$north findITerm A] connect [[$buffer findITerm Y] getNet]
+    [$south findITerm A] connect [[$buffer findITerm Y] getNet]
+    return [list $buffer $x $y]
+}
+
+# The feed: count buffers from the clock port to the root, the first beside
+# the port, so that the port's own net takes no more wire, and the others
+# evenly in y along the column's line, each in the channel nearest its share
+proc column_feed {source root count} {
+    global block column_feed_buffers column_port_place
+    set column_feed_buffers {}
+    set net [$block findNet $source]
+    lassign [[$root findITerm A] getAvgXY] found root_x root_y
+    lassign $column_port_place port_x port_y
+    set previous $net
+    for {set index 1} {$index <= $count} {incr index} {
+        if {$index == 1} {
+            set x $port_x
+            set y $port_y
+        } else {
+            set y [expr {$port_y + ($root_y - $port_y) * ($index - 1) / double($count)}]
+            lassign [column_place $root_x $y] x y
+        }
+        set buffer [column_buffer clkbuf_column_feed_$index $x $y]
+        [$buffer findITerm A] connect $previous
+        lappend column_feed_buffers $buffer
+        set previous [[$buffer findITerm Y] getNet]
+    }
+    [$root findITerm A] connect $previous
+}
+
+proc column_unfeed {root} {
+    global column_feed_buffers
+    [$root findITerm A] disconnect
+    foreach buffer $column_feed_buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    set column_feed_buffers {}
+}
+
+proc column_arrivals {} {
+    global column_pins
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach iterm $column_pins {
+        lappend arrivals [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The tree builder balances the top's registers against the tiles' pins and
+# the insertion delay of their views; the tiles' pins then leave the tree,
+# whose branches that served only them go, and join the column.
+proc remove_empty_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            $output disconnect
+            [$inst findITerm A] disconnect
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+set column_pins {}
+if {[info exists block_column_masters]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $block_column_masters} continue
+        set iterm [$inst findITerm $macro_clock_pin]
+        set column_source [tree_source [$iterm getNet]]
+        lappend column_pins $iterm
+        $iterm disconnect
+    }
+    if {![llength $column_pins]} {
+        utl::error FLW 120 "cts: no instance of $block_column_masters"
+    }
+    utl::info FLW 137 "cts: [remove_empty_clock_buffers] tree buffers without sinks removed with the tiles' pins"
+}
+
+if {[llength $column_pins]} {
+    set column_buffers {}
+    set pins {}
+    foreach iterm $column_pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $iterm $x $y]
+    }
+    set pins [lsort -integer -decreasing -index 2 $pins]
+    set count [llength $pins]
+    if {$count < 2 || ($count & ($count - 1))} {
+        utl::error FLW 121 "cts: $count tile clock pins, a power of two is needed"
+    }
+
+    # The channel places above the pins: each pin's row, and the north band
+    set column_rows {}
+    foreach pin $pins {
+        lassign [beside_block_pin [lindex $pin 0] $sram_buffer_master] x y
+        lappend column_rows $y
+    }
+    lappend column_rows [expr {[[$block getDieArea] yMax] - int($north_band / 2.0 * $micron)}]
+
+    # The clock port, on the north edge, and the first row below it
+    set port [$block findBTerm $column_source]
+    if {$port eq "NULL"} {
+        utl::error FLW 135 "cts: the tiles' clock net $column_source has no port"
+    }
+    lassign [$port getFirstPinLocation] found port_x port_y
+    set top_row 0
+    foreach row [$block getRows] {
+        set top_row [expr {max($top_row, [[$row getBBox] yMin])}]
+    }
+    set column_port_place [list $port_x [expr {min($port_y, $top_row)}]]
+
+    lassign [column_subtree $pins 0 0] column_root root_x root_y
+
+    set top_arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in [concat $register_tree_macros $block_column_masters]} continue
+        lappend top_arrivals [clock_arrival $pin]
+    }
+    set top_mean  [mean $top_arrivals]
+    set insertion [view_insertion_ps [dict get $macros [lindex $block_column_masters 0] liberty SS]]
+    set target    [expr {$top_mean - $insertion}]
+
+    # Every feed length is measured, since a short feed drives long wires
+    # and can come later than a longer one; the nearest to the target wins
+    set best {}
+    for {set feed 1} {$feed <= $column_feed_max} {incr feed} {
+        column_feed $column_source $column_root $feed
+        set measured [mean [column_arrivals]]
+        column_unfeed $column_root
+        utl::info FLW 136 [format "cts: column feed of %d buffers, tile clock pins at %.1f ps on average" $feed $measured]
+        if {![llength $best] || abs($measured - $target) < abs([lindex $best 1] - $target) - 1.0} {
+            set best [list $feed $measured]
+        }
+    }
+    lassign $best feed measured
+    column_feed $column_source $column_root $feed
+    set arrivals [column_arrivals]
+    utl::info FLW 122 [format "cts: tile column of %d pins, %d tree buffers and %d feed buffers; top registers' mean %.1f ps, view insertion %.1f ps, target %.1f ps; pins from %.1f to %.1f ps at SS (mean %.1f)" \
+        $count [expr {$count - 1}] $feed $top_mean $insertion $target \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    foreach iterm $column_pins arrival $arrivals {
+        utl::info FLW 123 [format "cts: %s/%s %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival]
+    }
+    global_connect
+}
+
+# ------------------------------------------------------------------------------
 # Port registers near the mean arrival
 # ------------------------------------------------------------------------------
 
@@ -459,12 +686,17 @@ repair_timing -setup -setup_margin $tree_margin_ps -repair_tns 100
 if {[info exists hold_cells]} {
     unset_dont_use $hold_cells
 }
+# A level that repairs hold on the global routes (global_route.tcl) leaves
+# it alone here.
+set tree_hold [expr {![info exists route_hold_repair] || !$route_hold_repair}]
 set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+if {$tree_hold} {
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+}
 # A delay cell moved beside a block's pin drives a short wire and delays
 # less than where repair put it, so hold is repaired once more after the
 # move, and the cells that this adds move too.
-if {[info exists hold_block_masters]} {
+if {$tree_hold && [info exists hold_block_masters]} {
     foreach round {1 2} {
         lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
         utl::info FLW 100 "cts: round $round, $moved hold cells on $chains nets into block pins moved beside the pins"

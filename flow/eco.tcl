@@ -7,6 +7,7 @@ source flow/clock_balance.tcl
 if {[file exists flow/$level.eco.tcl]} {
     source flow/$level.eco.tcl
 }
+file delete -force $build_dir/8_eco.violations
 load_stage 8_route.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -37,6 +38,16 @@ write_report eco.before.rpt {
     report_tns -min
     report_check_types -max_slew -max_capacitance -max_fanout
 }
+
+# Setup at SS, hold at FF, and the slew and capacitance misses
+proc timing_figures {} {
+    return [list \
+        [sta::worst_slack_cmd max] \
+        [sta::worst_slack_cmd min] \
+        [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+set before_figures [timing_figures]
 
 # ------------------------------------------------------------------------------
 # Netlist snapshot
@@ -517,6 +528,153 @@ utl::info FLW 80 "eco: $changed nets changed by repair, every net routed again, 
 global_route -end_incremental -congestion_report_file [report_file eco.congestion.rpt]
 
 # ------------------------------------------------------------------------------
+# Guides of the changed nets
+# ------------------------------------------------------------------------------
+
+# The incremental route gives a changed net new guides around those that
+# the other nets keep. In the release run release_1_2 a delay cell's net on
+# the kernel bus went from 154.7 um to 645 um that way, and nothing timed
+# it before the database was saved (1.86 ns of slew, -307 ps of setup). A
+# changed net whose guides run more than eco_detour_ratio times its pins'
+# half perimeter and eco_detour_um in all is routed once more on its own;
+# then the changed nets are timed on their guides, the others on their
+# extracted wires, and slew, capacitance and setup are repaired on them
+# before detailed routing, in at most eco_guide_rounds rounds.
+proc guide_length_um {net} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+    }
+    return [expr {$length / double($micron)}]
+}
+
+proc pin_span_um {net} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+}
+
+proc detoured_nets {names} {
+    global eco_detour_ratio eco_detour_um
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set length [guide_length_um $net]
+        set span   [pin_span_um $net]
+        if {$length > $eco_detour_um && $length > $eco_detour_ratio * $span} {
+            lappend found [list $name $length $span]
+        }
+    }
+    return $found
+}
+
+# The changed nets since the snapshot, by name
+proc eco_changed_names {} {
+    global snapshot
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_snapshot $net]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# A net is routed again by the incremental router once one of its pins
+# has been taken off and put back.
+proc reroute_nets {names} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        set iterm [lindex [$net getITerms] end]
+        if {$iterm eq "" || [$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental -congestion_report_file [report_file eco.detour.rpt]
+}
+
+# Changed nets on their guides, the others on their extracted wires
+proc eco_guide_parasitics {names} {
+    global build_dir
+    spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $names
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/8_route.eco.spef
+    }
+}
+
+if {[info exists eco_detour_ratio]} {
+    set detours [detoured_nets [eco_changed_names]]
+    utl::info FLW 130 "eco: [llength $detours] changed nets detour on their guides"
+    if {[llength $detours]} {
+        reroute_nets [lmap entry $detours {lindex $entry 0}]
+        set still [detoured_nets [lmap entry $detours {lindex $entry 0}]]
+        set file [open [report_file eco.detours.rpt] w]
+        puts $file [format "%-48s %10s %10s %10s" net guides_um pins_um rerouted_um]
+        foreach entry $detours {
+            lassign $entry name length span
+            puts $file [format "%-48s %10.1f %10.1f %10.1f" $name $length $span [guide_length_um [$block findNet $name]]]
+        }
+        close $file
+        utl::info FLW 131 "eco: [llength $still] changed nets still detour after a second route"
+    }
+    for {set round 1} {$round <= $eco_guide_rounds} {incr round} {
+        set names [eco_changed_names]
+        eco_guide_parasitics $names
+        set cells [instance_names]
+        global_route -start_incremental
+        repair_design -slew_margin $slew_margin_pct {*}$wire_options
+        repair_timing -setup -setup_margin $route_margin_ps -repair_tns 100 -skip_buffer_removal
+        set added 0
+        foreach inst [$block getInsts] {
+            if {![dict exists $cells [$inst getName]]} {
+                incr added
+            }
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells [$inst getName]]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        global_route -end_incremental -congestion_report_file [report_file eco.guides_$round.rpt]
+        utl::info FLW 132 "eco: guide round $round, [llength $names] changed nets timed on their guides, $added cells added"
+        if {!$added} break
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
 
@@ -531,6 +689,51 @@ if {![design_is_routed]} {
 }
 global_connect
 check_supplies eco
+
+# ------------------------------------------------------------------------------
+# Timing on the new wires
+# ------------------------------------------------------------------------------
+
+# The routed database is extracted and timed again. A stage that ends with
+# a miss it did not start with still saves its database, for sign-off and
+# flat timing to measure, and lists the misses in 8_eco.violations, which
+# fails the sign-off target.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/8_eco.spef
+}
+set after_figures [timing_figures]
+write_report eco.after.rpt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+    report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1
+}
+set misses {}
+foreach name {setup hold slew capacitance} before $before_figures after $after_figures {
+    if {$name in {setup hold}} {
+        if {$after < 0 && $after < min($before, 0)} {
+            lappend misses [format "%s %.1f ps (%.1f ps before the stage)" $name [expr {$after * 1e12}] [expr {$before * 1e12}]]
+        }
+    } elseif {$after > $before} {
+        lappend misses "$name $after misses ($before before the stage)"
+    }
+}
+file delete -force $build_dir/8_eco.violations
+if {[llength $misses]} {
+    set file [open $build_dir/8_eco.violations w]
+    puts $file [join $misses "\n"]
+    close $file
+    utl::warn FLW 133 "eco: new misses on the extracted wires: [join $misses {, }]"
+} else {
+    utl::info FLW 134 [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses on the extracted wires" \
+        [expr {[lindex $after_figures 0] * 1e12}] [expr {[lindex $after_figures 1] * 1e12}] \
+        [lindex $after_figures 2] [lindex $after_figures 3]]
+}
 
 write_report eco.area.rpt {
     report_design_area

@@ -9,6 +9,32 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_max_fanout $max_fanout [current_design]
 
+# Parasitics from the global routes. After cells or pins have moved inside
+# an incremental route, the estimate from the routes alone leaves the moved
+# nets marked invalid, and repair then stops (EST-0104): an estimate from
+# placement first clears them.
+proc route_parasitics {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+
+# Cells new since BEFORE are legalized around the others, which stay where
+# they are, so that the incremental route takes up only the new cells' nets.
+# Legalized all together inside an incremental route, the stage's route had
+# not ended after 25 minutes (trial top_route_9e).
+proc place_new_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
@@ -46,10 +72,10 @@ global_route \
 # more on the global routes, first whole leaves and then single registers.
 # Each remeasure routes the changed clock nets again (about 5 s a time).
 if {[info exists port_register_window_ps] && [info exists route_balance_ports] && $route_balance_ports} {
-    estimate_parasitics -global_routing
+    route_parasitics
     set remeasure {
         global_route -end_incremental -congestion_report_file [report_file global_route.balance.rpt]
-        estimate_parasitics -global_routing
+        route_parasitics
         global_route -start_incremental
     }
     global_route -start_incremental
@@ -58,7 +84,120 @@ if {[info exists port_register_window_ps] && [info exists route_balance_ports] &
     }
     balance_port_registers "global route" $remeasure
     global_route -end_incremental -congestion_report_file [report_file global_route.balance.rpt]
-    estimate_parasitics -global_routing
+    route_parasitics
+}
+
+# ------------------------------------------------------------------------------
+# Tile clock pins on the global routes
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the tiles' clock pins on placement estimates,
+# which the global routes do not keep: the release run's routed pins came
+# 48.1 ps apart, and a column tree of the tiles' own that was within 8.3 ps
+# on placement read 386.6 to 433.4 ps here (trial top_cts_9c). A level that
+# names route_block_tolerance_ps brings every pin within that of the latest
+# on these parasitics, by clock buffers beside the pin.
+if {[info exists route_block_masters] && [info exists route_block_tolerance_ps]} {
+    route_parasitics
+    set remeasure {
+        global_route -end_incremental -congestion_report_file [report_file global_route.balance.rpt]
+        route_parasitics
+        global_route -start_incremental
+    }
+    global_route -start_incremental
+    set before_trim [instance_names]
+    balance_block_clock_pins "global route" $route_block_masters $clock_root_buffer \
+        $route_block_tolerance_ps $route_block_max $remeasure
+    place_new_cells $before_trim
+    global_route -end_incremental -congestion_report_file [report_file global_route.balance.rpt]
+    route_parasitics
+    report_block_clock_pins "global route" $route_block_masters
+}
+
+# ------------------------------------------------------------------------------
+# Hold on the global routes
+# ------------------------------------------------------------------------------
+
+# Hold is repaired here, where the port registers and the tiles' clock pins
+# have their last places and the clock nets their routes: after the tree's
+# hold repair on placement estimates, global route and the stage on
+# extracted wires moved 189 and 137 port registers, and the tree's 2,495
+# delay cells were sized for arrivals that no longer held (release run
+# release_1_1). Paths into a tile are repaired with route_block_hold_ps more
+# uncertainty at its clock pin, for the difference between these
+# parasitics and the extracted wires (run top_route_7b: +26 ps repaired on
+# estimates, +10.8 ps at sign-off into tile 1), not for the tile's views,
+# whose boundary tables carry their own hold.
+if {[info exists route_hold_repair] && $route_hold_repair} {
+    route_parasitics
+    if {[info exists hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    set block_clock_pins {}
+    if {[info exists route_block_hold_ps]} {
+        set sdc_file [open $func_sdc]
+        set sdc_text [read $sdc_file]
+        close $sdc_file
+        if {![regexp -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
+            utl::error FLW 125 "global route: no hold uncertainty in $func_sdc"
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] in $route_block_masters} {
+                lappend block_clock_pins [get_pins [$inst getName]/$macro_clock_pin]
+            }
+        }
+        set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $route_block_hold_ps}] $block_clock_pins
+    }
+    set before_hold [instance_names]
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
+    # Delay cells on a net into a tile's pin go beside the pin, so that the
+    # net's own driver drives the long link. Beside the pin a delay cell
+    # drives a short wire and delays less, so hold is repaired once more
+    # after the move, and those cells move too.
+    set moved 0
+    if {[info exists hold_block_masters]} {
+        lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
+        utl::info FLW 126 "global route: $moved hold cells on $chains nets into block pins moved beside the pins"
+    }
+    global_route -start_incremental
+    place_new_cells $before_hold
+    global_route -end_incremental -congestion_report_file [report_file global_route.hold.rpt]
+    route_parasitics
+    if {$moved} {
+        set before_round [instance_names]
+        repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+        lassign [hold_cells_to_block_pins $before_round $hold_block_masters $hold_block_reach_um] chains moved
+        utl::info FLW 126 "global route: $moved more hold cells on $chains nets into block pins moved beside the pins"
+        global_route -start_incremental
+        place_new_cells $before_round
+        global_route -end_incremental -congestion_report_file [report_file global_route.hold_round.rpt]
+        route_parasitics
+    }
+
+    # Slew and capacitance once more, for the nets that the delay cells
+    # changed: a link whose delay cells moved to its far end gets its
+    # repeaters at the driver.
+    set wire_options {}
+    if {[info exists max_wire_um]} {
+        set wire_options [list -max_wire_length $max_wire_um]
+    }
+    set before_round [instance_names]
+    repair_design -slew_margin $slew_margin_pct {*}$wire_options
+    global_route -start_incremental
+    place_new_cells $before_round
+    global_route -end_incremental -congestion_report_file [report_file global_route.hold_slew.rpt]
+    route_parasitics
+    if {[llength $block_clock_pins]} {
+        unset_clock_uncertainty -hold $block_clock_pins
+    }
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before_hold [$inst getName]]} {
+            incr added
+        }
+    }
+    utl::info FLW 127 "global route: $added cells added by hold repair"
 }
 
 # ------------------------------------------------------------------------------
@@ -72,13 +211,13 @@ if {![info exists route_repair] || $route_repair} {
     if {[info exists max_wire_um]} {
         set wire_options [list -max_wire_length $max_wire_um]
     }
-    estimate_parasitics -global_routing
+    route_parasitics
     repair_design -slew_margin $slew_margin_pct {*}$wire_options
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file [report_file global_route.repair_design.rpt]
 
-    estimate_parasitics -global_routing
+    route_parasitics
     repair_timing -setup -setup_margin $route_margin_ps -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
@@ -98,7 +237,7 @@ global_connect
 check_placement -verbose
 check_supplies global_route
 check_constraints global_route
-estimate_parasitics -global_routing
+route_parasitics
 
 write_report global_route.timing.rpt {
     report_worst_slack -max

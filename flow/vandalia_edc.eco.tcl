@@ -62,3 +62,12 @@ set clock_slew_relay_ps 55
 # model_compare.py), which judges whether this margin may come down.
 set block_hold_masters   {edc_tile}
 set block_hold_margin_ps 16
+
+# A changed net whose guides run over 2.5 times its pins' half perimeter and
+# over 100 um is routed once more, and the changed nets are repaired on
+# their guides in up to three rounds before detailed routing (eco.tcl). In
+# the release run release_1_2, 61 nets were longer than 100 um and 2.5
+# times their pin box after the stage, against 3 before it.
+set eco_detour_ratio        2.5
+set eco_detour_um           100
+set eco_guide_rounds        3

@@ -153,7 +153,12 @@ set max_routing_layer    M7
 # ------------------------------------------------------------------------------
 
 # The tiles stay on the macro tree, which is balanced against the insertion
-# delay that their timing views carry. The SRAMs join the register tree.
+# delay that their timing views carry. The SRAMs join the register tree. A
+# binary tree of the tiles' own down the column (cts.tcl, block_column_masters
+# with column_feed_max) is off: in trial top_cts_9c it brought the pins
+# within 8.3 ps on placement estimates, but the global routes took them
+# 386.6 to 433.4 ps apart, the wires over the tiles having M7 only, and the
+# column shared no clock path with the top's registers but the port.
 set clock_root_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers        {BUFx12f_ASAP7_75t_L}
 set clock_bottom_layer   M4
@@ -226,18 +231,15 @@ set tree_margin_ps       20
 set route_margin_ps      10
 set hold_margin_ps       10
 
-# Two steps stay off: the tiles' clock pins brought to one arrival at SS
-# after the tree (cts.tcl, block_balance_masters, block_balance_tolerance_ps,
-# block_balance_max, block_balance_passes; 4, 8 and 3 were tried), and the
-# delay cells that hold repair puts on a net into a tile's pin moved beside
-# the pin with hold repaired again (common.tcl, hold_block_masters,
-# hold_block_reach_um; 20 um was tried). Trials top_cts_8 to 8d brought the
-# pins from 296.7-344.0 ps to 341.5-356.5 ps at SS on placement; but the
-# candidate run top_route_8b, with both and the boundary tables of the
-# tile's views, failed the top's sign-off after its ECO put 1,218 delay
-# cells: slew at 192 pins (2.385 ns on the kernel bus), delay cells driving
-# up to 86.8 fF, setup -1.14 ns on the reset into tile 3, port skew, IR
-# drop and one short (runs/release_1_1.rst; causes not yet traced).
+# Delay cells that hold repair puts on a net into a tile's pin move beside
+# the pin when the first of them lies more than 20 um from it, and hold is
+# repaired again there (common.tcl, global_route.tcl): delay cells placed at
+# the driver drove the kernel bus, and the routed top of run top_route_9a
+# read 2.34 ns of slew at one of them. The tiles' clock pins are no longer
+# brought to one arrival after the tree (cts.tcl, block_balance_masters),
+# but on the global routes.
+set hold_block_masters   {edc_tile}
+set hold_block_reach_um  20
 
 # Hold repair may add buffers for up to 35% of the cells, about 4,500.
 # Before repair the tree leaves 1,256 hold endpoints at FF: 482 input
@@ -246,6 +248,18 @@ set hold_margin_ps       10
 # packet unit. A bound of 15% stopped repair at 3,313 buffers with 85 ps
 # still missing (run top_route_3). The late leaves are the open fault.
 set hold_buffer_percent  35
+
+# Hold is repaired on the global routes (global_route.tcl), not after the
+# tree, with 16 ps more into the tiles' pins for the estimate's error
+# against the extracted wires.
+set route_hold_repair    1
+set route_block_hold_ps  16
+
+# The tiles' clock pins are brought within 4 ps of the latest on the global
+# routes, by at most 8 buffers each (global_route.tcl).
+set route_block_masters      {edc_tile}
+set route_block_tolerance_ps 4
+set route_block_max          8
 
 # Hold repair takes the kit's delay cells. With buffers alone it put 6,645
 # on 1,234 endpoints, more than five each (run top_route_3).
