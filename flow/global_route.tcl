@@ -18,6 +18,24 @@ proc route_parasitics {} {
     estimate_parasitics -global_routing
 }
 
+# Parasitics for repair, inside an incremental route: the global routes'
+# estimate of every net, read back as a parasitics file over an estimate
+# from placement, which repair then uses for the nets that it changes. The
+# incremental route starts ahead of repair, as in the stage on extracted
+# wires: started after it, legalization stopped the router on a net that it
+# did not know (a crash, trial top_route_9g). Repair on the routes' own estimate
+# routes the changed nets again at every move: hold repair had placed a few
+# hundred delay cells after 20 minutes (trial top_route_9f).
+proc repair_parasitics {} {
+    global build_dir
+    route_parasitics
+    estimate_parasitics -global_routing -spef_file $build_dir/7_global_route.estimate.spef
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/7_global_route.estimate_$corner.spef
+    }
+}
+
 # Cells new since BEFORE are legalized around the others, which stay where
 # they are, so that the incremental route takes up only the new cells' nets.
 # Legalized all together inside an incremental route, the stage's route had
@@ -129,7 +147,8 @@ if {[info exists route_block_masters] && [info exists route_block_tolerance_ps]}
 # estimates, +10.8 ps at sign-off into tile 1), not for the tile's views,
 # whose boundary tables carry their own hold.
 if {[info exists route_hold_repair] && $route_hold_repair} {
-    route_parasitics
+    global_route -start_incremental
+    repair_parasitics
     if {[info exists hold_cells]} {
         unset_dont_use $hold_cells
     }
@@ -160,16 +179,16 @@ if {[info exists route_hold_repair] && $route_hold_repair} {
         lassign [hold_cells_to_block_pins $before_hold $hold_block_masters $hold_block_reach_um] chains moved
         utl::info FLW 126 "global route: $moved hold cells on $chains nets into block pins moved beside the pins"
     }
-    global_route -start_incremental
     place_new_cells $before_hold
     global_route -end_incremental -congestion_report_file [report_file global_route.hold.rpt]
     route_parasitics
     if {$moved} {
+        global_route -start_incremental
+        repair_parasitics
         set before_round [instance_names]
         repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
         lassign [hold_cells_to_block_pins $before_round $hold_block_masters $hold_block_reach_um] chains moved
         utl::info FLW 126 "global route: $moved more hold cells on $chains nets into block pins moved beside the pins"
-        global_route -start_incremental
         place_new_cells $before_round
         global_route -end_incremental -congestion_report_file [report_file global_route.hold_round.rpt]
         route_parasitics
@@ -182,9 +201,10 @@ if {[info exists route_hold_repair] && $route_hold_repair} {
     if {[info exists max_wire_um]} {
         set wire_options [list -max_wire_length $max_wire_um]
     }
+    global_route -start_incremental
+    repair_parasitics
     set before_round [instance_names]
     repair_design -slew_margin $slew_margin_pct {*}$wire_options
-    global_route -start_incremental
     place_new_cells $before_round
     global_route -end_incremental -congestion_report_file [report_file global_route.hold_slew.rpt]
     route_parasitics
