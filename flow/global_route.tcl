@@ -36,14 +36,27 @@ proc repair_parasitics {} {
     }
 }
 
-# Cells new since BEFORE are legalized around the others, which stay where
-# they are, so that the incremental route takes up only the new cells' nets.
-# Legalized all together inside an incremental route, the stage's route had
-# not ended after 25 minutes (trial top_route_9e).
+# Each cell's master, by name
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Cells new or resized since BEFORE (from cell_masters) are legalized
+# around the others, which stay where they are, so that the incremental
+# route takes up only their nets. Legalized all together inside an
+# incremental route, the stage's route had not ended after 25 minutes
+# (trial top_route_9e); with resized cells held too, two of them were left
+# overlapping their neighbours (trial top_route_9h).
 proc place_new_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[dict get $before $name] ne [[$inst getMaster] getName]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -123,7 +136,7 @@ if {[info exists route_block_masters] && [info exists route_block_tolerance_ps]}
         global_route -start_incremental
     }
     global_route -start_incremental
-    set before_trim [instance_names]
+    set before_trim [cell_masters]
     balance_block_clock_pins "global route" $route_block_masters $clock_root_buffer \
         $route_block_tolerance_ps $route_block_max $remeasure
     place_new_cells $before_trim
@@ -167,7 +180,7 @@ if {[info exists route_hold_repair] && $route_hold_repair} {
         }
         set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $route_block_hold_ps}] $block_clock_pins
     }
-    set before_hold [instance_names]
+    set before_hold [cell_masters]
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
     # Delay cells on a net into a tile's pin go beside the pin, so that the
@@ -185,7 +198,7 @@ if {[info exists route_hold_repair] && $route_hold_repair} {
     if {$moved} {
         global_route -start_incremental
         repair_parasitics
-        set before_round [instance_names]
+        set before_round [cell_masters]
         repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
         lassign [hold_cells_to_block_pins $before_round $hold_block_masters $hold_block_reach_um] chains moved
         utl::info FLW 126 "global route: $moved more hold cells on $chains nets into block pins moved beside the pins"
@@ -203,7 +216,7 @@ if {[info exists route_hold_repair] && $route_hold_repair} {
     }
     global_route -start_incremental
     repair_parasitics
-    set before_round [instance_names]
+    set before_round [cell_masters]
     repair_design -slew_margin $slew_margin_pct {*}$wire_options
     place_new_cells $before_round
     global_route -end_incremental -congestion_report_file [report_file global_route.hold_slew.rpt]
