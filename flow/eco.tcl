@@ -648,7 +648,10 @@ if {[info exists eco_detour_ratio]} {
     for {set round 1} {$round <= $eco_guide_rounds} {incr round} {
         set names [eco_changed_names]
         eco_guide_parasitics $names
-        set cells [instance_names]
+        set cells [dict create]
+        foreach inst [$block getInsts] {
+            dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
         global_route -start_incremental
         repair_design -slew_margin $slew_margin_pct {*}$wire_options
         repair_timing -setup -setup_margin $route_margin_ps -repair_tns 100 -skip_buffer_removal
@@ -660,7 +663,9 @@ if {[info exists eco_detour_ratio]} {
         }
         set locked {}
         foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells [$inst getName]]} continue
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+            if {[dict get $cells $name] ne [[$inst getMaster] getName]} continue
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
