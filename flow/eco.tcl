@@ -537,9 +537,8 @@ global_route -end_incremental -congestion_report_file [report_file eco.congestio
 # it before the database was saved (1.86 ns of slew, -307 ps of setup). A
 # changed net whose guides run more than eco_detour_ratio times its pins'
 # half perimeter and eco_detour_um in all is routed once more on its own;
-# then the changed nets are timed on their guides, the others on their
-# extracted wires, and slew, capacitance and setup are repaired on them
-# before detailed routing, in at most eco_guide_rounds rounds.
+# then slew, capacitance and setup are repaired once more before detailed
+# routing, in at most eco_guide_rounds rounds.
 proc guide_length_um {net} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set length 0
@@ -619,12 +618,15 @@ proc reroute_nets {names} {
     global_route -end_incremental -congestion_report_file [report_file eco.detour.rpt]
 }
 
-# Changed nets on their guides, the others on their extracted wires
+# Changed nets on their placement estimates, the others on their extracted
+# wires. On the global routes' estimate, repair stopped on a net whose route
+# reached one of its two pins once the wires had been removed (RSZ-0074, run
+# top_route_9j), so a detour is caught by its guides' length above and by
+# the timing of the routed result below.
 proc eco_guide_parasitics {names} {
     global build_dir
     spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $names
     estimate_parasitics -placement
-    estimate_parasitics -global_routing
     foreach corner {ss ff} {
         read_spef -corner $corner $build_dir/8_route.eco.spef
     }
@@ -674,7 +676,7 @@ if {[info exists eco_detour_ratio]} {
             $inst setPlacementStatus PLACED
         }
         global_route -end_incremental -congestion_report_file [report_file eco.guides_$round.rpt]
-        utl::info FLW 132 "eco: guide round $round, [llength $names] changed nets timed on their guides, $added cells added"
+        utl::info FLW 132 "eco: guide round $round, [llength $names] changed nets, $added cells added"
         if {!$added} break
     }
 }
