@@ -17,7 +17,9 @@ from the first review, and S1 to S4 from a second reading of the corrected
 plan. A later change to the architecture is reviewed in the same way, and its
 findings are added to this table. Findings E1 to E5 come from the review of
 functional ECO 1, which removes the host's duty to avoid requests that wait on
-a capture or swap that has not started (release 1.2).
+a capture or swap that has not started (release 1.2). Findings F1 to F5
+come from the review of the plan for release 2.0, which builds the top again
+from the RTL with functional ECO 1 in it.
 
 The last column names the testbench run or sign-off run that is meant to cover
 each case. The status of each run is kept in the README's results table. The
@@ -252,6 +254,57 @@ split was not reviewed again.
      - low
      - The model is patched first, with one test for each rule.
      - the model's tests (make ci-model)
+   * - F1
+     - The top's repair stage on extracted wires routes the nets that it
+       changed on new guides around the others'. A delay cell on the kernel
+       bus sent one net on a 645 um detour, and the stage saved the database
+       without timing it (release run release_1_2), so sign-off then had
+       nothing better to measure.
+     - high
+     - The stage reroutes each changed net whose guides run over 2.5 times
+       its pins' half perimeter and 100 um, repairs slew, capacitance and
+       setup once more before detailed routing in up to three rounds, and
+       extracts and times the routed result. A miss that it did not start
+       with is listed in 8_eco.violations, the database is saved for
+       sign-off and flat timing, and make signoff fails.
+     - run top_route_9j (3 detours found, still detoured after the second
+       route). Run release_1_2's own case was not replayed.
+   * - F2
+     - Hold repaired after the tree had no final skew to repair against:
+       the global route and the repair stage then moved 189 and 137 port
+       registers and the tiles' clock pins moved with the routes.
+     - high
+     - Hold is repaired once on the global routes, after the port
+       registers and the tiles' clock pins are balanced there, and the
+       stage on extracted wires repairs what is left.
+     - run top_route_9j, delay cells at the global route and in the
+       repair stage (runs/top_route_9.rst)
+   * - F3
+     - Taking the views' hold margin back to the comparison's figure would
+       also remove the margin that covers the repair's estimates (15.2 ps
+       lost between estimate and sign-off in run top_route_7b).
+     - medium
+     - Two settings with two reasons: route_block_hold_ps for the global
+       routes' estimate against extracted wires, and the repair stage's
+       block_hold_margin_ps for the reroute that follows its repair. The
+       views' own error is judged by the flat check's comparison.
+     - flat timing's comparison by boundary class on the candidate's
+       netlists; estimate against extracted by class not yet measured
+   * - F4
+     - Static IR drop at the top had 0.07% of margin (1.93% against 2.0%)
+       and read 2.25% on a rebuilt top whose only difference was its
+       placement.
+     - medium
+     - Grid margin before the release run, read at the global route.
+     - not done: the grid is release 1.1's (runs/top_route_9.rst)
+   * - F5
+     - signoff run --record in the release run rewrites runs/signoff.csv
+       inside the clone, so the hand-off manifests read "working tree
+       dirty".
+     - low
+     - The release commit carries runs/signoff.csv from a candidate build
+       of the same flow inputs.
+     - not done: no release 2.0 run yet
 
 2. Not Raised
 =============

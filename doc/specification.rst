@@ -697,6 +697,29 @@ counting the tile's internal insertion delay, and places the port registers at
 the mean clock arrival. The project's flat timing checks the result at SS and
 FF.
 
+The tiles' clock pins are sinks of the tree builder's macro tree, balanced
+against the top's registers through the insertion delay of the tile's slow
+view (196.2 ps). That costs the top's registers about 100 ps of latency at
+SS: their mean arrival on placement estimates was 555.5 ps with the tiles on
+the tree and 454.2 ps without them (trials top_cts_9d and 9c). After global
+routing, every tile pin that arrives more than 4 ps before the latest on
+the global routes' parasitics gets up to eight clock buffers beside it. In
+run top_route_9j the balance read every pin within 4 ps of 437.6 ps after 48
+buffers, but the estimate of the saved stage put the pins from 434.9 to
+481.2 ps, and the aim of 10 ps at SS is not met.
+
+A binary tree of the tiles' own was also built (``block_column_masters``,
+off). A pair of tiles is driven by one buffer beside the southern pin, each
+buffer above stands in the channel midway between its two children, and a
+feed of buffers from the port down the channels brings the tiles' registers
+to the top registers' mean arrival. On placement estimates it put the pins
+within 8.3 ps at 363.7 ps (trial top_cts_9d). On the global routes they
+spread from 386.6 to 433.4 ps, because the wires over the tiles can use M7
+only and went round its busy tracks (the root's 231.6 um wire took
+368.8 um of guides), and the column shares no clock path with the top's
+registers but the port, so the boundary paths lose their common-path
+credit.
+
 Port registers are kept within 50 ps of the mean in three steps. After the
 tree, a leaf whose port registers all miss their band is tried on the nets
 of other tree buffers within 120 um, and single port registers move to a
