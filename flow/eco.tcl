@@ -697,6 +697,16 @@ if {![design_is_routed]} {
 global_connect
 check_supplies eco
 
+write_report eco.area.rpt {
+    report_design_area
+    report_cell_usage
+}
+
+# The database is saved before the extraction below, which drops the
+# router's patches: saved after it, run top_route_9j's top read 104 M2 and
+# 694 M3 corner-spacing markers at sign-off.
+save_stage 8_eco.odb
+
 # ------------------------------------------------------------------------------
 # Timing on the new wires
 # ------------------------------------------------------------------------------
@@ -741,10 +751,3 @@ if {[llength $misses]} {
         [expr {[lindex $after_figures 0] * 1e12}] [expr {[lindex $after_figures 1] * 1e12}] \
         [lindex $after_figures 2] [lindex $after_figures 3]]
 }
-
-write_report eco.area.rpt {
-    report_design_area
-    report_cell_usage
-}
-
-save_stage 8_eco.odb

@@ -102,22 +102,28 @@ The main commands are given in the following table.
 
 The tile bench counts toward mutants and coverage outside a release only,
 and the proof of the FIR mutant is the project's own, which sign-off does
-not read, so sign-off still lists that mutant as a survivor. Four checks of
-the review cases have not been seen failing on a bad input: the rule that a
-report let through at one gap is let through at every longer gap, the two
-preconditions of the reset case, and its check of the stale report's taps,
-which failed only on an altered copy of the bench. The streams hold
-`pkt_in_ready` low for 3 cycles after each packet, so a report cannot be
-followed by an arm fewer than 3 idle cycles later. The interface
-specification does not give the cycle in which a `SWAP_CTRL` write meets the
-pending slot. The bench takes the cycle in which the write is applied (w+2),
-as the RTL does, so the write that takes the slot ahead of a waiting commit
-ends in cycle E+4 of the swap in flight, and only that cycle is run.
-Sign-off's RTL comparison of the top passes, but 3,386 of its 4,665 compare
-points rest on its random runs, 2,224 points never changed in those runs,
-and the 512 write-data inputs of the capture SRAMs stay unknown in the RTL's
-random cycles and are not compared there; only the testbench and the
-gate-level simulation cover them. The testbench and the RTL were written
+not read, so sign-off still lists that mutant as a survivor. The top's one
+surviving mutant is bit 13 of the tile's adder tree
+(`rtl/edc_tile_adder_tree.sv`, line 60). The four review checks that had
+not been seen failing have now failed once each on a bad input
+(runs/bench_slot_store.rst): the rule that a report let through at one gap
+is let through at every longer gap, the two preconditions of the reset case,
+and its check of the stale report's taps. Two of them failed only on a
+changed stimulus, the gap rule and the window-number precondition, and the
+window-number check reads only the bench model's state, so no RTL fault can
+trip it. The interface specification now gives the cycle in which a
+`SWAP_CTRL` write meets the pending slot (its apply cycle, w+2), and the
+bench runs writes ending in E+3, E+4 and E+5 against a waiting commit; only
+the E+3 round was shown failing on an altered RTL, since the bench stops at
+its first failure. A commit's store write and a packet kernel write never
+request the kernel store in the same cycle from the ports, so the store's
+priority between them is not seen by any run: a copy with it swapped passed
+every run tried. The streams hold `pkt_in_ready` low for 3 cycles after each
+packet, so a report cannot be followed by an arm fewer than 3 idle cycles
+later. Sign-off's RTL comparison of the top passes, but 3,386 of its 4,664
+compare points rest on its 20,000 random cycles and 1,745 points never
+changed in them (run top_route_9j), so only the testbench and the gate-level
+simulation cover those. The testbench and the RTL were written
 from the same specification, so where it is ambiguous they may share a
 reading.
 
