@@ -59,6 +59,32 @@ swap-strobe and valid registers, and the clock tree of each level at SS, TT
 and FF. The chip needs only the block's views. The tile's views serve the block's
 own flow.
 
+The timing views carry boundary tables: the block's derates inside the
+checks, the clock pin's and each input's slew, the early clock-to-output at
+FF and setup guards. Each view is safe for one check. The SS view is on the
+safe side for setup and the FF view for hold; the TT view is for estimates.
+Hold at SS across a boundary is not safe through the views, because their
+clock-to-output there is the late one: on run top_route_9j's netlists the SS
+views read hold 16.3 to 17.3 ps better than flat timing. Hold at SS across
+the tiles' boundary is held by the project's flat timing, not by the views.
+The comparison of the views with flat timing by boundary class on those
+netlists is given in the following table (slack in ps, positive where the
+view reads better than flat).
+
+.. table:: Tile views against flat timing, run top_route_9j
+
+   ==============  =======================  =======================
+   Class           Setup at SS, difference  Hold at FF, difference
+   ==============  =======================  =======================
+   Top to tile     -3.0                     +0.1
+   Tile to top     -3.2                     +0.2
+   Tile to tile    +0.9                     +0.2
+   ==============  =======================  =======================
+
+Both modes read the same. No judged difference is more than 1 ps
+optimistic. The tile-to-top setup difference is 0.2 ps past the 3 ps that
+the comparison aims at, on the safe side.
+
 2. Pin Order
 ============
 

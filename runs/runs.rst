@@ -71,6 +71,15 @@ sign-off's; the others are the flow's.
    eco1_repair_8   75f609c  GDS        +9.3      0          +2.7      -         0       -
    release_1_2     75f609c  GDS        -307.0    -5,282     -46.5     -         0       -
    release_1_2b    6c85cc2  GDS        +9.3      0          +2.7      -         0       -
+   top_route_9a    0e85f4b  GDS        -1,214.3  -13,920    +5.2      0         1       -
+   top_cts_9c      trial    tree       -         -          -         -         -       -
+   top_cts_9d      trial    tree       +28.8     0          -196.3    -         -       -
+   top_route_9e    trial    glob. rt.  -         -          -         -         -       -
+   top_route_9f    trial    glob. rt.  -         -          -         -         -       -
+   top_route_9g    trial    glob. rt.  -         -          -         -         -       -
+   top_route_9h    trial    glob. rt.  -         -          -         -         -       -
+   top_route_9i    trial    glob. rt.  -125.6    -7,107     -32.0     -         -       -
+   top_route_9j    24df120  GDS        +21.3     0          -24.8     0         798     -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -181,3 +190,15 @@ Run release_1_2b made release 1.2 from commit 6c85cc2, with release 1.1's
 archived routed top as the ECO's start, and is recorded in
 release_1_2b.rst. Its figures are the ECO's sign-off, which equal run
 eco1_repair_8's.
+
+Runs top_route_9a to 9j build release 2.0's source and are recorded in
+top_route_9.rst. Run 9a is the source with the boundary tables and release
+1.1's top flow; its figures are its top's sign-off's. Trials 9c and 9d are
+the column clock tree and the first hold repair on the global routes, 9e to
+9i the hold repair on the global routes in its attempts (9d's hold is the
+tree's, before any hold repair). Trial 9i's figures are the global route's
+estimates. Run 9j is commit 24df120's flow in the checkout's build folder;
+its figures are its top's sign-off's, whose DRC column counts sign-off's
+M2 and M3 corner-spacing markers, left by the repair stage's extraction
+before saving (fixed in commit afcc0c5).
+

@@ -10,30 +10,35 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level routed with functional ECO 1, tile 0 at the north (release run release_1_2b, release 1.2)](runs/release_1_2b.png)
+![Top level of release 2.0's source, routed, tile 0 at the north (run top_route_9j, not signed off)](runs/top_route_9j.png)
 
 ## Status
 
 This repository carries release 2.0's source: functional ECO 1 (the
 Vandalia-EDC Interface Specification, sections 5.3, 7, 8 and 9.2) is part
 of the RTL, the reference model and the testbench, and `make signoff`
-builds both levels from them. Release 2.0 has not been built or signed off
-yet, so every figure below is release 1.2's or release 1.1's, with its run.
+builds both levels from them. Release 2.0 has not been made, and the block
+is **not signed off** at release 2.0.
+
+The latest build of the flow is run top_route_9j (commit 24df120's flow,
+runs/top_route_9.rst). Its tile repeats release 1.1's byte for byte and
+read **SIGNOFF PASS** (28 checks). Its top read SIGNOFF FAIL: setup passed
+(+21.3 ps at SS), but hold (-24.8 ps at FF) and port skew (93.2 ps at SS)
+miss on one input register, `align`, whose leaf buffer sits below a
+repeater on a long clock wire, 11 pins miss the slew limit on two wires that
+the global route detoured, and the repair stage's extraction before saving
+dropped the router's patches (798 DRC markers, fixed since, not yet run
+again). Flat timing holds every boundary class (hold at FF +9.5 ps or more)
+and the tile's views with boundary tables passed the comparison with flat
+timing, within 0.2 ps for hold at FF. The open items are in
+`signoff/pending` and below.
 
 The latest release is 1.2 (Vandalia-EDC Release Notes 1.2), built by commit
-6c85cc2 in the release run release_1_2b (runs/release_1_2b.rst). It was
-functional ECO 1 as a scripted change to release 1.1's routed top, with
-release 1.1's tile. `signoff run` read **SIGNOFF PASS** for the tile (26
-checks) and for the top (29 checks: setup +9.3 ps at SS, hold +2.7 ps at
-FF), and `signoff run --release` read SIGNOFF PASS for both. Release 1.2 is
-**not signed off** in the specification's terms, because one own check
-fails: the flat check's comparison of the tile's timing views with flat
-timing. The views are release 1.1's and read hold at FF up to 18.0 ps better
-than flat across the tiles' boundary (row `flat_timing` in
-`signoff/pending`). Flat timing itself passed (hold +2.2 ps at FF). Release
-1.1 (Vandalia-EDC Release Notes 1.1, release run release_1_1, commit
-8d4011f) is not signed off either, because its flat timing read hold
--1.6 ps at FF from the top into tile 1.
+6c85cc2 in the release run release_1_2b (runs/release_1_2b.rst), with
+release 1.1's archived routed top, which is not in the repository. Its
+sign-off passed at both levels, but it is not signed off in the
+specification's terms either: the flat check's comparison failed on release
+1.1's views.
 
 ## Targets and results
 
@@ -48,12 +53,12 @@ and are estimates.
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
 | Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
 | Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
-| Top setup at SS, 1.0 ns | slack >= 0 | release 1.2 +9.3 ps (sign-off, routed ECO top); release 1.1 +7.7 ps (after the flow's repair stage) | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
-| Top hold at FF | slack >= 0 | release 1.2 +2.7 ps, release 1.1 +1.1 ps (sign-off, routed, through the released tile views); 32 hold buffers in the flow's repair stage, 1 delay cell in the ECO | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
-| Flat timing, both levels | slack >= 0 | release 1.2: setup +9.3 ps (func SS), hold +2.2 ps at FF (both modes; top to tile +9.3 ps, tile to top +4.2 ps, tile to tile +8.0 ps); release 1.1: hold -1.6 ps top to tile. The model comparison fails the released views (hold 11.3 ps optimistic into the tiles): open | flat timing check, release_1_2b, 6c85cc2; release_1_1, 8d4011f (model comparison and shift sessions by the script of 4bfd610 on its netlists) |
+| Top setup at SS, 1.0 ns | slack >= 0 | 2.0 source: +21.3 ps (sign-off, routed); release 1.2 +9.3 ps | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
+| Top hold at FF | slack >= 0 | 2.0 source: -24.8 ps, one endpoint (`align`); release 1.2 +2.7 ps (sign-off, routed) | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
+| Flat timing, both levels | slack >= 0 | 2.0 source: setup +20.2 ps at SS, hold -24.8 ps at FF (`align`); across the boundary at FF top to tile +17.8 ps, tile to top +9.5 ps, tile to tile +25.9 ps; views against flat within 0.2 ps for hold at FF, comparison passed. Release 1.2: hold +2.2 ps, comparison failed on release 1.1's views | flat timing check, top_route_9j, 24df120; release_1_2b, 6c85cc2 |
 | Global routing of the top | no overflow | 0 (from 18 in top_route_4f), 493,165 um | release_1_1, 8d4011f |
-| Port registers at the mean clock arrival | within 50 ps | release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF; release 1.1: 38.0, 32.3, 29.7; none over (sign-off, routed) | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 44.3 ps; no pin over, worst 309 ps (sign-off, routed) | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
+| Port registers at the mean clock arrival | within 50 ps | 2.0 source: 93.2 ps at SS (`align`, 6 over); release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 2.0 source: 45.7 ps; 11 pins over at SS, worst 419.5 ps. Release 1.2: 44.3 ps; none over | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
 | Top cells | about 13,000 (plan; the specification gives the measured size) | release 1.2: 8,498 synthesized, 17,873 placed; release 1.1: 8,521 synthesized, 16,959 placed after the flow's repair stage; besides taps and macros | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
@@ -63,20 +68,19 @@ and are estimates.
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
 | Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.93% (VSS) with the tiles' current (release 1.1: 1.92% VSS) (sign-off, routed) | tile_route_2, 01e950b; release_1_2b, 6c85cc2 |
-| DRC, LVS | clean | both levels: sign-off's DRC and LVS passed; its deck ran on 36 of the tile's 75 windows and 266 of the top's 1,326 | release_1_1, 8d4011f, and release_1_2b, 6c85cc2 (both levels) |
+| DRC, LVS | clean | 2.0 source: LVS passed, DRC failed (798 corner-spacing markers from the repair stage's extraction before saving, fixed in afcc0c5 and not run again); releases 1.1 and 1.2: both passed at both levels | top_route_9j, 24df120; release_1_1, 8d4011f; release_1_2b, 6c85cc2 |
 | Power, workload at TT | (reported) | top 190.4 mW with the tiles (release 1.1: 190.3 mW) | release_1_2b, 6c85cc2 |
-| Coverage | 90% lines and branches | top 99.6% lines, 98.7% branches; tile 100% | sign-off coverage, CI at cc5417f |
-| Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, CI at cc5417f |
+| Coverage | 90% lines and branches | top 100% lines (574 of 574) and branches (240 of 240); tile 100% | sign-off coverage, top_route_9j, 24df120 |
+| Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, top_route_9j, 24df120 |
 
 ## Using the repository
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the model's tests, the testbench, coverage and mutants at both
 levels through `signoff`, the flow through placement with its floorplan
-and scan checks, and the early sign-off of both levels. It took 38 minutes
-on commit 525120c, which also ran functional ECO 1's own targets, against
-the 20 aimed at, and has not been timed since. `build/` may be a link to a
-build folder elsewhere.
+and scan checks, and the early sign-off of both levels. The function checks
+run beside the flow, and each part prints its time. `build/` may be a link
+to a build folder elsewhere.
 
 The project needs the `signoff` command (the project's sign-off tool,
 installed on the machine), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -129,27 +133,36 @@ reading.
 
 ## Open items
 
-- Release 2.0 is built and signed off by a clean run of `make signoff`
-  and `make handoff`, which has not been made.
-- Flat timing (`signoff/pending`). Release 2.0's views of both levels
-  carry boundary tables (the derates, clock-pin and input slew, the early
-  clock-to-output at FF, setup guards), which passed the model
-  comparison on release 1.1's netlists and read that layout's hold into
-  the tiles -1.9 ps. Run top_route_8b, built with them and two other
-  steps, failed the top's sign-off (runs/release_1_1.rst).
-- Repeatability. The top's global placement runs at one thread, which
-  repeated byte for byte in two runs in scratch clones, where 8 threads
-  gave four placements. The top's
-  repair stage on extracted wires (`flow/eco.tcl`) reroutes the whole top
-  and saves it untimed, and in the clean run release_1_2 it turned a small
-  placement difference into setup -307 ps (runs/release_1_2.rst).
-- In release 1.1 the tiles' clock pins arrive 48.1 ps apart at SS, and the
-  top carries 2,495 hold delay cells from the tree against the few hundred
-  aimed at.
-- Static IR drop at the top is 1.93% (VSS) against 2.0%.
-- Hold through the SS and TT views of the boundary tables reads 16.9 to
-  19.0 ps better than flat on the tiles' boundary, because their
-  clock-to-output is the late one.
+- Release 2.0: a clean clone of one commit, `make signoff` then `make
+  handoff`, and a second clean build that repeats it. Neither has been run.
+  The top's sign-off misses of run top_route_9j are listed in
+  `signoff/pending`; the repair stage's fix (commit afcc0c5) has not been
+  run through sign-off.
+- `align`: one input register whose leaf hangs below a repeater on a long
+  clock wire, late by 93.2 ps at SS, so port skew and hold at FF miss. The
+  port balance has no other leaf within reach of it.
+- Slew: nets that the global route detours are only checked in the repair
+  stage when the stage changed them, and a detour that the second route
+  keeps gets no repeater.
+- Repeatability (runs/repeat_2_0.rst). Every top stage gave the same
+  database again on the same input but the placement stage, which once
+  gave a database with object numbers in another order (its DEF the same).
+  Run top_route_9j's global placement differed from every other run on an
+  identical grid database, netlist and views, cause not found. Two clean
+  builds have not been compared.
+- The tiles' clock pins: balancing them on the global routes left them
+  434.9 to 481.2 ps apart on those parasitics in run top_route_9j, against
+  the 10 ps aimed at; the column tree that the specification's clock tree
+  section describes is off.
+- Delay cells: 4,155 at the global route and 4,910 in the final database
+  of run top_route_9j, by class in runs/top_route_9.rst. The 16 ps that the
+  global route adds at the tiles' pins has not been measured against the
+  extracted wires by class.
+- Static IR drop at the top: no grid margin was added (release 1.2: 1.93%
+  against 2.0%), and run top_route_9j's figure leaves out the tiles' power.
+- Hold through the SS and TT views reads 16.3 to 17.3 ps better than flat
+  across the tiles' boundary, because their clock-to-output is the late
+  one; the integration notes say which view is safe for which check.
 - The SRAMs are the kit's fakeram7 models, with a typical view only and no
   layout. They must be replaced by memories of the same footprint and pins.
 
