@@ -125,7 +125,7 @@ if {[info exists port_register_window_ps] && [info exists route_balance_ports] &
 # The tree builder balances the tiles' clock pins on placement estimates,
 # which the global routes do not keep: the release run's routed pins came
 # 48.1 ps apart, and a column tree of the tiles' own that was within 8.3 ps
-# on placement read 386.6 to 433.4 ps here (trial top_cts_9c). A level that
+# on placement read 386.6 to 433.4 ps here (trial top_cts_9d). A level that
 # names route_block_tolerance_ps brings every pin within that of the latest
 # on these parasitics, by clock buffers beside the pin.
 if {[info exists route_block_masters] && [info exists route_block_tolerance_ps]} {

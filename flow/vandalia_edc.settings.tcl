@@ -155,7 +155,7 @@ set max_routing_layer    M7
 # The tiles stay on the macro tree, which is balanced against the insertion
 # delay that their timing views carry. The SRAMs join the register tree. A
 # binary tree of the tiles' own down the column (cts.tcl, block_column_masters
-# with column_feed_max) is off: in trial top_cts_9c it brought the pins
+# with column_feed_max) is off: in trial top_cts_9d it brought the pins
 # within 8.3 ps on placement estimates, but the global routes took them
 # 386.6 to 433.4 ps apart, the wires over the tiles having M7 only, and the
 # column shared no clock path with the top's registers but the port.
