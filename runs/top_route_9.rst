@@ -43,7 +43,7 @@ and times its own result. The runs are listed in the following table.
    9j     24df120  ``make vandalia_edc.views`` on commit c432b49's tile and tree, the
                    repair stage of 24df120 (its first attempt, on e74b0fa, stopped on
                    RSZ-0074 in the rounds on the changed nets' guides)
-   9k     trial    commit 24df120's flow from run 9a's placement, in a scratch clone
+   9k     trial    commit afcc0c5's flow from run 9a's placement, in a scratch clone
    =====  =======  ==========================================================================
 
 1. Run 9a: the Tree's Repair and the Old Repair Stage
@@ -194,4 +194,31 @@ made beside the top's, from 15:45 to 16:10 against the top's start at
 (38.4 mW, 1.53%) leave the tiles' power out with it, so they are not
 comparable with release 1.2's (190.4 mW, 1.93%). The ``record`` check failed
 because runs/signoff.csv holds release 1.1's figures.
+
+4. Run 9k
+=========
+
+Run 9k is commit afcc0c5's flow from run 9a's placement, in a scratch clone
+(``cts.tcl`` onwards, with the repair stage that saves before its
+extraction). Run 9a's placement came from the top's global placement as
+every rerun of it gave it (runs/repeat_2_0.rst). Its repair stage found 2
+detours, kept by the second route, and ended with setup +40.1 ps, hold
+-54.0 ps and no slew or capacitance miss on its own extraction; its detailed
+route left no violation.
+
+Its top sign-off, read while its DRC was still running, passed routing (no
+marker), electrical (no slew or capacitance miss), parasitics, grid, LVS
+and the timing of setup (+10.0 ps at SS), and failed two checks:
+
+- Hold: -30.6 ps at FF from ``dac_align`` into ``align`` and -21.7 ps from
+  ``pkt_in_data[17]`` into the packet unit's ``word_data[17]``, the two
+  endpoints under 0 (-11.9 ps at TT).
+- Port skew: 52.2 ps at SS (``align`` alone), 54.9 ps at TT and 56.6 ps at
+  FF (23 port registers over 50 ps at each).
+
+So the repair stage's changes cleared run 9j's slew and routing misses on
+this placement, and ``align`` stays the cause of both failures. The
+``align`` leaf is the same as in run 9a, where it passed: the global route's
+port balance moved its seven other registers away in this run, as in run
+9j, and left ``align`` on a leaf fed over 100 um.
 

@@ -30,8 +30,11 @@ the global route detoured, and the repair stage's extraction before saving
 dropped the router's patches (798 DRC markers, fixed since, not yet run
 again). Flat timing holds every boundary class (hold at FF +9.5 ps or more)
 and the tile's views with boundary tables passed the comparison with flat
-timing, within 0.2 ps for hold at FF. The open items are in
-`signoff/pending` and below.
+timing, within 0.2 ps for hold at FF. Run top_route_9k, the fixed flow
+from run 9a's placement in a scratch clone, cleared the slew and routing
+misses and kept setup (+10.0 ps), but `align` still misses hold (-30.6 ps)
+and port skew (52.2 ps at SS). The open items are in `signoff/pending` and
+below.
 
 The latest release is 1.2 (Vandalia-EDC Release Notes 1.2), built by commit
 6c85cc2 in the release run release_1_2b (runs/release_1_2b.rst), with
@@ -139,9 +142,9 @@ reading.
 
 - Release 2.0: a clean clone of one commit, `make signoff` then `make
   handoff`, and a second clean build that repeats it. Neither has been run.
-  The top's sign-off misses of run top_route_9j are listed in
-  `signoff/pending`; the repair stage's fix (commit afcc0c5) has not been
-  run through sign-off.
+  The top's sign-off misses of runs top_route_9j and 9k are listed in
+  `signoff/pending`; the repair stage's fix (commit afcc0c5) went through
+  sign-off in run 9k only, whose DRC had not ended when this was written.
 - `align`: one input register whose leaf hangs below a repeater on a long
   clock wire, late by 93.2 ps at SS, so port skew and hold at FF miss. The
   port balance has no other leaf within reach of it.
