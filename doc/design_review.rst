@@ -278,7 +278,7 @@ split was not reviewed again.
        registers and the tiles' clock pins are balanced there, and the
        stage on extracted wires repairs what is left.
      - run top_route_9j, delay cells at the global route and in the
-       repair stage (runs/top_route_9.rst)
+       repair stage (the record of run top_route_9, section 3)
    * - F3
      - Taking the views' hold margin back to the comparison's figure would
        also remove the margin that covers the repair's estimates (15.2 ps
@@ -296,7 +296,7 @@ split was not reviewed again.
        placement.
      - medium
      - Grid margin before the release run, read at the global route.
-     - not done: the grid is release 1.1's (runs/top_route_9.rst)
+     - not done: the grid is release 1.1's
    * - F5
      - signoff run --record in the release run rewrites runs/signoff.csv
        inside the clone, so the hand-off manifests read "working tree
