@@ -80,7 +80,7 @@ sign-off's; the others are the flow's.
    top_route_9h    trial    glob. rt.  -         -          -         -         -       -
    top_route_9i    trial    glob. rt.  -125.6    -7,107     -32.0     -         -       -
    top_route_9j    24df120  GDS        +21.3     0          -24.8     0         798     -
-   top_route_9k    trial    GDS        +10.0     0          -30.6     0         -       -
+   top_route_9k    trial    GDS        +10.0     0          -30.6     0         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -202,7 +202,6 @@ estimates. Run 9j is commit 24df120's flow in the checkout's build folder;
 its figures are its top's sign-off's, whose DRC column counts sign-off's
 M2 and M3 corner-spacing markers, left by the repair stage's extraction
 before saving (fixed in commit afcc0c5). Run 9k is commit afcc0c5's flow
-from run 9a's placement in a scratch clone; its DRC column is empty because
-its sign-off's DRC had not ended when the record was written, and its router
-check found no marker.
+from run 9a's placement in a scratch clone; its figures are its top's
+sign-off's.
 

@@ -206,9 +206,12 @@ detours, kept by the second route, and ended with setup +40.1 ps, hold
 -54.0 ps and no slew or capacitance miss on its own extraction; its detailed
 route left no violation.
 
-Its top sign-off, read while its DRC was still running, passed routing (no
-marker), electrical (no slew or capacitance miss), parasitics, grid, LVS
-and the timing of setup (+10.0 ps at SS), and failed two checks:
+Its top sign-off read SIGNOFF FAIL with 26 checks passed: routing (no
+marker), DRC (no marker in the 266 windows drawn), LVS, electrical (no slew
+or capacitance miss, clock slew 45.8 ps), levels, power (191.0 mW with the
+tiles' own runs), IR drop (1.93%) and setup (+10.0 ps at SS). It failed two
+checks of the design and the ``record`` check, whose runs/signoff.csv holds
+release 1.1's figures:
 
 - Hold: -30.6 ps at FF from ``dac_align`` into ``align`` and -21.7 ps from
   ``pkt_in_data[17]`` into the packet unit's ``word_data[17]``, the two

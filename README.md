@@ -31,9 +31,11 @@ dropped the router's patches (798 DRC markers, fixed since, not yet run
 again). Flat timing holds every boundary class (hold at FF +9.5 ps or more)
 and the tile's views with boundary tables passed the comparison with flat
 timing, within 0.2 ps for hold at FF. Run top_route_9k, the fixed flow
-from run 9a's placement in a scratch clone, cleared the slew and routing
-misses and kept setup (+10.0 ps), but `align` still misses hold (-30.6 ps)
-and port skew (52.2 ps at SS). The open items are in `signoff/pending` and
+from run 9a's placement in a scratch clone, read SIGNOFF FAIL with 26
+checks passed, DRC, LVS, routing, slew and IR drop (1.93%) among them, and
+setup +10.0 ps; `align` still misses hold (-30.6 ps at FF) and port skew
+(52.2 ps at SS), one packet input register misses hold by 21.7 ps, and the
+`record` check fails on release 1.1's recorded figures. The open items are in `signoff/pending` and
 below.
 
 The latest release is 1.2 (Vandalia-EDC Release Notes 1.2), built by commit
@@ -144,7 +146,7 @@ reading.
   handoff`, and a second clean build that repeats it. Neither has been run.
   The top's sign-off misses of runs top_route_9j and 9k are listed in
   `signoff/pending`; the repair stage's fix (commit afcc0c5) went through
-  sign-off in run 9k only, whose DRC had not ended when this was written.
+  sign-off in run 9k only.
 - `align`: one input register whose leaf hangs below a repeater on a long
   clock wire, late by 93.2 ps at SS, so port skew and hold at FF miss. The
   port balance has no other leaf within reach of it.
@@ -165,8 +167,9 @@ reading.
   of run top_route_9j, by class in runs/top_route_9.rst. The 16 ps that the
   global route adds at the tiles' pins has not been measured against the
   extracted wires by class.
-- Static IR drop at the top: no grid margin was added (release 1.2: 1.93%
-  against 2.0%), and run top_route_9j's figure leaves out the tiles' power.
+- Static IR drop at the top: no grid margin was added, and run
+  top_route_9k read 1.93% against 2.0%, as release 1.2 did (run 9j's
+  figure leaves out the tiles' power).
 - Hold through the SS and TT views reads 16.3 to 17.3 ps better than flat
   across the tiles' boundary, because their clock-to-output is the late
   one; the integration notes say which view is safe for which check.
