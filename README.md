@@ -84,11 +84,12 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the model's tests, the testbench, coverage and mutants at both
 levels through `signoff`, the flow through placement with its floorplan
 and scan checks, and the early sign-off of both levels. The function checks
-run beside the flow, and each part prints its time. In a clean clone of
-commit afcc0c5 on a loaded machine, CI took 1,104 s against the 20 minutes
-aimed at: the function checks took 1,056 s, most of it the mutants, beside
-the flow's 410 s, and the floorplan checks and early sign-off the rest (one
-after the other, commit 63eeceb took 1,300 s). `build/` may be a link to a
+run beside the flow, and each part prints its time. In clean clones on a
+loaded machine, CI took 1,104 s at commit afcc0c5 and 1,062 s at fad6c35,
+within the 20 minutes aimed at: the function checks took 1,056 and 1,018 s,
+most of it the mutants, beside the flow's 410 and 393 s, and the floorplan
+checks and early sign-off the rest (one after the other, commit 63eeceb took
+1,300 s). `build/` may be a link to a
 build folder elsewhere.
 
 The project needs the `signoff` command (the project's sign-off tool,
