@@ -459,8 +459,10 @@ module edc_packet_unit (
     end
   end
 
+  // The index restarts only with a response that enters the buffer: a request
+  // without one (an error report) leaves a waiting response where it stands.
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if (finish & has_response) begin
       response_index <= '0;
     end
     else if (out_advance & response_busy) begin
