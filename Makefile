@@ -245,8 +245,8 @@ vandalia_edc.check: build/vandalia_edc/4_global.odb
 edc_tile.early: build/edc_tile/5_place.odb
 	$(SIGNOFF) run signoff/edc_tile.toml --early build/edc_tile/5_place.odb
 
-vandalia_edc.early: build/vandalia_edc/1_synth.v $(TILE_VIEWS)
-	$(SIGNOFF) run signoff/vandalia_edc.toml --early build/vandalia_edc/1_synth.v -D tile_views=$(TILE_VIEW_DIR)
+vandalia_edc.early: build/vandalia_edc/4_global.odb
+	$(SIGNOFF) run signoff/vandalia_edc.toml --early build/vandalia_edc/4_global.odb -D tile_views=$(TILE_VIEW_DIR)
 
 # ------------------------------------------------------------------------------
 # Own checks beyond sign-off

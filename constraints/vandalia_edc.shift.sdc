@@ -40,27 +40,29 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every port but the clock and reset takes half the shift period outside.
+
 # West, sample input
-set_input_delay  {*}$outside -max 450 [get_ports {smp_valid smp_data*}]
-set_input_delay  {*}$outside -min 0   [get_ports {smp_valid smp_data*}]
+set_input_delay  {*}$outside -max 5000 [get_ports {smp_valid smp_data*}]
+set_input_delay  {*}$outside -min 0    [get_ports {smp_valid smp_data*}]
 
 # East, DAC bus out and alignment strobe in
-set_output_delay {*}$outside -max 650 [get_ports {dac_valid dac_data*}]
-set_output_delay {*}$outside -min 0   [get_ports {dac_valid dac_data*}]
-set_input_delay  {*}$outside -max 650 [get_ports dac_align]
-set_input_delay  {*}$outside -min 0   [get_ports dac_align]
+set_output_delay {*}$outside -max 5000 [get_ports {dac_valid dac_data*}]
+set_output_delay {*}$outside -min 0    [get_ports {dac_valid dac_data*}]
+set_input_delay  {*}$outside -max 5000 [get_ports dac_align]
+set_input_delay  {*}$outside -min 0    [get_ports dac_align]
 
 # North, packet streams
-set_input_delay  {*}$outside -max 500 [get_ports {pkt_in_valid pkt_in_data* pkt_in_first pkt_in_last pkt_out_ready}]
-set_input_delay  {*}$outside -min 0   [get_ports {pkt_in_valid pkt_in_data* pkt_in_first pkt_in_last pkt_out_ready}]
-set_output_delay {*}$outside -max 500 [get_ports {pkt_in_ready pkt_out_valid pkt_out_data* pkt_out_first pkt_out_last}]
-set_output_delay {*}$outside -min 0   [get_ports {pkt_in_ready pkt_out_valid pkt_out_data* pkt_out_first pkt_out_last}]
+set_input_delay  {*}$outside -max 5000 [get_ports {pkt_in_valid pkt_in_data* pkt_in_first pkt_in_last pkt_out_ready}]
+set_input_delay  {*}$outside -min 0    [get_ports {pkt_in_valid pkt_in_data* pkt_in_first pkt_in_last pkt_out_ready}]
+set_output_delay {*}$outside -max 5000 [get_ports {pkt_in_ready pkt_out_valid pkt_out_data* pkt_out_first pkt_out_last}]
+set_output_delay {*}$outside -min 0    [get_ports {pkt_in_ready pkt_out_valid pkt_out_data* pkt_out_first pkt_out_last}]
 
 # North and south, scan
-set_input_delay  {*}$outside -max 500 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+set_input_delay  {*}$outside -max 5000 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Reset

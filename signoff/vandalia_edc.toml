@@ -32,29 +32,19 @@ sdc  = ["constraints/vandalia_edc.shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # Scan ports sit with the packet streams at the north and south edges and
-# take their budget in both modes.
+# take half the mode's period in both modes.
 [[timing.port]]
 name      = ["scan_*"]
+modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# Shift mode keeps the functional budgets.
+# In shift mode every port but the clock and reset takes half the period.
 [[timing.port]]
-name      = ["smp_*"]
+name      = ["scan_*", "smp_*", "dac_*", "pkt_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.45]
-
-[[timing.port]]
-name      = ["dac_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 0.65]
-output_ns = [0.0, 0.65]
-
-[[timing.port]]
-name      = ["pkt_*"]
-modes     = ["shift"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -105,7 +105,7 @@ The main commands are given in the following table.
 | `make ci` | everything CI runs: `ci-model`, `ci-function`, `ci-flow`, `ci-check`, `ci-early` |
 | `make edc_tile.place`, `make vandalia_edc.place` | a level through placement, one database per stage in `build/LEVEL/` |
 | `make LEVEL.check` | floorplan and scan targets on the placed database; `make LEVEL.floorplan_check CHECK_STAGE=9_final` and `make LEVEL.slvt` read any stage |
-| `make LEVEL.early` | early sign-off on the placed or synthesized design |
+| `make LEVEL.early` | early sign-off on the placed database (the top's after global placement) |
 | `make LEVEL.image STAGE=9_final` | a layout picture of a stage |
 | `make checks`, `make flat_timing` | the own checks: loads, latency, four-state reset, scan shift, flat timing with its comparison of the tile's views against the netlist (`make flat_timing.model flat_timing.compare MODEL_SUFFIX=.raw.lib` for the raw model) |
 | `make signoff` | both levels to GDS and views with the top's repair stage on extracted wires, `signoff run --record` on each, the own checks and the pin order comparison (hours, outside CI); every part runs even when an earlier one fails |
