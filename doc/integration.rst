@@ -189,7 +189,8 @@ The kernel store and the capture buffer keep their contents through reset.
 The block has one 32-bit valid/ready stream in each direction on the north
 edge. A word is transferred in each cycle in which ``valid`` and ``ready`` are
 both high, and the sender holds the word and its markers while ``ready`` is
-low. The block holds one request at a time and answers in request order.
+low. The block holds one request and one response and answers in request
+order.
 
 Every packet starts with a header word marked by ``first`` and ends with the
 word marked by ``last``. The host must drive ``pkt_in_first`` on the first word

@@ -580,13 +580,15 @@ Release 1.1 used status 0 and 1 only.
 9.3 Backpressure
 ----------------
 
-The packet unit holds one request at a time. It holds ``pkt_in_ready`` low
-while that request waits for the kernel store, a running capture, the trainer
-or the outbound stream. A capture read that meets an armed capture and a
-refused commit complete without waiting (sections 5.3 and 7). In release 1.1
-a capture read also waited for an armed capture, and a commit was never
-refused. The outbound stream waits for ``pkt_out_ready`` indefinitely. An
-inbound request is never dropped for lack of room.
+The packet unit holds one request and one response. A request executes while
+the response before it waits for the outbound stream, and ``pkt_in_ready`` is
+low while the request waits for the kernel store, a running capture, the
+trainer or the response buffer, which is free from the cycle in which the last
+word of its response is first offered. A capture read that meets an armed
+capture and a refused commit complete without waiting (sections 5.3 and 7). In
+release 1.1 a capture read also waited for an armed capture, and a commit was
+never refused. The outbound stream waits for ``pkt_out_ready`` indefinitely.
+An inbound request is never dropped for lack of room.
 
 A register write is applied in cycle w+2 when its last word is transferred in
 cycle w.

@@ -328,8 +328,8 @@ waiting deferred swap.
 
 The packet unit terminates two 32-bit valid/ready streams on the north edge. It
 carries register and kernel-store access, capture reads and the far-end
-receiver's error reports, and holds one request at a time. A request waits
-while the unit that serves it is busy. A capture read that meets an armed
+receiver's error reports, and holds one request and one response. A request
+waits while the unit that serves it is busy. A capture read that meets an armed
 capture and a refused commit are answered at once instead, because they would
 wait for a ``dac_align`` pulse that may never come. The status of each response
 is decided when its request executes, and responses leave in the order of their
