@@ -380,8 +380,8 @@ In reset:
   f+4 leave with ``dac_valid`` low. The datapath itself is not reset and keeps
   its latency.
 - Every tile shadow and active kernel register is loaded with the pass-through
-  kernel, a swap in flight or pending is cancelled, and ``ACTIVE`` reads the
-  pass-through value.
+  kernel, a swap in flight or pending is cancelled, and ``ACTIVE`` takes its
+  reset value (section 10).
 - The packet unit drops a packet in progress in either direction. After reset
   it discards inbound words until one with ``pkt_in_first`` high, which it
   takes as a header. The host's receiver drops a partial outbound packet when a
@@ -537,22 +537,24 @@ opcode and bits 27:24 a tag that is returned in the response.
      - 1 data word, sample 4q+j in bits 8j+7 to 8j
 
 For an error report, the index and sign use bits 12:0 and the capture number
-bits 19:16 of the header, and bits 27:20 are ignored. A packet with an unknown
-opcode, a length other than the table's, or ``pkt_in_first`` on a word other
-than the first, is dropped up to its last word, ``PKT_ERRORS`` advances, and no
-response is sent. A word with ``pkt_in_first`` high always starts a new packet,
-so a packet cut short by a new first word is dropped and counted.
+bits 19:16 of the header, and bits 27:20 and 15:13 are ignored. In every other
+request, header bits 23:16 are ignored and are not part of the address. A
+packet with an unknown opcode, a length other than the table's, or
+``pkt_in_first`` on a word other than the first, is dropped up to its last
+word, ``PKT_ERRORS`` advances, and no response is sent. A word with
+``pkt_in_first`` high always starts a new packet, so a packet cut short by a
+new first word is dropped and counted.
 
 9.2 Outbound Packets
 --------------------
 
 A response starts with a header word, with ``pkt_out_first`` high, holding the
 request's opcode in bits 31:28, its tag in bits 27:24, a status in bits 23:20
-and the request's address in bits 15:0. An acknowledge is the header alone.
-Responses leave in the order of their requests. The status is decided in the
-cycle in which the request executes and is kept until the response leaves,
-even when the state that decided it changes meanwhile. The status values are
-given in the following table.
+and the request's address in bits 15:0. Bits 19:16 are 0. An acknowledge is
+the header alone. Responses leave in the order of their requests. The status
+is decided in the cycle in which the request executes and is kept until the
+response leaves, even when the state that decided it changes meanwhile. The
+status values are given in the following table.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -565,11 +567,11 @@ given in the following table.
      - As requested
    * - 1
      - Address out of range
-     - 0
+     - As requested, each 0
    * - 2
      - Capture pending. A capture read met a capture that is armed and has not
        started (section 7)
-     - 0
+     - 1, of 0
    * - 3
      - Commit refused. A ``TRAIN_CTRL`` write with ``commit`` set met a full
        pending slot behind a deferred swap waiting for its pulse (section 5.3)
@@ -597,8 +599,10 @@ cycle w.
 ================
 
 Registers are 32 bits wide, addressed by word. Reads of unused bits return 0.
-A read of an address outside the map returns status 1. The registers are
-listed in the following table.
+A read or write of an address outside the map returns status 1 and changes
+nothing. A write to a read-only register is acknowledged with status 0 and
+changes nothing, and a write ignores unused bits. The registers are listed in
+the following table.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -623,7 +627,7 @@ listed in the following table.
    * - 0x03
      - ``ACTIVE``
      - RO
-     - 5:0 profile in use, 7 pass-through (set after reset)
+     - 5:0 profile in use, 7 pass-through. 0x80 after reset
    * - 0x04
      - ``CAPTURE_CTRL``
      - RW
@@ -733,6 +737,8 @@ every output comes straight from one.
      - 1, 8, 8
      - north, north, south
      - Scan, stitched after synthesis
+
+``in_valid`` only marks ``out_valid``. ``in_data`` is filtered as given.
 
 Tile k's ``prev_field_in`` and ``prev_x_in`` come from tile k-1's ``next_field``
 and ``next_x``, and its ``next_field_in`` from tile k+1's ``prev_field``. Tile
