@@ -360,8 +360,13 @@ both holds the trainer's taps. This cannot be brought about from the ports.
 The commit's store write is made before any packet kernel write that executes
 after the ``TRAIN_CTRL`` write, even when a swap's profile reads hold the
 trainer. Such a kernel write therefore lands last. Written to word 2p of the
-committed profile, it replaces the trainer's taps, and the commit's swap reads
-the packet's word when it is accepted.
+committed profile, it replaces the trainer's taps in the store. The commit's
+swap reads the packet's word if it is accepted after that write lands, and the
+trainer's word if it is accepted before. With no swap in flight it is accepted
+before, because the swap reads word 2p two cycles after the commit's store
+write and the packet write lands at least five cycles after it. A load reads
+word 2p before any packet kernel write that executes after the ``TRAIN_CTRL``
+write.
 
 6. Reset
 ========
@@ -419,7 +424,9 @@ armed. ``next_id`` then advances by one, modulo 16. Arming clears
 ``window_valid``. When the 64th vector is written, ``window_id`` takes the
 capture's number and ``window_valid`` is set. A write to ``CAPTURE_CTRL`` with
 ``arm`` clear cancels an armed or running capture and leaves ``window_valid``
-clear.
+clear. With no capture armed or running, a write with ``arm`` clear changes
+nothing. A write with ``arm`` set cancels an armed or running capture and arms
+a new one.
 
 A capture is armed (``STATUS.capture_armed``) from cycle w+3 to the cycle in
 which the first vector of its window is at the ``smp_`` port, and running
@@ -482,10 +489,11 @@ or a commit. In release 1.1 a report waited while a capture was armed as well.
 
 A write to ``TRAIN_CTRL`` with ``commit`` set writes g[0] to g[T-1] to word 2p
 (bits above 8T written 0), then requests a swap of profile p, deferred unless
-``immediate`` is set. Word 2p+1 is left as it is. A write to ``TRAIN_CTRL``
-waits in the packet unit until the trainer is idle, so a commit issued while the
-trainer is applying a report waits for it to finish. A commit behind a deferred
-swap that waits for its pulse is refused instead (section 5.3).
+``immediate`` is set. Word 2p+1 is left as it is. With ``load`` and
+``commit`` both set, the load is made first. A write to ``TRAIN_CTRL`` waits in
+the packet unit until the trainer is idle, so a commit issued while the trainer
+is applying a report waits for it to finish. A commit behind a deferred swap
+that waits for its pulse is refused instead (section 5.3).
 
 9. Packet Protocol
 ==================
