@@ -421,18 +421,21 @@ in cycle w+4.
 
 Each capture has a 4-bit number, taken from ``CAPTURE_CTRL.next_id`` when it is
 armed. ``next_id`` then advances by one, modulo 16. Arming clears
-``window_valid``. When the 64th vector is written, ``window_id`` takes the
-capture's number and ``window_valid`` is set. A write to ``CAPTURE_CTRL`` with
-``arm`` clear cancels an armed or running capture and leaves ``window_valid``
-clear. With no capture armed or running, a write with ``arm`` clear changes
-nothing. A write with ``arm`` set cancels an armed or running capture and arms
-a new one.
+``window_valid``. When the capture ends, ``window_id`` takes the capture's
+number and ``window_valid`` is set. A write to ``CAPTURE_CTRL`` with ``arm``
+clear cancels an armed or running capture and leaves ``window_valid`` clear.
+With no capture armed or running, a write with ``arm`` clear changes nothing.
+A write with ``arm`` set cancels an armed or running capture and arms a new
+one.
 
 A capture is armed (``STATUS.capture_armed``) from cycle w+3 to the cycle in
 which the first vector of its window is at the ``smp_`` port, and running
-(``STATUS.capture_running``) from the cycle after that until its last vector is
-written. A write to ``CAPTURE_CTRL`` applied in cycle c changes these bits from
-cycle c+1, so a buffer read in cycle c still sees the capture as it was.
+(``STATUS.capture_running``) from the cycle after that to cycle v+2, where v is
+the cycle in which its last vector is at the port. It ends in cycle v+3, in
+which ``capture_running`` is clear and ``window_valid`` and ``window_id`` hold
+their new values. A write to ``CAPTURE_CTRL`` applied in cycle c changes these
+bits from cycle c+1, so a buffer read in cycle c still sees the capture as it
+was.
 
 The buffer's SRAMs are single port. While a capture is running, a buffer read
 by packet or by the trainer waits until it ends, and then returns the new
@@ -484,8 +487,7 @@ is decided in the cycle of that read:
 
 A report that the trainer took while a capture was running, and that then meets
 a new capture armed by a ``CAPTURE_CTRL`` write, is therefore discarded and
-counted. ``STATUS.trainer_busy`` is set while the trainer holds a report, a load
-or a commit. In release 1.1 a report waited while a capture was armed as well.
+counted. In release 1.1 a report waited while a capture was armed as well.
 
 A write to ``TRAIN_CTRL`` with ``commit`` set writes g[0] to g[T-1] to word 2p
 (bits above 8T written 0), then requests a swap of profile p, deferred unless
@@ -494,6 +496,33 @@ A write to ``TRAIN_CTRL`` with ``commit`` set writes g[0] to g[T-1] to word 2p
 the packet unit until the trainer is idle, so a commit issued while the trainer
 is applying a report waits for it to finish. A commit behind a deferred swap
 that waits for its pulse is refused instead (section 5.3).
+
+``STATUS.trainer_busy`` is set while the trainer holds a report, a load or a
+commit. For a job that the trainer takes in cycle X, it is set in the cycles
+given in the following table, where C is the cycle in which a running capture
+ends.
+
+.. list-table:: Trainer busy
+   :header-rows: 1
+
+   * - Job
+     - ``trainer_busy`` set
+   * - Report, applied
+     - X+1 to X+3
+   * - Report, discarded
+     - X+1
+   * - Report that meets a running capture
+     - X+1 to a cycle from C+1 to C+4
+   * - Load
+     - X+1 to X+2
+   * - Commit
+     - X+1 to X+2
+   * - Load and commit
+     - X+1 to X+4
+
+The profile reads of a swap can add up to 2 cycles to a load or a commit. A
+commit that waits for the pending slot (section 5.3) holds the trainer until
+its swap takes the slot.
 
 9. Packet Protocol
 ==================
@@ -551,7 +580,9 @@ packet with an unknown opcode, a length other than the table's, or
 ``pkt_in_first`` on a word other than the first, is dropped up to its last
 word, ``PKT_ERRORS`` advances, and no response is sent. A word with
 ``pkt_in_first`` high always starts a new packet, so a packet cut short by a
-new first word is dropped and counted.
+new first word is dropped and counted. ``PKT_ERRORS`` holds the new count from
+cycle w+2, where w is the cycle in which the dropped packet's last word, or
+the first word that cuts it short, is transferred.
 
 9.2 Outbound Packets
 --------------------
@@ -600,8 +631,17 @@ release 1.1 a capture read also waited for an armed capture, and a commit was
 never refused. The outbound stream waits for ``pkt_out_ready`` indefinitely.
 An inbound request is never dropped for lack of room.
 
-A register write is applied in cycle w+2 when its last word is transferred in
-cycle w.
+A request executes in the cycle in which its register access is made, its
+kernel-store or capture-buffer access is granted, the trainer takes it, or it
+completes at once with status 1, 2 or 3. Every request that waits for nothing
+executes in cycle w+2, where w is the cycle in which its last word is
+transferred, and a register read samples the registers in that cycle.
+
+The first word of the response to a request that executes in cycle X is
+offered in the latest of cycles X+3, L+2 and T+1, where L is the cycle in which
+the last word of the response before it is first offered and T the cycle in
+which that word is transferred. A kernel-store or capture read that reads its
+SRAM takes X+4 in place of X+3.
 
 10. Register Map
 ================
