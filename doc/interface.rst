@@ -360,8 +360,13 @@ both holds the trainer's taps. This cannot be brought about from the ports.
 The commit's store write is made before any packet kernel write that executes
 after the ``TRAIN_CTRL`` write, even when a swap's profile reads hold the
 trainer. Such a kernel write therefore lands last. Written to word 2p of the
-committed profile, it replaces the trainer's taps, and the commit's swap reads
-the packet's word when it is accepted.
+committed profile, it replaces the trainer's taps in the store. The commit's
+swap reads the packet's word if it is accepted after that write lands, and the
+trainer's word if it is accepted before. With no swap in flight it is accepted
+before, because the swap reads word 2p two cycles after the commit's store
+write and the packet write lands at least five cycles after it. A load reads
+word 2p before any packet kernel write that executes after the ``TRAIN_CTRL``
+write.
 
 6. Reset
 ========
@@ -380,8 +385,8 @@ In reset:
   f+4 leave with ``dac_valid`` low. The datapath itself is not reset and keeps
   its latency.
 - Every tile shadow and active kernel register is loaded with the pass-through
-  kernel, a swap in flight or pending is cancelled, and ``ACTIVE`` reads the
-  pass-through value.
+  kernel, a swap in flight or pending is cancelled, and ``ACTIVE`` takes its
+  reset value (section 10).
 - The packet unit drops a packet in progress in either direction. After reset
   it discards inbound words until one with ``pkt_in_first`` high, which it
   takes as a header. The host's receiver drops a partial outbound packet when a
@@ -416,16 +421,21 @@ in cycle w+4.
 
 Each capture has a 4-bit number, taken from ``CAPTURE_CTRL.next_id`` when it is
 armed. ``next_id`` then advances by one, modulo 16. Arming clears
-``window_valid``. When the 64th vector is written, ``window_id`` takes the
-capture's number and ``window_valid`` is set. A write to ``CAPTURE_CTRL`` with
-``arm`` clear cancels an armed or running capture and leaves ``window_valid``
-clear.
+``window_valid``. When the capture ends, ``window_id`` takes the capture's
+number and ``window_valid`` is set. A write to ``CAPTURE_CTRL`` with ``arm``
+clear cancels an armed or running capture and leaves ``window_valid`` clear.
+With no capture armed or running, a write with ``arm`` clear changes nothing.
+A write with ``arm`` set cancels an armed or running capture and arms a new
+one.
 
 A capture is armed (``STATUS.capture_armed``) from cycle w+3 to the cycle in
 which the first vector of its window is at the ``smp_`` port, and running
-(``STATUS.capture_running``) from the cycle after that until its last vector is
-written. A write to ``CAPTURE_CTRL`` applied in cycle c changes these bits from
-cycle c+1, so a buffer read in cycle c still sees the capture as it was.
+(``STATUS.capture_running``) from the cycle after that to cycle v+2, where v is
+the cycle in which its last vector is at the port. It ends in cycle v+3, in
+which ``capture_running`` is clear and ``window_valid`` and ``window_id`` hold
+their new values. A write to ``CAPTURE_CTRL`` applied in cycle c changes these
+bits from cycle c+1, so a buffer read in cycle c still sees the capture as it
+was.
 
 The buffer's SRAMs are single port. While a capture is running, a buffer read
 by packet or by the trainer waits until it ends, and then returns the new
@@ -477,15 +487,42 @@ is decided in the cycle of that read:
 
 A report that the trainer took while a capture was running, and that then meets
 a new capture armed by a ``CAPTURE_CTRL`` write, is therefore discarded and
-counted. ``STATUS.trainer_busy`` is set while the trainer holds a report, a load
-or a commit. In release 1.1 a report waited while a capture was armed as well.
+counted. In release 1.1 a report waited while a capture was armed as well.
 
 A write to ``TRAIN_CTRL`` with ``commit`` set writes g[0] to g[T-1] to word 2p
 (bits above 8T written 0), then requests a swap of profile p, deferred unless
-``immediate`` is set. Word 2p+1 is left as it is. A write to ``TRAIN_CTRL``
-waits in the packet unit until the trainer is idle, so a commit issued while the
-trainer is applying a report waits for it to finish. A commit behind a deferred
-swap that waits for its pulse is refused instead (section 5.3).
+``immediate`` is set. Word 2p+1 is left as it is. With ``load`` and
+``commit`` both set, the load is made first. A write to ``TRAIN_CTRL`` waits in
+the packet unit until the trainer is idle, so a commit issued while the trainer
+is applying a report waits for it to finish. A commit behind a deferred swap
+that waits for its pulse is refused instead (section 5.3).
+
+``STATUS.trainer_busy`` is set while the trainer holds a report, a load or a
+commit. For a job that the trainer takes in cycle X, it is set in the cycles
+given in the following table, where C is the cycle in which a running capture
+ends.
+
+.. list-table:: Trainer busy
+   :header-rows: 1
+
+   * - Job
+     - ``trainer_busy`` set
+   * - Report, applied
+     - X+1 to X+3
+   * - Report, discarded
+     - X+1
+   * - Report that meets a running capture
+     - X+1 to a cycle from C+1 to C+4
+   * - Load
+     - X+1 to X+2
+   * - Commit
+     - X+1 to X+2
+   * - Load and commit
+     - X+1 to X+4
+
+The profile reads of a swap can add up to 2 cycles to a load or a commit. A
+commit that waits for the pending slot (section 5.3) holds the trainer until
+its swap takes the slot.
 
 9. Packet Protocol
 ==================
@@ -537,22 +574,26 @@ opcode and bits 27:24 a tag that is returned in the response.
      - 1 data word, sample 4q+j in bits 8j+7 to 8j
 
 For an error report, the index and sign use bits 12:0 and the capture number
-bits 19:16 of the header, and bits 27:20 are ignored. A packet with an unknown
-opcode, a length other than the table's, or ``pkt_in_first`` on a word other
-than the first, is dropped up to its last word, ``PKT_ERRORS`` advances, and no
-response is sent. A word with ``pkt_in_first`` high always starts a new packet,
-so a packet cut short by a new first word is dropped and counted.
+bits 19:16 of the header, and bits 27:20 and 15:13 are ignored. In every other
+request, header bits 23:16 are ignored and are not part of the address. A
+packet with an unknown opcode, a length other than the table's, or
+``pkt_in_first`` on a word other than the first, is dropped up to its last
+word, ``PKT_ERRORS`` advances, and no response is sent. A word with
+``pkt_in_first`` high always starts a new packet, so a packet cut short by a
+new first word is dropped and counted. ``PKT_ERRORS`` holds the new count from
+cycle w+2, where w is the cycle in which the dropped packet's last word, or
+the first word that cuts it short, is transferred.
 
 9.2 Outbound Packets
 --------------------
 
 A response starts with a header word, with ``pkt_out_first`` high, holding the
 request's opcode in bits 31:28, its tag in bits 27:24, a status in bits 23:20
-and the request's address in bits 15:0. An acknowledge is the header alone.
-Responses leave in the order of their requests. The status is decided in the
-cycle in which the request executes and is kept until the response leaves,
-even when the state that decided it changes meanwhile. The status values are
-given in the following table.
+and the request's address in bits 15:0. Bits 19:16 are 0. An acknowledge is
+the header alone. Responses leave in the order of their requests. The status
+is decided in the cycle in which the request executes and is kept until the
+response leaves, even when the state that decided it changes meanwhile. The
+status values are given in the following table.
 
 .. list-table:: Response status
    :header-rows: 1
@@ -565,11 +606,11 @@ given in the following table.
      - As requested
    * - 1
      - Address out of range
-     - 0
+     - As requested, each 0
    * - 2
      - Capture pending. A capture read met a capture that is armed and has not
        started (section 7)
-     - 0
+     - 1, of 0
    * - 3
      - Commit refused. A ``TRAIN_CTRL`` write with ``commit`` set met a full
        pending slot behind a deferred swap waiting for its pulse (section 5.3)
@@ -580,23 +621,36 @@ Release 1.1 used status 0 and 1 only.
 9.3 Backpressure
 ----------------
 
-The packet unit holds one request at a time. It holds ``pkt_in_ready`` low
-while that request waits for the kernel store, a running capture, the trainer
-or the outbound stream. A capture read that meets an armed capture and a
-refused commit complete without waiting (sections 5.3 and 7). In release 1.1
-a capture read also waited for an armed capture, and a commit was never
-refused. The outbound stream waits for ``pkt_out_ready`` indefinitely. An
-inbound request is never dropped for lack of room.
+The packet unit holds one request and one response. A request executes while
+the response before it waits for the outbound stream, and ``pkt_in_ready`` is
+low while the request waits for the kernel store, a running capture, the
+trainer or the response buffer, which is free from the cycle in which the last
+word of its response is first offered. A capture read that meets an armed
+capture and a refused commit complete without waiting (sections 5.3 and 7). In
+release 1.1 a capture read also waited for an armed capture, and a commit was
+never refused. The outbound stream waits for ``pkt_out_ready`` indefinitely.
+An inbound request is never dropped for lack of room.
 
-A register write is applied in cycle w+2 when its last word is transferred in
-cycle w.
+A request executes in the cycle in which its register access is made, its
+kernel-store or capture-buffer access is granted, the trainer takes it, or it
+completes at once with status 1, 2 or 3. Every request that waits for nothing
+executes in cycle w+2, where w is the cycle in which its last word is
+transferred, and a register read samples the registers in that cycle.
+
+The first word of the response to a request that executes in cycle X is
+offered in the latest of cycles X+3, L+2 and T+1, where L is the cycle in which
+the last word of the response before it is first offered and T the cycle in
+which that word is transferred. A kernel-store or capture read that reads its
+SRAM takes X+4 in place of X+3.
 
 10. Register Map
 ================
 
 Registers are 32 bits wide, addressed by word. Reads of unused bits return 0.
-A read of an address outside the map returns status 1. The registers are
-listed in the following table.
+A read or write of an address outside the map returns status 1 and changes
+nothing. A write to a read-only register is acknowledged with status 0 and
+changes nothing, and a write ignores unused bits. The registers are listed in
+the following table.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -621,7 +675,7 @@ listed in the following table.
    * - 0x03
      - ``ACTIVE``
      - RO
-     - 5:0 profile in use, 7 pass-through (set after reset)
+     - 5:0 profile in use, 7 pass-through. 0x80 after reset
    * - 0x04
      - ``CAPTURE_CTRL``
      - RW
@@ -731,6 +785,8 @@ every output comes straight from one.
      - 1, 8, 8
      - north, north, south
      - Scan, stitched after synthesis
+
+``in_valid`` only marks ``out_valid``. ``in_data`` is filtered as given.
 
 Tile k's ``prev_field_in`` and ``prev_x_in`` come from tile k-1's ``next_field``
 and ``next_x``, and its ``next_field_in`` from tile k+1's ``prev_field``. Tile
