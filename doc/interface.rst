@@ -14,8 +14,8 @@ packet protocol and the register map. It is written so that a testbench can be
 built from it alone. Cycle numbers refer to rising edges of ``clk``. A signal is
 said to be "high in cycle c" when it is sampled high at the rising edge that
 ends cycle c. A register loaded at that edge holds its new value in cycle c+1.
-It describes the present source. Where release 1.1 behaved differently, the section
-concerned says so.
+It describes the present source. Where release 1.1 behaved differently, the
+section concerned says so.
 
 1. Parameters
 =============
