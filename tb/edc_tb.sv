@@ -109,6 +109,12 @@ module edc_tb;
   int out_stall       = 0;
   int out_force[int];
 
+  // outbound words checked one by one while a test listens
+  bit          out_listen = 1'b0;
+  logic [33:0] out_expected[$];
+  int          out_taken  = 0;
+  string       out_case;
+
   // inbound packet words
   typedef struct packed {
     logic [31:0] data;
@@ -302,6 +308,7 @@ module edc_tb;
     p.pkt_out_last  = pkt_out_last;
     p.dac_valid     = dac_valid;
     p.dac_data      = dac_data;
+    if (out_listen) listen(p);
     model.step(p, in_word_id);
 
     if (golden_mode) check_golden(cycle, p);
@@ -1522,6 +1529,95 @@ module edc_tb;
     register_read(REG_PKT_ERRORS, data);
   endtask
 
+  localparam int HELD_KERNEL   = 0;
+  localparam int HELD_REGISTER = 1;
+  localparam int HELD_CAPTURE  = 2;
+
+  function automatic logic [31:0] window_word(int address);
+    logic [31:0] word;
+    require(model.buffer_known[address / 16], "bench scenario: capture read of an unknown window word");
+    for (int j = 0; j < 4; j++) word[8 * j +: 8] = model.buffer[address / 16][4 * (address % 16) + j];
+    return word;
+  endfunction
+
+  // Called from the monitor ahead of the model, so that a wrong word is
+  // reported here first.
+  function automatic void listen(port_values p);
+    logic [33:0] word = {p.pkt_out_first, p.pkt_out_last, p.pkt_out_data};
+    logic [33:0] want;
+    if (!(p.pkt_out_valid === 1'b1 && p.pkt_out_ready === 1'b1)) return;
+    if (out_taken >= out_expected.size()) begin
+      fail($sformatf("%s: word %0d (%08x first %0d last %0d) taken after the last", out_case, out_taken,
+                     word[31:0], word[33], word[32]));
+    end
+    else begin
+      want = out_expected[out_taken];
+      if (word !== want)
+        fail($sformatf("%s: word %0d is %08x first %0d last %0d, expected %08x first %0d last %0d", out_case,
+                       out_taken, word[31:0], word[33], word[32], want[31:0], want[33], want[32]));
+    end
+    out_taken++;
+  endfunction
+
+  // A read, then an error report, both taken with pkt_out_ready low. Ready
+  // stays low until cycle w+start, w being the cycle of the report's last
+  // word, and is then high, or high every other cycle when toggle is set.
+  task automatic read_behind_report(int kind, int start, bit toggle);
+    string       names[3] = '{"kernel", "register", "capture"};
+    string       pattern  = toggle ? ", toggling" : "";
+    int          saved    = out_stall;
+    logic [3:0]  tag      = 4'(next_tag);
+    logic [31:0] words[$];
+    int          report_id;
+    int          limit;
+    int          from;
+
+    wait_quiet();
+    out_stall = 100;
+    wait_cycles(2);
+
+    case (kind)
+      HELD_KERNEL: begin
+        void'(post_kernel_read(16'd5));
+        words = '{response_header(OP_KERNEL_READ, tag, 4'h0, 16'd5), 32'h5566_7788, 32'h1122_3344};
+      end
+      HELD_REGISTER: begin
+        void'(post_register_read(REG_ID));
+        words = '{response_header(OP_REGISTER_READ, tag, 4'h0, REG_ID), {24'h454443, 8'(TAPS)}};
+      end
+      default: begin
+        void'(post_capture_read(16'd517));
+        words = '{response_header(OP_CAPTURE_READ, tag, 4'h0, 16'd517), window_word(517)};
+      end
+    endcase
+    report_id = post_report(100, 1'b1, model.window_id);
+
+    out_case = $sformatf("%s read held behind a report, ready from w+%0d%s", names[kind], start, pattern);
+    out_expected.delete();
+    foreach (words[i]) out_expected.push_back({i == 0, i == words.size() - 1, words[i]});
+    out_taken  = 0;
+    out_listen = 1'b1;
+
+    // Ready is driven a cycle ahead, so the start is two cycles after the
+    // report's last word at the earliest.
+    limit = cycle + 40;
+    while (!last_transfer.exists(report_id) && cycle < limit) @(negedge clk);
+    if (!last_transfer.exists(report_id)) begin
+      fail($sformatf("bench scenario: %s, report not taken while the response waited", out_case));
+      from = cycle + 2;
+    end
+    else from = last_transfer[report_id] + start;
+    for (int c = from; c < from + 20; c++) out_force[c] = toggle ? int'((c - from) % 2 == 0) : 1;
+    wait_until(from + 20);
+
+    out_listen = 1'b0;
+    require(out_taken == out_expected.size(),
+            $sformatf("%s: %0d words taken, expected %0d", out_case, out_taken, out_expected.size()));
+    for (int c = from; c < from + 20; c++) out_force.delete(c);
+    out_stall = saved;
+    wait_quiet();
+  endtask
+
   task automatic run_packets();
     logic [31:0] data;
     logic [15:0] unmapped[$] = '{16'h09, 16'h0f, REG_TRAIN_TAP + 16'(TAPS), 16'h1f, 16'h20, 16'h100, 16'hffff};
@@ -1606,6 +1702,17 @@ module edc_tb;
     void'(post_register_read(REG_TRAIN_CTRL));
     void'(post_register_read(REG_PKT_ERRORS));
     wait_quiet();
+
+    // reads held behind an error report
+    kernel_write(5, 64'h1122_3344_5566_7788);
+    register_write(REG_CAPTURE_CTRL, 32'h3);
+    wait_capture_done();
+    for (int kind = HELD_KERNEL; kind <= HELD_CAPTURE; kind++) begin
+      for (int start = 2; start < 6; start++) begin
+        read_behind_report(kind, start, 1'b0);
+        read_behind_report(kind, start, 1'b1);
+      end
+    end
     finish_run();
   endtask
 
