@@ -208,6 +208,90 @@ proc pad_leaf {block leaf count master} {
     $input connect $previous
 }
 
+# A port register still beyond the limit after the balance, such as the
+# last register on a late leaf whose neighbours all moved, tries the leaf
+# nearest its band within a wider reach. In run top_route_9k the input
+# register align stayed 52.2 ps after the mean at SS, alone on a leaf fed
+# over 100 um of clock wire, with no other leaf within the balance's
+# 30 um. Every move is measured, and a register that came no closer goes
+# back to its leaf.
+proc rescue_port_registers {stage remeasure limit_ps reach_um} {
+    global port_register_window_ps port_input_lead_ps
+    set block  [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set bands {}
+    foreach pin [port_register_pins output] {
+        dict set bands $pin 0.0
+    }
+    foreach pin [port_register_pins input] {
+        dict set bands $pin [expr {-$port_input_lead_ps / 2.0}]
+    }
+    set latencies [register_latencies]
+    set means     [latency_means $latencies]
+
+    # Leaf nets by their registers
+    set leaves {}
+    dict for {pin corners} $latencies {
+        set net    [[dict get $::latency_iterms $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        dict set leaves [$net getName] $pin $corners
+    }
+
+    # Each late register to the best leaf within reach
+    set moves {}
+    dict for {pin centre} $bands {
+        if {![dict exists $latencies $pin]} continue
+        set before [latency_offset [dict get $latencies $pin] $means]
+        if {$before <= $limit_ps} continue
+        set iterm [dict get $::latency_iterms $pin]
+        set home  [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set best {}
+        dict for {name sinks} $leaves {
+            if {$name eq [$home getName]} continue
+            set net [$block findNet $name]
+            if {[tree_source $net] ne [tree_source $home]} continue
+            lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+            if {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($micron) > $reach_um} continue
+            set cost [latency_offset [latency_means $sinks] $means $centre]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $net]
+            }
+        }
+        if {![llength $best] || [lindex $best 0] >= $before - 5.0} {
+            utl::info FLW 138 [format "%s: %s %.1f ps from the mean, no leaf within %.0f um nearer its band" $stage $pin $before $reach_um]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        lappend moves [list $pin $iterm $home $before]
+    }
+    if {![llength $moves]} return
+    uplevel #0 $remeasure
+
+    # Registers that came no closer go back
+    set latencies [register_latencies]
+    set means     [latency_means $latencies]
+    set returned 0
+    foreach move $moves {
+        lassign $move pin iterm home before
+        set after [latency_offset [dict get $latencies $pin] $means]
+        utl::info FLW 139 [format "%s: %s moved to %s, %.1f ps from the mean before, %.1f after" \
+            $stage $pin [[$iterm getNet] getName] $before $after]
+        if {$after >= $before - 5.0} {
+            $iterm disconnect
+            $iterm connect $home
+            incr returned
+        }
+    }
+    if {$returned} {
+        uplevel #0 $remeasure
+    }
+    utl::info FLW 140 [format "%s: %d port registers beyond %.0f ps moved to a leaf within %.0f um, %d of them back" \
+        $stage [llength $moves] $limit_ps $reach_um $returned]
+}
+
 proc pad_early_leaves {stage remeasure} {
     global port_register_window_ps port_input_lead_ps clock_pad_buffer clock_pad_min_ps clock_pad_max pad_count
     set block  [ord::get_db_block]
@@ -359,6 +443,10 @@ global_route -start_incremental
 set clock_edits 0
 if {[info exists port_register_window_ps] && [info exists eco_balance_ports] && $eco_balance_ports} {
     balance_port_registers eco eco_parasitics
+    set clock_edits 1
+}
+if {[info exists port_register_window_ps] && [info exists eco_rescue_reach_um]} {
+    rescue_port_registers eco eco_parasitics $eco_rescue_limit_ps $eco_rescue_reach_um
     set clock_edits 1
 }
 if {[info exists port_register_window_ps] && [info exists clock_pad_buffer]} {

@@ -21,6 +21,11 @@ set eco_balance_ports       1
 set port_register_leaf_extra 12
 set port_register_leaf_max   28
 
+# A port register still more than 45 ps from the mean after the balance
+# tries the leaves within 80 um (eco.tcl).
+set eco_rescue_limit_ps     45
+set eco_rescue_reach_um     80
+
 # Then a leaf whose port registers all come at least 8 ps before their band
 # at SS is delayed by up to six buffers ahead of its leaf buffer (eco.tcl).
 set clock_pad_buffer        BUFx4f_ASAP7_75t_L
