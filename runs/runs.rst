@@ -81,6 +81,9 @@ sign-off's; the others are the flow's.
    top_route_9i    trial    glob. rt.  -125.6    -7,107     -32.0     -         -       -
    top_route_9j    24df120  GDS        +21.3     0          -24.8     0         798     -
    top_route_9k    trial    GDS        +10.0     0          -30.6     0         0       -
+   tile_route_10   08c7fb5  GDS        +8.6      0          +5.1      0         0       3,272 (60.3%)
+   top_route_10    08c7fb5  glob. rt.  -70.9     -341.5     -8.7      0         -       -
+   top_route_10b   5b37c5e  GDS        -32.4     -64.7      -5.4      0         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -205,3 +208,9 @@ before saving (fixed in commit afcc0c5). Run 9k is commit afcc0c5's flow
 from run 9a's placement in a scratch clone; its figures are its top's
 sign-off's.
 
+Runs tile_route_10, top_route_10 and top_route_10b build the mended packet
+unit (commit a6694bf) and are recorded in top_route_10.rst. The tile's
+figures are its sign-off's. Run top_route_10's are the global routes'
+estimate; it was stopped in the repair stage's detailed route. Run
+top_route_10b is the repair stage of commit 5b37c5e from run 10's routed
+top, and its figures are its top's sign-off's.
