@@ -10,40 +10,37 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level of release 2.0's source, routed, tile 0 at the north (run top_route_9j, not signed off)](runs/top_route_9j.png)
+![Top level, routed, tile 0 at the north (run top_route_10b, not signed off)](runs/top_route_10b.png)
 
 ## Status
 
-This repository carries release 2.0's source: functional ECO 1 (the
-Vandalia-EDC Interface Specification, sections 5.3, 7, 8 and 9.2) is part
-of the RTL, the reference model and the testbench, and `make signoff`
-builds both levels from them. Release 2.0 has not been made, and the block
-is **not signed off** at release 2.0.
-
-The latest build of the flow is run top_route_9j (commit 24df120's flow,
-runs/top_route_9.rst). Its tile repeats release 1.1's byte for byte and
-read **SIGNOFF PASS** (28 checks). Its top read SIGNOFF FAIL: setup passed
-(+21.3 ps at SS), but hold (-24.8 ps at FF) and port skew (93.2 ps at SS)
-miss on one input register, `align`, whose leaf buffer sits below a
-repeater on a long clock wire, 11 pins miss the slew limit on two wires that
-the global route detoured, and the repair stage's extraction before saving
-dropped the router's patches (798 DRC markers, fixed since, not yet run
-again). Flat timing holds every boundary class (hold at FF +9.5 ps or more)
-and the tile's views with boundary tables passed the comparison with flat
-timing, within 0.2 ps for hold at FF. Run top_route_9k, the fixed flow
-from run 9a's placement in a scratch clone, read SIGNOFF FAIL with 26
-checks passed, DRC, LVS, routing, slew and IR drop (1.93%) among them, and
-setup +10.0 ps; `align` still misses hold (-30.6 ps at FF) and port skew
-(52.2 ps at SS), one packet input register misses hold by 21.7 ps, and the
-`record` check fails on release 1.1's recorded figures. The open items are in `signoff/pending` and
-below.
+The block is **not signed off**. The latest build is run top_route_10b
+(runs/top_route_10.rst): the RTL of commit a6694bf, whose packet unit no
+longer restarts a waiting response when an error report executes, and the
+flow of commit 5b37c5e, in one build folder on a new machine. Its tile
+repeated release 1.1's figures and read **SIGNOFF PASS** (27 checks). Its
+top read SIGNOFF FAIL with 23 checks passed, and two fail on the layout:
+setup misses by 32.4 ps at SS on two packet output registers whose leaf
+arrives early, hold by 5.4 ps at FF on one path into tile 0, and 25 pins
+miss the slew limit and one the capacitance limit on nets that the repair
+stage and the global route left detouring. Routing, DRC, clocks, levels and
+record failed in that run only on rows of `signoff/pending` that had
+nothing left to cover, since removed; run again with the rows removed,
+routing, clocks (port skew among them), levels and record passed, and DRC
+had found no marker. LVS and IR drop (1.97%) passed, and the input register
+`align`, which had missed hold and port skew since run top_route_9j, now
+holds. Shift mode is constrained at the specification's 5,000 ps on every
+port but `clk` and `rst_n`, and its port budgets and setup passed; its one
+hold miss is the functional one above. The open items are in
+`signoff/pending` and below.
 
 The latest release is 1.2 (Vandalia-EDC Release Notes 1.2), built by commit
 6c85cc2 in the release run release_1_2b (runs/release_1_2b.rst), with
 release 1.1's archived routed top, which is not in the repository. Its
 sign-off passed at both levels, but it is not signed off in the
 specification's terms either: the flat check's comparison failed on release
-1.1's views.
+1.1's views. Release 1.2's packet unit restarts a waiting response when an
+error report executes behind it.
 
 ## Targets and results
 
@@ -56,40 +53,41 @@ and are estimates.
 |---|---|---|---|
 | Throughput | 64 samples a cycle | 64 | bench workload, CI at cc5417f |
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
-| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
-| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
-| Top setup at SS, 1.0 ns | slack >= 0 | 2.0 source: +21.3 ps (sign-off, routed); release 1.2 +9.3 ps | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
-| Top hold at FF | slack >= 0 | 2.0 source: -24.8 ps, one endpoint (`align`); release 1.2 +2.7 ps (sign-off, routed) | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
-| Flat timing, both levels | slack >= 0 | 2.0 source: setup +20.2 ps at SS, hold -24.8 ps at FF (`align`); across the boundary at FF top to tile +17.8 ps, tile to top +9.5 ps, tile to tile +25.9 ps; views against flat within 0.2 ps for hold at FF, comparison passed. Release 1.2: hold +2.2 ps, comparison failed on release 1.1's views | flat timing check, top_route_9j, 24df120; release_1_2b, 6c85cc2 |
-| Global routing of the top | no overflow | 0 (from 18 in top_route_4f), 493,165 um | release_1_1, 8d4011f |
-| Port registers at the mean clock arrival | within 50 ps | 2.0 source: 93.2 ps at SS (`align`, 6 over); release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 2.0 source: 45.7 ps; 11 pins over at SS, worst 419.5 ps. Release 1.2: 44.3 ps; none over | top_route_9j, 24df120; release_1_2b, 6c85cc2 |
+| Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, release_1_2b, 6c85cc2, and tile_route_10, 08c7fb5 |
+| Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, release_1_2b, 6c85cc2, and tile_route_10, 08c7fb5 |
+| Top setup at SS, 1.0 ns | slack >= 0 | -32.4 ps, two endpoints (`pkt_out_data[7]`, `pkt_out_data[5]`) (sign-off, routed); release 1.2 +9.3 ps | top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Top hold at FF | slack >= 0 | -5.4 ps, one endpoint (into tile 0's `prev_field_in[15]`) (sign-off, routed); release 1.2 +2.7 ps | top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Top shift-mode port budgets | 5,000 ps in and out on every port but `clk` and `rst_n` | constrained so and met: sign-off's SDC check and shift-mode setup passed; shift-mode hold misses on the functional path above | top_route_10b, 5b37c5e |
+| Flat timing, both levels | slack >= 0 | setup -32.4 ps at SS, hold -5.5 ps at FF (both the sign-off's misses); across the boundary at FF top to tile -5.5 ps, tile to top +9.9 ps, tile to tile +26.0 ps; views against flat within 0.3 ps for hold at FF, comparison passed. Release 1.2: hold +2.2 ps, comparison failed on release 1.1's views | flat timing check, top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Global routing of the top | no overflow | 0, 479,802 um | top_route_10, 08c7fb5 |
+| Port registers at the mean clock arrival | within 50 ps | passed at sign-off (`align` 20.6 ps from the mean at SS on the repair stage's extracted wires, from 56.0 ps); release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF | top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | clock-pin slew passed; 25 signal pins over at SS, worst 443.5 ps, and one pin over the capacitance limit. Release 1.2: 44.3 ps; none over | top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
 | Top cells | about 13,000 (plan; the specification gives the measured size) | release 1.2: 8,498 synthesized, 17,873 placed; release 1.1: 8,521 synthesized, 16,959 placed after the flow's repair stage; besides taps and macros | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
 | Outline | twice as tall as wide; tile at most 6,030 um2, top at most 129,800 um2 | 254.72 x 509.44 um (129,764.6 um2); tile 242.72 x 24.84 um (6,029.2 um2) | top_route_3, b9d4802; tile_route_2, 01e950b |
 | Channels between tiles | at most 10 um | 4.01 um | floorplan check, CI at cc5417f |
-| SLVT share | at most 32% per level | tile 1.8%; top 0.4% (final databases) | floorplan and scan check, release_1_1, 8d4011f, and release_1_2b, 6c85cc2 |
+| SLVT share | at most 32% per level | tile 1.8%; top 0.7% (final databases) | floorplan and scan check, top_route_10b, 5b37c5e |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.67% (VDD) and 1.93% (VSS) with the tiles' current (release 1.1: 1.92% VSS) (sign-off, routed) | tile_route_2, 01e950b; release_1_2b, 6c85cc2 |
-| DRC, LVS | clean | 2.0 source: LVS passed, DRC failed (798 corner-spacing markers from the repair stage's extraction before saving, fixed in afcc0c5 and not run again); releases 1.1 and 1.2: both passed at both levels | top_route_9j, 24df120; release_1_1, 8d4011f; release_1_2b, 6c85cc2 |
-| Power, workload at TT | (reported) | top 190.4 mW with the tiles (release 1.1: 190.3 mW) | release_1_2b, 6c85cc2 |
-| Coverage | 90% lines and branches | top 100% lines (574 of 574) and branches (240 of 240); tile 100% | sign-off coverage, top_route_9j, 24df120 |
-| Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, top_route_9j, 24df120 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.85% (VDD) and 1.97% (VSS) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b (repeated in tile_route_10); top_route_10b, 5b37c5e |
+| DRC, LVS | clean | passed at both levels, and the router's check found no marker | tile_route_10, 08c7fb5; top_route_10b, 5b37c5e |
+| Power, workload at TT | (reported) | top 191.6 mW with the tiles (release 1.2: 190.4 mW) | top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Coverage | 90% lines and branches | top 100% lines and branches; tile 100% | sign-off coverage, top_route_10b, 5b37c5e |
+| Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, top_route_10b, 5b37c5e; tile_route_10, 08c7fb5 |
 
 ## Using the repository
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the model's tests, the testbench, coverage and mutants at both
 levels through `signoff`, the flow through placement with its floorplan
-and scan checks, and the early sign-off of both levels. The function checks
-run beside the flow, and each part prints its time. In clean clones on a
-loaded machine, CI took 1,104 s at commit afcc0c5 and 1,062 s at fad6c35,
-within the 20 minutes aimed at: the function checks took 1,056 and 1,018 s,
-most of it the mutants, beside the flow's 410 and 393 s, and the floorplan
-checks and early sign-off the rest (one after the other, commit 63eeceb took
-1,300 s). `build/` may be a link to a
+and scan checks, and the early sign-off of both levels, the top's on the
+database that CI placed. The function checks run beside the flow, and each
+part prints its time. In a clean clone of commit ebcd9e7, CI took 1,480 s
+on a machine that was also running the top's sign-off and flat timing: the
+function checks took 1,411 s, most of it the mutants, beside the flow's
+514 s. On a less loaded machine commit fad6c35 took 1,062 s, within the 20
+minutes aimed at. `build/` may be a link to a
 build folder elsewhere.
 
 The project needs the `signoff` command (the project's sign-off tool,
@@ -143,14 +141,16 @@ reading.
 
 ## Open items
 
+- The top's sign-off misses of run top_route_10b, each in `signoff/pending`
+  with its cause: setup on two packet output registers whose leaf arrives
+  early, hold on one path into tile 0, and 25 slew pins and one
+  capacitance pin on nets that the repair stage and the global route left
+  detouring. Flat timing reads the same two timing misses. No repair aimed
+  at them has been run.
 - Release 2.0: a clean clone of one commit, `make signoff` then `make
   handoff`, and a second clean build that repeats it. Neither has been run.
-  The top's sign-off misses of runs top_route_9j and 9k are listed in
-  `signoff/pending`; the repair stage's fix (commit afcc0c5) went through
-  sign-off in run 9k only.
-- `align`: one input register whose leaf hangs below a repeater on a long
-  clock wire, late by 93.2 ps at SS, so port skew and hold at FF miss. The
-  port balance has no other leaf within reach of it.
+  Run top_route_10b's repair stage ran in a worktree of the same sources and
+  its databases were taken into the build folder with their stage stamps.
 - Slew: nets that the global route detours are only checked in the repair
   stage when the stage changed them, and a detour that the second route
   keeps gets no repeater.
@@ -161,16 +161,15 @@ reading.
   identical grid database, netlist and views, cause not found. Two clean
   builds have not been compared.
 - The tiles' clock pins: balancing them on the global routes left them
-  434.9 to 481.2 ps apart on those parasitics in run top_route_9j, against
+  450.8 to 499.3 ps apart on those parasitics in run top_route_10, against
   the 10 ps aimed at; the column tree that the specification's clock tree
   section describes is off.
-- Delay cells: 4,155 at the global route and 4,910 in the final database
-  of run top_route_9j, by class in runs/top_route_9.rst. The 16 ps that the
-  global route adds at the tiles' pins has not been measured against the
-  extracted wires by class.
+- Delay cells: 4,260 cells added by hold repair on the global routes of run
+  top_route_10 (4,155 delay cells at run 9j's, by class in
+  runs/top_route_9.rst). The 16 ps that the global route adds at the tiles'
+  pins has not been measured against the extracted wires by class.
 - Static IR drop at the top: no grid margin was added, and run
-  top_route_9k read 1.93% against 2.0%, as release 1.2 did (run 9j's
-  figure leaves out the tiles' power).
+  top_route_10b read 1.97% (VSS) against 2.0%.
 - Hold through the SS and TT views reads 16.3 to 17.3 ps better than flat
   across the tiles' boundary, because their clock-to-output is the late
   one; the integration notes say which view is safe for which check.
