@@ -748,7 +748,12 @@ buffer. Without these, sign-off found DAC registers up to 74.8 ps ahead of
 the mean on leaves with no later leaf within reach (run top_route_6a).
 There a leaf may take up to 12 more port registers and fill to 28, the
 tree's largest leaf: with 6 more, four DAC registers stayed 68.7 ps late
-beside a full leaf 7 um away (release run). The nets that these edits
+beside a full leaf 7 um away (release run). A port register still more
+than 45 ps from the mean after that balance moves to the leaf nearest its
+band within 80 um, and back if it gains less than 5 ps: the input register
+``align``, the last on a leaf fed over a long clock wire, stayed 56.0 ps
+late with no other leaf within 30 um, and came to 20.6 ps (run
+top_route_10b). The nets that these edits
 change are timed on their placement estimates until the ECO's reroute,
 and the other nets on their extracted wires; hold into the registers below
 a changed clock net is repaired with 12 ps more, since a leaf that took 12
