@@ -135,7 +135,9 @@ packet, so a report cannot be followed by an arm fewer than 3 idle cycles
 later. Sign-off's RTL comparison of the top passes, but 3,386 of its 4,664
 compare points rest on its 20,000 random cycles and 1,745 points never
 changed in them (run top_route_9j), so only the testbench and the gate-level
-simulation cover those. The testbench and the RTL were written
+simulation cover those. The packets run holds kernel, register and capture reads
+behind an executed error report (runs/bench_report_behind_read.rst); a
+write's acknowledge held the same way is not run. The testbench and the RTL were written
 from the same specification, so where it is ambiguous they may share a
 reading.
 
