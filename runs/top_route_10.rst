@@ -27,6 +27,10 @@ the following table.
                    run 10's routed top, in a worktree of the same sources; final stage,
                    GDS and the top's sign-off there, its databases then taken into the
                    checkout's build folder with their stage stamps
+   10c    trial    run 10b's repair stage from the same routed top with 24 ps of hold
+                   margin into the tiles (from 16) and leaves padded from 4 ps early
+                   (from 8), in the same worktree; judged on the stage's own extraction,
+                   no sign-off
    =====  =======  ==========================================================================
 
 1. Tile
@@ -148,9 +152,23 @@ within 0.3 ps of flat in every class, setup at SS 3.1 to 3.5 ps
 pessimistic (over the 3 ps aimed at). The pin order of both levels matches
 the documents.
 
-6. Not Done
+6. Trial 10c
+============
+
+Trial 10c aimed at the hold miss and the early leaf with two settings of
+the repair stage. The padding went to two other leaves (206 and 207, one
+buffer of 22.1 ps each), not to the leaf of ``pkt_out_data``, which the
+stage did not read as early. On the stage's own extraction after its
+reroute it read setup -11.2 ps at SS (one endpoint, ``pkt_out_data[9]``
+from ``pkt_out_ready``), hold -1.8 ps at FF, 30 slew misses and one
+capacitance miss, against run 10b's -31.2 ps, -5.4 ps, 25 and one. Its
+changed nets rose from 892 to 2,454 and those that kept a detour from 30
+to 40. It was not signed off, and its settings are not committed.
+
+7. Not Done
 ===========
 
-No second build of these sources was compared with this one. No repair
-aimed at the three misses above was run: a second repair stage on the
-routed database reroutes every net, and took 54 minutes here.
+No second build of these sources was compared with this one. No sign-off
+was run on a repair aimed at the misses above: a repair stage on the
+routed database reroutes every net and took 54 to 58 minutes here, and
+its detours are what most slew misses come from.
