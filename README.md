@@ -86,8 +86,9 @@ database that CI placed. The function checks run beside the flow, and each
 part prints its time. In a clean clone of commit ebcd9e7, CI took 1,480 s
 on a machine that was also running the top's sign-off and flat timing: the
 function checks took 1,411 s, most of it the mutants, beside the flow's
-514 s. On a less loaded machine commit fad6c35 took 1,062 s, within the 20
-minutes aimed at. `build/` may be a link to a
+514 s. Commit 3f2c50d took 1,316 s with nothing else running (function
+checks 1,251 s, flow 465 s), over the 20 minutes aimed at; commit fad6c35
+had taken 1,062 s. `build/` may be a link to a
 build folder elsewhere.
 
 The project needs the `signoff` command (the project's sign-off tool,
