@@ -512,7 +512,7 @@ ends.
    * - Report, discarded
      - X+1
    * - Report that meets a running capture
-     - X+1 to a cycle from C+1 to C+4
+     - X+1 to a cycle from C to C+3
    * - Load
      - X+1 to X+2
    * - Commit
