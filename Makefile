@@ -96,6 +96,12 @@ build/$(1)/stamps/eco: FORCE build/$(1)/8_route.odb
 build/$(1)/8_eco.odb: build/$(1)/stamps/eco
 	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/8_eco.log flow/eco.tcl
 
+build/$(1)/stamps/fix: FORCE build/$(1)/8_eco.odb
+	@$(STAMP) $$@ build/$(1)/8_eco.odb build/$(1)/8_eco.spef flow/fix.tcl flow/$(1).settings.tcl $(wildcard flow/$(1).fix.tcl) $(COMMON) $(3)
+
+build/$(1)/8_fix.odb: build/$(1)/stamps/fix
+	LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/8_fix.log flow/fix.tcl
+
 build/$(1)/stamps/final: FORCE build/$(1)/$(7).odb
 	@$(STAMP) $$@ build/$(1)/$(7).odb flow/finish.tcl flow/$(1).settings.tcl $(COMMON) $(3)
 
@@ -113,7 +119,7 @@ build/$(1)/9_final.gds: build/$(1)/stamps/gds
 	mv $$@.tmp $$@
 
 .PHONY: $(1).synth $(1).floorplan $(1).pdn $(1).global $(1).place
-.PHONY: $(1).cts $(1).global_route $(1).route $(1).eco $(1).final $(1).gds
+.PHONY: $(1).cts $(1).global_route $(1).route $(1).eco $(1).fix $(1).final $(1).gds
 $(1).synth:        build/$(1)/1_synth.v
 $(1).floorplan:    build/$(1)/2_floorplan.odb
 $(1).pdn:          build/$(1)/3_pdn.odb
@@ -123,6 +129,7 @@ $(1).cts:          build/$(1)/6_cts.odb
 $(1).global_route: build/$(1)/7_global_route.odb
 $(1).route:        build/$(1)/8_route.odb
 $(1).eco:          build/$(1)/8_eco.odb
+$(1).fix:          build/$(1)/8_fix.odb
 $(1).final:        build/$(1)/9_final.odb
 $(1).gds:          build/$(1)/9_final.gds
 
@@ -172,8 +179,10 @@ TOP_GDS_OPTIONS := --lef $(TILE_VIEW_DIR)/edc_tile.lef \
                    --macro-gds $(VIEW_DIR)/edc_tile.gds --abstract 'fakeram7_.*'
 
 # The top is repaired on its extracted wires after routing (make
-# vandalia_edc.eco), and the final stage takes that database.
-$(eval $(call stage_rules,vandalia_edc,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS),$(TOP_GDS_OPTIONS),$(TOP_GDS_INPUTS),8_eco))
+# vandalia_edc.eco, which routes every net again), then once more on the
+# new wires with only the changed nets routed again (make vandalia_edc.fix),
+# and the final stage takes that database.
+$(eval $(call stage_rules,vandalia_edc,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS),$(TOP_GDS_OPTIONS),$(TOP_GDS_INPUTS),8_fix))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -312,17 +321,18 @@ ci:
 # Every check runs even when an earlier one fails, and the target fails if
 # any of them did.
 .PHONY: signoff signoff.levels signoff.checks
-# The top's repair stage on extracted wires saves its database even when it
-# ends with a miss that it did not start with, so that sign-off and flat
-# timing measure it, and lists the misses in 8_eco.violations, which fails
-# this target.
+# The top's last repair stage saves its database even when it ends with a
+# setup, hold, slew or capacitance miss on its own extraction, so that
+# sign-off and flat timing measure it, and lists the misses in
+# 8_fix.violations, which fails this target. The misses that the first
+# repair stage leaves (8_eco.violations) are the last stage's to repair.
 signoff:
 	$(MAKE) edc_tile.views vandalia_edc.views
 	status=0; \
 	$(MAKE) signoff.levels || status=1; \
 	$(MAKE) signoff.checks || status=1; \
-	if [ -e build/vandalia_edc/8_eco.violations ]; then \
-	    echo "new misses in the top's repair stage:"; cat build/vandalia_edc/8_eco.violations; status=1; \
+	if [ -e build/vandalia_edc/8_fix.violations ]; then \
+	    echo "misses after the top's last repair stage:"; cat build/vandalia_edc/8_fix.violations; status=1; \
 	fi; \
 	exit $$status
 

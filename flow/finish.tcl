@@ -4,10 +4,14 @@
 
 source flow/common.tcl
 
-# A level repaired after detailed routing finishes its ECO database.
+# A level repaired after detailed routing finishes its ECO database, or
+# the database of its last repair stage where it has one (flow/LEVEL.fix.tcl).
 set route_database 8_route.odb
 if {[info exists eco_repair] && $eco_repair} {
     set route_database 8_eco.odb
+    if {[file exists flow/$level.fix.tcl]} {
+        set route_database 8_fix.odb
+    }
 }
 load_stage $route_database
 

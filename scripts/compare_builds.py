@@ -9,7 +9,7 @@ import os
 import sys
 
 STAGES = ("2_floorplan", "3_pdn", "4_global", "5_place", "6_cts", "7_global_route",
-          "8_route", "8_eco", "9_final")
+          "8_route", "8_eco", "8_fix", "9_final")
 
 
 def digest(data):
