@@ -1532,6 +1532,10 @@ module edc_tb;
   localparam int HELD_KERNEL   = 0;
   localparam int HELD_REGISTER = 1;
   localparam int HELD_CAPTURE  = 2;
+  localparam int HELD_WRITE    = 3;
+
+  localparam logic [15:0] HELD_WRITE_WORD = 16'd100;
+  localparam logic [63:0] HELD_WRITE_DATA = 64'h0123_4567_89ab_cdef;
 
   function automatic logic [31:0] window_word(int address);
     logic [31:0] word;
@@ -1559,11 +1563,12 @@ module edc_tb;
     out_taken++;
   endfunction
 
-  // A read, then an error report, both taken with pkt_out_ready low. Ready
-  // stays low until cycle w+start, w being the cycle of the report's last
-  // word, and is then high, or high every other cycle when toggle is set.
-  task automatic read_behind_report(int kind, int start, bit toggle);
-    string       names[3] = '{"kernel", "register", "capture"};
+  // A read or a kernel write, then an error report, all taken with
+  // pkt_out_ready low. Ready stays low until cycle w+start, w being the cycle
+  // of the report's last word, and is then high, or high every other cycle
+  // when toggle is set.
+  task automatic held_behind_report(int kind, int start, bit toggle);
+    string       names[4] = '{"kernel read", "register read", "capture read", "kernel write"};
     string       pattern  = toggle ? ", toggling" : "";
     int          saved    = out_stall;
     logic [3:0]  tag      = 4'(next_tag);
@@ -1585,14 +1590,18 @@ module edc_tb;
         void'(post_register_read(REG_ID));
         words = '{response_header(OP_REGISTER_READ, tag, 4'h0, REG_ID), {24'h454443, 8'(TAPS)}};
       end
-      default: begin
+      HELD_CAPTURE: begin
         void'(post_capture_read(16'd517));
         words = '{response_header(OP_CAPTURE_READ, tag, 4'h0, 16'd517), window_word(517)};
+      end
+      default: begin
+        void'(post_kernel_write(HELD_WRITE_WORD, HELD_WRITE_DATA));
+        words = '{response_header(OP_KERNEL_WRITE, tag, 4'h0, HELD_WRITE_WORD)};
       end
     endcase
     report_id = post_report(100, 1'b1, model.window_id);
 
-    out_case = $sformatf("%s read held behind a report, ready from w+%0d%s", names[kind], start, pattern);
+    out_case = $sformatf("%s held behind a report, ready from w+%0d%s", names[kind], start, pattern);
     out_expected.delete();
     foreach (words[i]) out_expected.push_back({i == 0, i == words.size() - 1, words[i]});
     out_taken  = 0;
@@ -1703,16 +1712,17 @@ module edc_tb;
     void'(post_register_read(REG_PKT_ERRORS));
     wait_quiet();
 
-    // reads held behind an error report
+    // responses held behind an error report
     kernel_write(5, 64'h1122_3344_5566_7788);
     register_write(REG_CAPTURE_CTRL, 32'h3);
     wait_capture_done();
-    for (int kind = HELD_KERNEL; kind <= HELD_CAPTURE; kind++) begin
+    for (int kind = HELD_KERNEL; kind <= HELD_WRITE; kind++) begin
       for (int start = 2; start < 6; start++) begin
-        read_behind_report(kind, start, 1'b0);
-        read_behind_report(kind, start, 1'b1);
+        held_behind_report(kind, start, 1'b0);
+        held_behind_report(kind, start, 1'b1);
       end
     end
+    kernel_read(HELD_WRITE_WORD);
     finish_run();
   endtask
 
