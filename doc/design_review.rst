@@ -264,11 +264,14 @@ split was not reviewed again.
      - The stage reroutes each changed net whose guides run over 2.5 times
        its pins' half perimeter and 100 um, repairs slew, capacitance and
        setup once more before detailed routing in up to three rounds, and
-       extracts and times the routed result. A miss that it did not start
-       with is listed in 8_eco.violations, the database is saved for
-       sign-off and flat timing, and make signoff fails.
+       extracts and times the routed result. A last repair stage then
+       repairs what is left on that extraction and routes again only the
+       nets that it changes. A miss left after it is listed in
+       8_fix.violations, the database is saved for sign-off and flat
+       timing, and make signoff fails.
      - run top_route_9j (3 detours found, still detoured after the second
-       route). Run release_1_2's own case was not replayed.
+       route); run top_route_10d (the last stage split 7 detoured nets and
+       left no slew miss). Run release_1_2's own case was not replayed.
    * - F2
      - Hold repaired after the tree had no final skew to repair against:
        the global route and the repair stage then moved 189 and 137 port

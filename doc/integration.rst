@@ -12,8 +12,9 @@ once for each of the eight lanes. It contains 16 instances of the hardened
 tile ``edc_tile`` and three SRAMs, and has one clock, ``clk``, and one supply
 pair, ``VDD`` and ``VSS``.
 
-Release 2.0 is built from RTL that carries functional ECO 1 (section 5) and
-has not been built or signed off yet, so the figures below are those of
+Release 2.0 is built from RTL that carries functional ECO 1 (section 5).
+That RTL read SIGNOFF PASS at both levels in run top_route_10d, but no
+release build of it has been made, so the figures below are those of
 release 1.1 (Vandalia-EDC Release Notes 1.1), built by commit 8d4011f in the
 release run release_1_1, which read SIGNOFF PASS for the tile and the top
 and repeats run top_route_7b in every figure. Each figure names the run that

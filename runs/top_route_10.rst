@@ -31,6 +31,12 @@ the following table.
                    margin into the tiles (from 16) and leaves padded from 4 ps early
                    (from 8), in the same worktree; judged on the stage's own extraction,
                    no sign-off
+   10d    51b4d00  the new last repair stage (``make vandalia_edc.fix``) on run 10b's
+                   repair-stage database, in a worktree, taken into the build folder with
+                   its stage stamp; final stage, GDS, both levels' sign-off and the own
+                   checks there
+   10e    trial    run 10d's stage with 8 ps of hold margin (from 4), in the same
+                   worktree; judged on the stage's own extraction, no sign-off
    =====  =======  ==========================================================================
 
 1. Tile
@@ -165,10 +171,101 @@ capacitance miss, against run 10b's -31.2 ps, -5.4 ps, 25 and one. Its
 changed nets rose from 892 to 2,454 and those that kept a detour from 30
 to 40. It was not signed off, and its settings are not committed.
 
-7. Not Done
-===========
+7. Last Repair Stage, Run 10d
+=============================
 
-No second build of these sources was compared with this one. No sign-off
-was run on a repair aimed at the misses above: a repair stage on the
-routed database reroutes every net and took 54 to 58 minutes here, and
-its detours are what most slew misses come from.
+Each miss of run 10b lay on a path or net that the repair stage had
+repaired on its estimates before it routed every net again. The new last
+stage (``flow/fix.tcl``) takes the repair stage's routed database with its
+extraction, repairs what is left there, and routes again only the nets
+whose pins or cells it changed. The detailed router keeps the wires of
+every other net in its incremental mode. The stage repairs slew and
+capacitance, then gives a net of one load still over the slew limit a
+buffer halfway between its pins, then repairs setup 10 ps and hold 4 ps
+inside the limits (6 ps more into the tiles). Repair inside an incremental
+global route stopped on a net whose loaded guides reached one of its seven
+pins (RSZ-0074), so slew is repaired before the incremental route starts.
+An extraction in the same session left the wires in a form that the
+detailed router read as 777,147 violations, so the stage reads the repair
+stage's own extraction instead.
+
+The stage resized 10 drivers and split 7 nets: the six capture corridor
+nets, whose guides ran 216 to 335 um for 86 to 92 um between their pins,
+and one net of 27.6 um. Setup repair resized 6 cells, swapped pins on 2
+and added one buffer, and hold repair added 3 delay cells. It routed 49
+nets again, and the detailed route ended clean after 6 iterations. The
+stage took 21 minutes. The figures are given in the following table.
+
+.. table:: Last repair stage, run 10d
+
+   ==============================  =====================  ================  =================
+   Figure                          Repair stage (10b)     Stage, estimate   Stage, extracted
+   ==============================  =====================  ================  =================
+   Setup at SS (ps)                -31.2                  +18.1             +18.5
+   Hold at FF (ps)                 -5.4                   +5.9              +0.4
+   Slew misses at SS               25                     1                 0
+   Capacitance misses              0                      0                 0
+   ==============================  =====================  ================  =================
+
+The hold path at +0.4 ps runs from ``u_packet_unit.word_data[15]`` into
+``register_address[15]``. Its first net was routed again because a load on
+it was resized, and came 5.5 ps faster routed than its estimate. Trial 10e,
+with 8 ps of hold margin, added 17 cells, routed 60 nets again and read
+setup +18.5 ps and hold +5.0 ps with no slew or capacitance miss. It was
+not signed off, and its setting is not committed.
+
+8. Sign-off, Run 10d
+====================
+
+The top's sign-off (``signoff run --record``, 38 minutes at 6 jobs) read
+**SIGNOFF PASS** with 29 checks passed. Setup is +15.7 ps at SS and hold
++0.4 ps at FF in both modes. The widest slew is 315.6 ps at SS against
+320 ps, on a capture corridor buffer's input. DRC found no marker, LVS
+passed, and IR drop is 1.97% (13.8 mV) against 2.0%. Power is 191.6 mW,
+port skew 41.3 ps, mutants 29 of 30 (the adder tree's bit 13 survives as
+before), coverage 100%, and bench and gate-level simulation passed (15 of
+15 and 24 of 24). The pending list held only the project's own flat timing
+row during the run.
+
+The final stage also ran the tile's final stage and views again, because
+``flow/finish.tcl`` changed. The tile's views came out the same byte for
+byte, so the top's floorplan and later stages did not run again. The
+tile's sign-off was run again on its new GDS.
+
+9. Own Checks, Run 10d
+======================
+
+``make checks CHECK_STAGE=9_final`` passed: loads, latency, four-state
+reset, scan shift through every chain of both levels, the floorplan and
+scan targets and the SLVT share (top 0.7% of 18,193 cells). Flat timing
+(``make flat_timing``) passed in both modes and read the following on the
+routed netlists and extracted wires of both levels (ps).
+
+.. table:: Flat timing, run top_route_10d, functional mode
+
+   ==============  ==============  ============  =================  ==============
+   Class           Setup at SS     Hold at SS    Setup at FF        Hold at FF
+   ==============  ==============  ============  =================  ==============
+   All paths       +15.7           +14.8         +142.8             +0.4
+   Top to tile     +174.8          +43.4         +530.9             +23.1
+   Tile to top     +280.3          +30.7         +345.9             +9.9
+   Tile to tile    +408.3          +37.0         +575.2             +26.0
+   ==============  ==============  ============  =================  ==============
+
+The model comparison passed: hold at FF through the views within 0.3 ps
+of flat in every class, setup at SS 3.0 to 3.5 ps pessimistic (over the
+3 ps aimed at in two classes, as in run 10b). The pin order of both levels
+matches the documents.
+
+After the packets run gained its rounds for a write's acknowledge held
+behind an error report (runs/bench_report_behind_read.rst), both levels'
+sign-off was run again on the same databases with ``--record`` and read
+SIGNOFF PASS.
+
+10. Not Done
+============
+
+No second build of these sources was compared with this one, and no build
+from an empty folder has reached run 10d's databases: runs 10b and 10d ran
+in a worktree of the same sources and were taken into the build folder
+with their stage stamps.
