@@ -10,8 +10,13 @@
 # the loss of a full reroute that the repair stage's margins cover
 # (vandalia_edc.eco.tcl).
 set fix_setup_margin_ps      10
-set fix_hold_margin_ps       4
 set fix_slew_margin_pct      10
+
+# Hold is repaired 8 ps inside the limit: with 4 ps, a path whose first net
+# was routed again for a resized load came 5.5 ps faster than its estimate
+# and held by 0.4 ps (run top_route_10d); with 8 ps the stage read +5.0 ps
+# on its own extraction.
+set fix_hold_margin_ps       8
 
 # Hold into the tiles is repaired with 6 ps more than the SDC's
 # uncertainty: flat timing of run top_route_10b read hold at FF through the
