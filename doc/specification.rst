@@ -786,15 +786,17 @@ top_route_7b, 2,495 and 32.
 The ECO stage routes every net again, which moves slack and slew by tens of
 picoseconds, so a last repair stage follows it on its routed database and
 its extraction. That stage repairs slew, capacitance, setup (10 ps inside
-the limit) and hold (4 ps inside it, and 6 ps more into the tiles), gives a
+the limit) and hold (8 ps inside it, and 6 ps more into the tiles), gives a
 net of one load that is still over the slew limit a buffer halfway between
 its pins, and routes again only the nets whose pins or cells changed; the
 other nets keep their detailed wires. Any setup, hold, slew or capacitance
 miss left on its own extraction fails the sign-off target. On run
 top_route_10b's ECO database (setup -31.2 ps, hold -5.4 ps and 25 slew pins
-on the ECO's extraction) it added 11 cells, routed 49 nets again and left
-setup +18.5 ps, hold +0.4 ps and no slew or capacitance miss (run
-top_route_10d).
+on the ECO's extraction) it added 17 cells, routed 60 nets again and left
+setup +18.5 ps, hold +5.0 ps and no slew or capacitance miss (run
+top_route_10e). With 4 ps of hold margin one path held by 0.4 ps, since
+its first net, routed again for a resized load, came 5.5 ps faster than
+its estimate (run top_route_10d).
 
 10.9 Timing Budgets
 -------------------

@@ -85,6 +85,7 @@ sign-off's; the others are the flow's.
    top_route_10    08c7fb5  glob. rt.  -70.9     -341.5     -8.7      0         -       -
    top_route_10b   5b37c5e  GDS        -32.4     -64.7      -5.4      0         0       -
    top_route_10d   51b4d00  GDS        +15.7     0          +0.4      0         0       -
+   top_route_10e   ec4139a  GDS        +17.3     0          +5.0      0         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -216,4 +217,6 @@ estimate; it was stopped in the repair stage's detailed route. Run
 top_route_10b is the repair stage of commit 5b37c5e from run 10's routed
 top, and its figures are its top's sign-off's. Run top_route_10d is the
 last repair stage of commit 51b4d00 on run 10b's repair-stage database,
-and its figures are its top's sign-off's (SIGNOFF PASS).
+and its figures are its top's sign-off's (SIGNOFF PASS). Run top_route_10e
+is the same stage with 8 ps of hold margin (commit ec4139a) on the same
+database, and its figures are its top's sign-off's (SIGNOFF PASS).

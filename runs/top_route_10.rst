@@ -35,8 +35,9 @@ the following table.
                    repair-stage database, in a worktree, taken into the build folder with
                    its stage stamp; final stage, GDS, both levels' sign-off and the own
                    checks there
-   10e    trial    run 10d's stage with 8 ps of hold margin (from 4), in the same
-                   worktree; judged on the stage's own extraction, no sign-off
+   10e    ec4139a  run 10d's stage with 8 ps of hold margin (from 4), in the same
+                   worktree, taken into the build folder with its stage stamp; final
+                   stage, GDS, the top's sign-off and the own checks there
    =====  =======  ==========================================================================
 
 1. Tile
@@ -171,8 +172,8 @@ capacitance miss, against run 10b's -31.2 ps, -5.4 ps, 25 and one. Its
 changed nets rose from 892 to 2,454 and those that kept a detour from 30
 to 40. It was not signed off, and its settings are not committed.
 
-7. Last Repair Stage, Run 10d
-=============================
+7. Last Repair Stage, Runs 10d and 10e
+======================================
 
 Each miss of run 10b lay on a path or net that the repair stage had
 repaired on its estimates before it routed every net again. The new last
@@ -209,63 +210,83 @@ stage took 21 minutes. The figures are given in the following table.
 
 The hold path at +0.4 ps runs from ``u_packet_unit.word_data[15]`` into
 ``register_address[15]``. Its first net was routed again because a load on
-it was resized, and came 5.5 ps faster routed than its estimate. Trial 10e,
-with 8 ps of hold margin, added 17 cells, routed 60 nets again and read
-setup +18.5 ps and hold +5.0 ps with no slew or capacitance miss. It was
-not signed off, and its setting is not committed.
+it was resized, and came 5.5 ps faster routed than its estimate. Run 10e
+repairs hold 8 ps inside the limit (commit ec4139a). On the same database
+it added 17 cells, routed 60 nets again and read setup +18.5 ps and hold
++5.0 ps, with no slew or capacitance miss, on its own extraction.
 
-8. Sign-off, Run 10d
-====================
+8. Sign-off, Runs 10d and 10e
+=============================
 
-The top's sign-off (``signoff run --record``, 38 minutes at 6 jobs) read
-**SIGNOFF PASS** with 29 checks passed. Setup is +15.7 ps at SS and hold
-+0.4 ps at FF in both modes. The widest slew is 315.6 ps at SS against
-320 ps, on a capture corridor buffer's input. DRC found no marker, LVS
-passed, and IR drop is 1.97% (13.8 mV) against 2.0%. Power is 191.6 mW,
-port skew 41.3 ps, mutants 29 of 30 (the adder tree's bit 13 survives as
-before), coverage 100%, and bench and gate-level simulation passed (15 of
-15 and 24 of 24). The pending list held only the project's own flat timing
-row during the run.
+The top's sign-off (``signoff run --record``, 38 to 46 minutes at 6 jobs)
+read **SIGNOFF PASS** with 29 checks passed on both runs. Its figures are
+given in the following table.
+
+.. table:: The top's sign-off, runs 10d and 10e
+
+   ===============================  ===================  ===================
+   Figure                           10d                  10e
+   ===============================  ===================  ===================
+   Setup at SS (ps)                 +15.7                +17.3
+   Hold at FF, both modes (ps)      +0.4                 +5.0
+   Widest signal slew at SS (ps)    315.6                315.6
+   Capacitance misses               0                    0
+   DRC markers                      0                    0
+   IR drop (%)                      1.97                 1.97
+   Power (mW)                       191.6                191.6
+   Port skew at SS (ps)             41.3                 41.3
+   Placed cells                     18,193               18,199
+   ===============================  ===================  ===================
+
+The widest slew is on a capture corridor buffer's input. LVS passed,
+mutants are 29 of 30 (the adder tree's bit 13 survives as before),
+coverage is 100%, and bench and gate-level simulation passed (15 of 15 and
+24 of 24). The pending list held only the project's own flat timing row
+during run 10d's first sign-off, and was empty after it.
 
 The final stage also ran the tile's final stage and views again, because
 ``flow/finish.tcl`` changed. The tile's views came out the same byte for
 byte, so the top's floorplan and later stages did not run again. The
 tile's sign-off was run again on its new GDS.
 
-9. Own Checks, Run 10d
-======================
+9. Own Checks, Runs 10d and 10e
+===============================
 
-``make checks CHECK_STAGE=9_final`` passed: loads, latency, four-state
-reset, scan shift through every chain of both levels, the floorplan and
-scan targets and the SLVT share (top 0.7% of 18,193 cells). Flat timing
-(``make flat_timing``) passed in both modes and read the following on the
-routed netlists and extracted wires of both levels (ps).
+``make checks CHECK_STAGE=9_final`` passed on both runs: loads, latency,
+four-state reset, scan shift through every chain of both levels, the
+floorplan and scan targets and the SLVT share (top 0.7% of 18,199 cells in
+run 10e). Flat timing (``make flat_timing``) passed in both modes on both
+runs, and read the following on run 10e's routed netlists and extracted
+wires of both levels (ps).
 
-.. table:: Flat timing, run top_route_10d, functional mode
+.. table:: Flat timing, run top_route_10e, functional mode
 
    ==============  ==============  ============  =================  ==============
    Class           Setup at SS     Hold at SS    Setup at FF        Hold at FF
    ==============  ==============  ============  =================  ==============
-   All paths       +15.7           +14.8         +142.8             +0.4
+   All paths       +17.2           +14.8         +142.8             +5.0
    Top to tile     +174.8          +43.4         +530.9             +23.1
-   Tile to top     +280.3          +30.7         +345.9             +9.9
+   Tile to top     +278.8          +30.7         +345.9             +9.9
    Tile to tile    +408.3          +37.0         +575.2             +26.0
    ==============  ==============  ============  =================  ==============
 
-The model comparison passed: hold at FF through the views within 0.3 ps
-of flat in every class, setup at SS 3.0 to 3.5 ps pessimistic (over the
-3 ps aimed at in two classes, as in run 10b). The pin order of both levels
+Run 10d read the same but for setup at SS (+15.7 ps over all paths, +280.3
+ps tile to top) and hold at FF over all paths (+0.4 ps). The model
+comparison passed on both: hold at FF through the views within 0.3 ps of
+flat in every class, setup at SS 3.0 to 3.5 ps pessimistic (over the 3 ps
+aimed at in two classes, as in run 10b). The pin order of both levels
 matches the documents.
 
 After the packets run gained its rounds for a write's acknowledge held
 behind an error report (runs/bench_report_behind_read.rst), both levels'
-sign-off was run again on the same databases with ``--record`` and read
-SIGNOFF PASS.
+sign-off was run again on run 10d's databases with ``--record`` and read
+SIGNOFF PASS. Run 10e's sign-off ran with that bench, and runs/signoff.csv
+holds its figures and the tile's.
 
 10. Not Done
 ============
 
 No second build of these sources was compared with this one, and no build
-from an empty folder has reached run 10d's databases: runs 10b and 10d ran
-in a worktree of the same sources and were taken into the build folder
-with their stage stamps.
+from an empty folder has reached run 10e's databases: runs 10b, 10d and
+10e ran in a worktree of the same sources and were taken into the build
+folder with their stage stamps.

@@ -10,20 +10,20 @@ the tile `edc_tile` (four sample phases) placed 16 times, and the top
 `vandalia_edc` with the port registers, a kernel store, a capture buffer, the
 packet unit and a sign-sign LMS trainer.
 
-![Top level, routed, tile 0 at the north (run top_route_10d)](runs/top_route_10d.png)
+![Top level, routed, tile 0 at the north (run top_route_10e)](runs/top_route_10e.png)
 
 ## Status
 
-The latest build, run top_route_10d (runs/top_route_10.rst), reads
+The latest build, run top_route_10e (runs/top_route_10.rst), reads
 **SIGNOFF PASS** at both levels: the tile with 27 checks and the top with
-29. It is the RTL of commit a6694bf and the flow of commit 51b4d00, whose
+29. It is the RTL of commit a6694bf and the flow of commit ec4139a, whose
 last repair stage on the routed top repairs what the full reroute of the
 repair stage leaves and routes again only the nets that it changes. The
-top's setup is +15.7 ps at SS and its hold +0.4 ps at FF, no pin is over the
+top's setup is +17.3 ps at SS and its hold +5.0 ps at FF, no pin is over the
 slew or capacitance limit (widest 315.6 ps against 320 ps), IR drop is 1.97%
 against 2.0%, and DRC and LVS pass. Flat timing of both levels, its
 comparison of the tile's views against the netlist, the own checks and the
-pin order comparison pass. Run 10d is not a release: its repair stages ran
+pin order comparison pass. Run 10e is not a release: its repair stages ran
 in a worktree of the same sources and were taken into the build folder with
 their stage stamps, and no clean build has repeated it. The open items are
 below.
@@ -49,26 +49,26 @@ and are estimates.
 | Latency, port to port | at most 18 cycles, constant | 13, spread 0 over all runs; 13 stages on every port path of the routed netlists | bench, CI at cc5417f; latency check, top_route_2 at 5b92b64 |
 | Tile setup at SS, 1.0 ns | slack >= 0 | +8.6 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, release_1_2b, 6c85cc2, and tile_route_10, 08c7fb5 |
 | Tile hold at FF | slack >= 0 | +5.1 ps (sign-off, routed) | tile_route_2, 01e950b; the same in release_1_1, 8d4011f, release_1_2b, 6c85cc2, and tile_route_10, 08c7fb5 |
-| Top setup at SS, 1.0 ns | slack >= 0 | +15.7 ps (sign-off, routed); run top_route_10b before the last repair stage -32.4 ps; release 1.2 +9.3 ps | top_route_10d, 51b4d00; top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
-| Top hold at FF | slack >= 0 | +0.4 ps (sign-off, routed); run top_route_10b -5.4 ps; release 1.2 +2.7 ps | top_route_10d, 51b4d00; top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
-| Top shift-mode port budgets | 5,000 ps in and out on every port but `clk` and `rst_n` | constrained so and met: sign-off's SDC check, shift-mode setup (+440.4 ps) and hold (+0.4 ps) passed | top_route_10d, 51b4d00 |
-| Flat timing, both levels | slack >= 0 | setup +15.7 ps at SS, hold +0.4 ps at FF; across the boundary at FF top to tile +23.1 ps, tile to top +9.9 ps, tile to tile +26.0 ps; views against flat within 0.3 ps for hold at FF, comparison passed. Release 1.2: hold +2.2 ps, comparison failed on release 1.1's views | flat timing check, top_route_10d, 51b4d00; release_1_2b, 6c85cc2 |
+| Top setup at SS, 1.0 ns | slack >= 0 | +17.3 ps (sign-off, routed); run top_route_10b before the last repair stage -32.4 ps; release 1.2 +9.3 ps | top_route_10e, ec4139a; top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Top hold at FF | slack >= 0 | +5.0 ps (sign-off, routed); run top_route_10d, with 4 ps of hold margin in the last repair stage, +0.4 ps; run top_route_10b -5.4 ps; release 1.2 +2.7 ps | top_route_10e, ec4139a; top_route_10d, 51b4d00; top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Top shift-mode port budgets | 5,000 ps in and out on every port but `clk` and `rst_n` | constrained so and met: sign-off's SDC check, shift-mode setup (+440.4 ps) and hold (+5.0 ps) passed | top_route_10e, ec4139a |
+| Flat timing, both levels | slack >= 0 | setup +17.2 ps at SS, hold +5.0 ps at FF; across the boundary at FF top to tile +23.1 ps, tile to top +9.9 ps, tile to tile +26.0 ps; views against flat within 0.3 ps for hold at FF, comparison passed. Release 1.2: hold +2.2 ps, comparison failed on release 1.1's views | flat timing check, top_route_10e, ec4139a; release_1_2b, 6c85cc2 |
 | Global routing of the top | no overflow | 0, 479,802 um | top_route_10, 08c7fb5 |
-| Port registers at the mean clock arrival | within 50 ps | 41.3 ps (sign-off's port skew at SS); `align` 20.6 ps from the mean at SS on the repair stage's extracted wires, from 56.0 ps; release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF | top_route_10d, 51b4d00; top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
-| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 42.6 ps; widest signal slew 315.6 ps at SS, none over, no capacitance miss (run top_route_10b: 25 pins over, worst 443.5 ps). Release 1.2: 44.3 ps; none over | top_route_10d, 51b4d00; release_1_2b, 6c85cc2 |
+| Port registers at the mean clock arrival | within 50 ps | 41.3 ps (sign-off's port skew at SS); `align` 20.6 ps from the mean at SS on the repair stage's extracted wires, from 56.0 ps; release 1.2: 38.7 ps at SS, 32.9 at TT, 30.3 at FF | top_route_10e, ec4139a; top_route_10b, 5b37c5e; release_1_2b, 6c85cc2 |
+| Clock-pin slew at TT, signal slew | at most 60 ps; at most 320 ps | 42.6 ps; widest signal slew 315.6 ps at SS, none over, no capacitance miss (run top_route_10b: 25 pins over, worst 443.5 ps). Release 1.2: 44.3 ps; none over | top_route_10e, ec4139a; release_1_2b, 6c85cc2 |
 | Tile cells | about 24,000 | 23,210 synthesized, 24,199 placed | trial synthesis, tile_place_1, e0d0b6c |
-| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,498 synthesized, 18,193 placed and routed (run top_route_10d); release 1.2: 8,498 synthesized, 17,873 placed; release 1.1: 8,521 synthesized, 16,959 placed after the flow's repair stage; besides taps and macros | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
+| Top cells | about 13,000 (plan; the specification gives the measured size) | 8,498 synthesized, 18,199 placed and routed (run top_route_10e); release 1.2: 8,498 synthesized, 17,873 placed; release 1.1: 8,521 synthesized, 16,959 placed after the flow's repair stage; besides taps and macros | release_1_2b, 6c85cc2; release_1_1, 8d4011f |
 | Tile utilization | 58% | 58.6% placed, 60.3% routed | tile_place_1, e0d0b6c; tile_route_2, 01e950b |
 | Outline | twice as tall as wide; tile at most 6,030 um2, top at most 129,800 um2 | 254.72 x 509.44 um (129,764.6 um2); tile 242.72 x 24.84 um (6,029.2 um2) | top_route_3, b9d4802; tile_route_2, 01e950b |
 | Channels between tiles | at most 10 um | 4.01 um | floorplan check, CI at cc5417f |
-| SLVT share | at most 32% per level | tile 1.8%; top 0.7% (final databases) | floorplan and scan check, top_route_10d, 51b4d00 |
+| SLVT share | at most 32% per level | tile 1.8%; top 0.7% (final databases) | floorplan and scan check, top_route_10e, ec4139a |
 | Scan chains | 8 per level, within 10% of mean | tile 235 to 236; top 283 to 284 of its own, 4,043 to 4,060 through the tiles (routed) | floorplan check, top_route_3, b9d4802; scan shift simulation, top_route_2, 5b92b64 |
 | Kernel, strobe, valid loads | at most 24 | tile 22 (routed); top 18 (routed) | load check, top_route_2, 5b92b64 |
-| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.97% (13.8 mV) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b (repeated in tile_route_10); top_route_10d, 51b4d00 |
-| DRC, LVS | clean | passed at both levels, and the router's check found no marker | tile_route_10, 08c7fb5; top_route_10d, 51b4d00 |
-| Power, workload at TT | (reported) | top 191.6 mW with the tiles (release 1.2: 190.4 mW) | top_route_10d, 51b4d00; release_1_2b, 6c85cc2 |
-| Coverage | 90% lines and branches | top 100% lines and branches; tile 100% | sign-off coverage, top_route_10d, 51b4d00 |
-| Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, top_route_10d, 51b4d00; tile_route_10, 08c7fb5 |
+| Static IR drop | 0.5% tile, 2.0% top | tile 0.288%; top 1.97% (13.8 mV) with the tiles' current (sign-off, routed) | tile_route_2, 01e950b (repeated in tile_route_10); top_route_10e, ec4139a |
+| DRC, LVS | clean | passed at both levels, and the router's check found no marker | tile_route_10, 08c7fb5; top_route_10e, ec4139a |
+| Power, workload at TT | (reported) | top 191.6 mW with the tiles (release 1.2: 190.4 mW) | top_route_10e, ec4139a; release_1_2b, 6c85cc2 |
+| Coverage | 90% lines and branches | top 100% lines and branches; tile 100% | sign-off coverage, top_route_10e, ec4139a |
+| Mutants | 85% of all, 70% in control | top 29 of 30 and 20 of 20; tile 30 of 30 (and 1 proved equivalent) and 20 of 20 | sign-off mutants, top_route_10e, ec4139a; tile_route_10, 08c7fb5 |
 
 ## Using the repository
 
@@ -143,22 +143,17 @@ reading.
 
 ## Open items
 
-- Hold at the top has 0.4 ps of margin at FF (from `u_packet_unit.word_data[15]`
-  into `register_address[15]`), and the widest signal slew 4.4 ps (315.6 ps
-  against 320 ps). The
-  last repair stage repairs hold 4 ps inside the limit, and that path's
-  rerouted net came 5.5 ps faster than its estimate. A trial with 8 ps
-  (10e in runs/top_route_10.rst) read +5.0 ps on the stage's extraction and
-  was not signed off.
+- The widest signal slew at the top is 4.4 ps inside the limit (315.6 ps
+  against 320 ps at SS, on a capture corridor buffer's input).
 - Release 2.0: a clean clone of one commit, `make signoff` then `make
   handoff`, and a second clean build that repeats it. Neither has been run.
-  Runs top_route_10b and 10d ran their repair stages in a worktree of the
-  same sources and their databases were taken into the build folder with
+  Runs top_route_10b, 10d and 10e ran their repair stages in a worktree of
+  the same sources and their databases were taken into the build folder with
   their stage stamps.
 - Slew: the repair stage checks only the nets that it changed, and a
   detour that its second route keeps gets no repeater. The last repair
   stage splits a one-load net that is over the limit on the extraction
-  (7 in run top_route_10d); a net of several loads that detours gets no
+  (7 in runs top_route_10d and 10e); a net of several loads that detours gets no
   such repeater.
 - Repeatability (runs/repeat_2_0.rst). Every top stage gave the same
   database again on the same input but the placement stage, which once
@@ -175,9 +170,9 @@ reading.
   runs/top_route_9.rst). The 16 ps that the global route adds at the tiles'
   pins has not been measured against the extracted wires by class.
 - Static IR drop at the top: no grid margin was added, and run
-  top_route_10d read 1.97% against 2.0%.
+  top_route_10e read 1.97% against 2.0%.
 - Hold through the SS and TT views reads up to 17.3 ps better than flat
-  across the tiles' boundary (15.0 and 17.3 ps at SS in run top_route_10d), because their clock-to-output is the late
+  across the tiles' boundary (15.0 and 17.3 ps at SS in run top_route_10e), because their clock-to-output is the late
   one; the integration notes say which view is safe for which check.
 - The SRAMs are the kit's fakeram7 models, with a typical view only and no
   layout. They must be replaced by memories of the same footprint and pins.
