@@ -84,7 +84,9 @@ function checks took 1,411 s, most of it the mutants, beside the flow's
 checks 1,251 s, flow 465 s), over the 20 minutes aimed at, and commit
 51b4d00 1,138 s beside the tile's sign-off and flat timing. Commit 2bff267,
 with the packets run's rounds for a write's acknowledge, took 1,302 s
-beside both levels' sign-off (function checks 1,239 s, flow 538 s). `build/` may be a link to a
+beside both levels' sign-off (function checks 1,239 s, flow 538 s), and
+commit 4587816 took 1,256 s with nothing else running (function checks
+1,188 s, flow 407 s), still over the 20 minutes aimed at. `build/` may be a link to a
 build folder elsewhere.
 
 The project needs the `signoff` command (the project's sign-off tool,
