@@ -10,8 +10,6 @@ if {[file exists flow/$level.eco.tcl]} {
 file delete -force $build_dir/8_eco.violations
 load_stage 8_route.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-set_max_fanout $max_fanout [current_design]
 
 set block [ord::get_db_block]
 
@@ -26,6 +24,22 @@ write_spef $build_dir/8_route.spef
 # Nets that repair changes are estimated from their placement; the rest keep
 # their extracted wires. Without a source for the estimate, timing repair
 # saw new nets without wires and made no move.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/8_route.spef
+}
+
+# The SDC is read on the extracted wires, as sign-off reads it: its port
+# budgets count from the register nearest the mean clock arrival when it
+# is read. In the clean build of commit b28646a, read before any wire on
+# the final database, the SDC took a register whose clock came 34.6 ps
+# after sign-off's reference at FF, so the repair stages read every input
+# that much later than sign-off did, and sign-off found hold misses from
+# dac_align and smp_data that they had not seen. The extraction is read
+# again after the SDC, whose port loads are timed from the next reading of
+# the wires.
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/8_route.spef
@@ -106,9 +120,41 @@ proc changed_nets {} {
 }
 
 # A copy of an extraction without the nets named: their sections are left
-# out, found through the name map.
-proc spef_without {source target names} {
+# out, found through the name map. Every net named must have a section;
+# the nets named as deleted are left out where they have one, since a net
+# that drove nothing may have had no wire.
+#
+# Twins: {net {pin twin ...}}, for nets whose section is kept while a new
+# input pin sits on them beside an input that the section holds. Each
+# such pin joins the section through 1 mohm at its twin's node, so that it
+# is timed as its twin is, not at the net's driver.
+#
+# Detached: {net {pin ...}}, for nets whose section is kept while an input
+# pin has left them: the pin's connection goes, and its node stays as a
+# node of the net's wire.
+proc spef_without {source target names {deleted {}} {twins {}} {detached {}}} {
+    set twin_nets [dict create]
+    set twin_insts [dict create]
+    dict for {net pairs} $twins {
+        dict set twin_nets $net {}
+        foreach {pin twin} $pairs {
+            dict set twin_insts [lindex [split $twin /] 0] {}
+        }
+    }
+    dict for {net pins} $detached {
+        dict set twin_nets $net {}
+        foreach pin $pins {
+            dict set twin_insts [lindex [split $pin /] 0] {}
+        }
+    }
+    set twin_net_index [dict create]
+    set inst_index [dict create]
+    set extra {}
+    set gone {}
     set skip [dict create]
+    foreach name $deleted {
+        dict set skip $name 0
+    }
     foreach name $names {
         dict set skip $name 1
     }
@@ -117,40 +163,126 @@ proc spef_without {source target names} {
     close $in
     set out [open $target.tmp w]
     set indices [dict create]
+    set required 0
     set section header
     set dropping 0
     set dropped 0
+    set dropped_required 0
     foreach line [split $text "\n"] {
         if {$section eq "header" && $line eq "*NAME_MAP"} {
             set section map
         } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
             set name [string map {\\ {}} $name]
             if {[dict exists $skip $name]} {
-                dict set indices $index 1
+                dict set indices $index [dict get $skip $name]
+                incr required [dict get $skip $name]
+            }
+            if {[dict exists $twin_nets $name]} {
+                dict set twin_net_index $index $name
+            }
+            if {[dict exists $twin_insts $name]} {
+                dict set inst_index $name $index
             }
         } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
             set section nets
             set dropping [dict exists $indices $index]
             incr dropped $dropping
+            if {$dropping} {
+                incr dropped_required [dict get $indices $index]
+            }
+            set extra {}
+            set gone {}
+            if {!$dropping && [dict exists $twin_net_index $index]} {
+                set name [dict get $twin_net_index $index]
+                if {[dict exists $twins $name]} {
+                    set extra [dict get $twins $name]
+                }
+                if {[dict exists $detached $name]} {
+                    set count 0
+                    foreach pin [dict get $detached $name] {
+                        lassign [split $pin /] inst term
+                        if {![dict exists $inst_index $inst]} {
+                            utl::error FLW 145 "eco: $inst is not in the name map of $source"
+                        }
+                        dict set gone "[dict get $inst_index $inst]:$term" "$index:[expr {900000 + [incr count]}]"
+                    }
+                }
+            }
+        }
+        if {!$dropping && [dict size $gone]} {
+            if {[regexp {^\*I (\S+) } $line -> node] && [dict exists $gone $node]} {
+                continue
+            }
+            set line [string map $gone $line]
         }
         if {!$dropping} {
             puts $out $line
+            if {[llength $extra] && $line eq "*CONN"} {
+                foreach {pin twin} $extra {
+                    lassign [split $pin /] inst term
+                    set master [[[[ord::get_db_block] findInst $inst] getMaster] getName]
+                    puts $out "*I $inst:$term I *D $master"
+                }
+            } elseif {[llength $extra] && $line eq "*RES"} {
+                set count 0
+                foreach {pin twin} $extra {
+                    lassign [split $pin /] inst term
+                    lassign [split $twin /] twin_inst twin_term
+                    if {![dict exists $inst_index $twin_inst]} {
+                        utl::error FLW 143 "eco: $twin_inst is not in the name map of $source"
+                    }
+                    puts $out "[expr {90000 + [incr count]}] [dict get $inst_index $twin_inst]:$twin_term $inst:$term 0.001"
+                }
+            }
         } elseif {$line eq "*END"} {
             set dropping 0
         }
     }
     close $out
     file rename -force $target.tmp $target
-    if {$dropped != [dict size $indices]} {
-        utl::error FLW 88 "eco: [dict size $indices] nets to leave out of $source, $dropped sections found"
+    if {$dropped_required != $required} {
+        utl::error FLW 88 "eco: $required nets to leave out of $source, $dropped_required sections found"
     }
     return $dropped
 }
 
+# Nets that the stage deleted (remove_idle_clock_buffers below) are left
+# out of the extraction that the timer reads. Clock nets that only took a
+# second leaf buffer's input beside the leaf buffer's own (rescue_port_registers)
+# keep their extracted wires, and the new input is timed at the driver:
+# estimated from placement instead, such a trunk net came early enough to
+# move the registers' mean and to send 26 of 27 moved registers back.
+# A kept net keeps its extraction only while its pins stay as they were
+# when it was kept (kept_nets: name to snapshot), so that any later edit
+# of it, such as a register moved onto it, has it estimated again.
+set removed_nets {}
+set kept_nets [dict create]
+set eco_twins [dict create]
+set eco_detached [dict create]
+
+proc keep_net {net} {
+    global kept_nets
+    dict set kept_nets [$net getName] [net_snapshot $net]
+}
+
+proc is_kept {name} {
+    global kept_nets
+    if {![dict exists $kept_nets $name]} {
+        return 0
+    }
+    set net [[ord::get_db_block] findNet $name]
+    return [expr {$net ne "NULL" && [dict get $kept_nets $name] eq [net_snapshot $net]}]
+}
+
 proc eco_parasitics {} {
-    global build_dir
-    set changed [changed_nets]
-    set dropped [spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $changed]
+    global build_dir removed_nets eco_twins eco_detached
+    set changed {}
+    foreach name [changed_nets] {
+        if {![is_kept $name]} {
+            lappend changed $name
+        }
+    }
+    set dropped [spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $changed $removed_nets $eco_twins $eco_detached]
     utl::info FLW 89 "eco: [llength $changed] changed nets estimated from placement, $dropped of them extracted before"
     estimate_parasitics -placement
     foreach corner {ss ff} {
@@ -215,8 +347,16 @@ proc pad_leaf {block leaf count master} {
 # over 100 um of clock wire, with no other leaf within the balance's
 # 30 um. Every move is measured, and a register that came no closer goes
 # back to its leaf.
+#
+# A leaf takes registers up to port_register_leaf_max, counting those
+# already on it. The registers that would fill a leaf beyond that go to a
+# second buffer of the leaf's master beside the leaf buffer, on the same
+# input net, which drives them alone: in the clean build of commit
+# b28646a, leaf 39 took 22 sample_raw registers on top of its 24 and
+# drove 46, whose clock pins sign-off read up to 78.8 ps at TT against
+# 60 ps allowed.
 proc rescue_port_registers {stage remeasure limit_ps reach_um} {
-    global port_register_window_ps port_input_lead_ps
+    global port_register_window_ps port_input_lead_ps port_register_leaf_max eco_twins eco_second_buffer
     set block  [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set bands {}
@@ -268,6 +408,61 @@ proc rescue_port_registers {stage remeasure limit_ps reach_um} {
         lappend moves [list $pin $iterm $home $before]
     }
     if {![llength $moves]} return
+
+    # Leaves over their size: the moved registers go to a second buffer
+    set by_leaf {}
+    foreach move $moves {
+        dict lappend by_leaf [[[lindex $move 1] getNet] getName] [lindex $move 1]
+    }
+    set seconds 0
+    dict for {name iterms} $by_leaf {
+        set net [$block findNet $name]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr sinks
+            }
+        }
+        if {![info exists port_register_leaf_max] || $sinks <= $port_register_leaf_max} continue
+        set leaf [[$net getFirstOutput] getInst]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        # The moved registers by place, bottom to top, in groups of at most
+        # port_register_leaf_max, one buffer for each group
+        set placed {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            lappend placed [list $y $x $iterm]
+        }
+        set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+        set first [expr {$seconds + 1}]
+        set parent [[$leaf findITerm A] getNet]
+        set keep [expr {[$parent getName] ni [changed_nets] || [is_kept [$parent getName]]}]
+        set second_master [$leaf getMaster]
+        if {[info exists eco_second_buffer]} {
+            set second_master [[ord::get_db] findMaster $eco_second_buffer]
+        }
+        for {set start 0} {$start < [llength $placed]} {incr start $port_register_leaf_max} {
+            incr seconds
+            set second [odb::dbInst_create $block $second_master clkbuf_eco_second_$seconds]
+            set output [odb::dbNet_create $block clknet_eco_second_$seconds]
+            $output setSigType CLOCK
+            $second setLocation $leaf_x $leaf_y
+            $second setPlacementStatus PLACED
+            [$second findITerm A] connect [[$leaf findITerm A] getNet]
+            [$second findITerm Y] connect $output
+            if {$keep} {
+                dict lappend eco_twins [$parent getName] clkbuf_eco_second_$seconds/A [$leaf getName]/A
+                keep_net $parent
+            }
+            foreach entry [lrange $placed $start [expr {$start + $port_register_leaf_max - 1}]] {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        utl::info FLW 141 [format "%s: %s would drive %d registers, %d of them moved; the moved ones go to clkbuf_eco_second_%d to %d beside its buffer" \
+            $stage $name $sinks [llength $iterms] $first $seconds]
+    }
     uplevel #0 $remeasure
 
     # Registers that came no closer go back
@@ -283,6 +478,35 @@ proc rescue_port_registers {stage remeasure limit_ps reach_um} {
             $iterm disconnect
             $iterm connect $home
             incr returned
+        }
+    }
+    # Second buffers left without a register go, and their nets are no
+    # longer kept on their extraction for them
+    for {set index 1} {$index <= $seconds} {incr index} {
+        set second [$block findInst clkbuf_eco_second_$index]
+        set output [$second findITerm Y]
+        set net [$output getNet]
+        if {[llength [$net getITerms]] > 1} continue
+        set parent_net [[$second findITerm A] getNet]
+        set parent [$parent_net getName]
+        set kept [is_kept $parent]
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $net
+        if {[dict exists $eco_twins $parent]} {
+            set pairs {}
+            foreach {pin twin} [dict get $eco_twins $parent] {
+                if {$pin ne "clkbuf_eco_second_$index/A"} {
+                    lappend pairs $pin $twin
+                }
+            }
+            if {[llength $pairs]} {
+                dict set eco_twins $parent $pairs
+            } else {
+                dict unset eco_twins $parent
+            }
+            if {$kept} {
+                keep_net $parent_net
+            }
         }
     }
     if {$returned} {
@@ -328,6 +552,20 @@ proc pad_early_leaves {stage remeasure} {
         return
     }
 
+    # A leaf on a net kept on its extraction (rescue_port_registers) is not
+    # delayed, since the buffer's new input there would be timed at the
+    # net's driver
+    dict for {name entry} $wanted {
+        set parent [[[[[$block findNet $name] getFirstOutput] getInst] findITerm A] getNet]
+        if {[is_kept [$parent getName]]} {
+            utl::info FLW 144 "$stage: leaf $name on [$parent getName], whose extraction is kept, not delayed"
+            dict unset wanted $name
+        }
+    }
+    if {![dict size $wanted]} {
+        return
+    }
+
     # One buffer on each, measured, then the rest of each chain
     dict for {name entry} $wanted {
         pad_leaf $block [[[$block findNet $name] getFirstOutput] getInst] 1 $master
@@ -353,6 +591,52 @@ proc pad_early_leaves {stage remeasure} {
 }
 
 
+# Clock buffers that drive nothing are deleted, with their output nets,
+# until none is left: the tree's port balance moves every register off
+# some leaves, and in the clean build of commit b28646a 27 such buffers
+# stayed on their nets as loads, three of them at the far end of
+# clknet_4_15__leaf_clk_regs with an input slew of 326 to 339 ps against
+# the limit of 320 ps. The nets that lose a buffer's input keep their
+# extracted wires, without the pin: estimated from placement instead, the
+# tree's trunk nets came early enough to move the registers' mean by
+# 13 ps.
+proc remove_idle_clock_buffers {stage} {
+    global removed_nets eco_detached
+    set block [ord::get_db_block]
+    set removed 0
+    while 1 {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+            lappend idle $inst
+        }
+        if {![llength $idle]} break
+        foreach inst $idle {
+            set net [[$inst findITerm Y] getNet]
+            set input [[$inst findITerm A] getNet]
+            set name [$inst getName]
+            set keep [expr {$input ne "NULL" && ([$input getName] ni [changed_nets] || [is_kept [$input getName]])}]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                lappend removed_nets [$net getName]
+                odb::dbNet_destroy $net
+            }
+            # The input net keeps its extraction without the buffer's pin
+            if {$keep} {
+                dict lappend eco_detached [$input getName] $name/A
+                keep_net $input
+            }
+            incr removed
+        }
+    }
+    utl::info FLW 142 "$stage: $removed clock buffers that drove nothing deleted"
+    return $removed
+}
+
 # Register clock pins whose slew on the extracted wires passes
 # clock_slew_relay_ps at SS get a relay: on the net that reaches them, the
 # sinks at least half as far from its driver as the farthest such pin move
@@ -361,7 +645,12 @@ proc pad_early_leaves {stage remeasure} {
 # reached four more 28 to 55 um away, the farthest pin 65.9 ps at SS and
 # 60.8 ps at TT, against 60 allowed at TT (run top_route_7a); the tree's
 # relays look at the centre of a net's sinks only, which lay 17 um from the
-# driver.
+# driver. A relay takes register clock pins only: the tree's buffers and
+# the blocks' clock pins stay on the net, since a relay ahead of a leaf
+# buffer delays its whole leaf.
+# In the clean build of commit b28646a, the relay for wrap_x[3] took leaf
+# buffers 175, 184 and 185 too, and sign-off read dac_data[146] on leaf
+# 185 49.1 ps after the mean at SS, against 50 ps allowed.
 proc relay_slow_clock_pins {stage master_name} {
     global clock_slew_relay_ps
     set block  [ord::get_db_block]
@@ -394,6 +683,8 @@ proc relay_slow_clock_pins {stage master_name} {
         set sum_y 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
+            set sink_master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$sink_master getName]] || [$sink_master isBlock]} continue
             lassign [$iterm getAvgXY] found x y
             if {abs($x - $driver_x) + abs($y - $driver_y) >= $distance / 2.0} {
                 lappend far $iterm
@@ -441,6 +732,10 @@ global_route -start_incremental
 # run top_route_6d). Repair refuses the edited nets'
 # parasitics (EST-0104) until they are estimated again.
 set clock_edits 0
+if {[remove_idle_clock_buffers eco]} {
+    eco_parasitics
+    set clock_edits 1
+}
 if {[info exists port_register_window_ps] && [info exists eco_balance_ports] && $eco_balance_ports} {
     balance_port_registers eco eco_parasitics
     set clock_edits 1
@@ -476,7 +771,9 @@ set estimated_clock_pins {}
 if {$clock_edits && [info exists edited_clock_hold_margin_ps]} {
     set changed [dict create]
     foreach name [changed_nets] {
-        dict set changed $name 1
+        if {![is_kept $name]} {
+            dict set changed $name 1
+        }
     }
     foreach pin [all_registers -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
@@ -577,6 +874,10 @@ if {[llength $estimated_clock_pins]} {
     unset_clock_uncertainty -hold $estimated_clock_pins
 }
 repair_design -slew_margin $slew_margin_pct {*}$wire_options
+
+# The clock buffers that the edits above left driving nothing go before
+# the reroute.
+remove_idle_clock_buffers eco
 
 # Cells that kept their master stay where they are routed; new and resized
 # cells are legalized around them.
@@ -712,8 +1013,9 @@ proc reroute_nets {names} {
 # top_route_9j), so a detour is caught by its guides' length above and by
 # the timing of the routed result below.
 proc eco_guide_parasitics {names} {
-    global build_dir
-    spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $names
+    global build_dir removed_nets eco_twins eco_detached
+    set names [lmap name $names {expr {[is_kept $name] ? [continue] : $name}}]
+    spef_without $build_dir/8_route.spef $build_dir/8_route.eco.spef $names $removed_nets $eco_twins $eco_detached
     estimate_parasitics -placement
     foreach corner {ss ff} {
         read_spef -corner $corner $build_dir/8_route.eco.spef

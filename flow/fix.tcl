@@ -21,8 +21,6 @@ source flow/$level.fix.tcl
 file delete -force $build_dir/8_fix.violations
 load_stage 8_eco.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-set_max_fanout $max_fanout [current_design]
 
 set block [ord::get_db_block]
 
@@ -36,6 +34,17 @@ set block [ord::get_db_block]
 # violations, against none on the database as loaded. Nets that repair
 # changes are estimated from their placement; the rest keep their
 # extracted wires.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/8_eco.spef
+}
+
+# The SDC is read on the extracted wires, as sign-off reads it, so that its
+# port budgets count from the register that is nearest the mean clock
+# arrival on those wires (eco.tcl), and the extraction is read again for
+# the SDC's port loads.
+read_constraints $func_sdc
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/8_eco.spef
