@@ -754,14 +754,13 @@ band within 80 um, and back if it gains less than 5 ps: the input register
 ``align``, the last on a leaf fed over a long clock wire, stayed 56.0 ps
 late with no other leaf within 30 um, and came to 20.6 ps (run
 top_route_10b). A leaf that these moves would fill beyond 28 registers
-keeps its own, and the moved ones go to second buffers beside its buffer
-on the same input net: in the clean build of commit b28646a (run
-top_route_11), leaf 39 took 22 input registers on top of its 24, and
-sign-off read their clock pins up to 78.8 ps at TT. Before these edits,
-and again before the ECO's reroute, the stage deletes the clock buffers
-that drive nothing, which the tree's port balance leaves behind (27 in run
-top_route_11, three of them at the far end of one trunk net with an input
-slew over the 320 ps limit). The nets that these edits
+keeps its own, and the moved ones go to second buffers (BUFx16f) beside
+its buffer on the same input net, up to 28 on each, since a leaf buffer
+with more sinks breaks the clock-pin slew limit. Before these edits, and
+again before the ECO's reroute, the stage deletes the clock buffers that
+drive nothing, which the tree's port balance leaves behind as loads on
+the trunk nets. A slew relay takes register clock pins only, and leaves
+the tree's buffers and the tiles' clock pins on their net. The nets that these edits
 change are timed on their placement estimates until the ECO's reroute,
 and the other nets on their extracted wires, including the trunk nets that
 only lost an idle buffer's input or took a second buffer's input beside a
@@ -858,11 +857,9 @@ tile's own clock and data paths (runs/top_route_7.rst).
 
 The SDC's port budgets count from the register nearest the mean clock
 arrival when the SDC is read, so the ECO stage and the last repair stage
-read it on their extracted wires, as sign-off does. Read before any wire,
-it took a register whose clock came 34.6 ps after sign-off's reference at
-FF (run top_route_11), and sign-off found hold misses from ``dac_align``
-and ``smp_data`` that the stages had not seen. The stages before them
-still read it before any wire.
+read it on their extracted wires, as sign-off does; read before any wire,
+it takes another register, tens of picoseconds from sign-off's. The
+stages before them still read it before any wire.
 
 Flat timing counts the port budgets from the register nearest the mean
 clock arrival of the top's own registers, as the top's sign-off does with

@@ -31,13 +31,10 @@ foreach corner {ss ff} {
 
 # The SDC is read on the extracted wires, as sign-off reads it: its port
 # budgets count from the register nearest the mean clock arrival when it
-# is read. In the clean build of commit b28646a, read before any wire on
-# the final database, the SDC took a register whose clock came 34.6 ps
-# after sign-off's reference at FF, so the repair stages read every input
-# that much later than sign-off did, and sign-off found hold misses from
-# dac_align and smp_data that they had not seen. The extraction is read
-# again after the SDC, whose port loads are timed from the next reading of
-# the wires.
+# is read, and read before any wire it takes another register than
+# sign-off's, tens of picoseconds away, so that the stage would time every
+# port path against another edge. The extraction is read again after the
+# SDC, whose port loads are timed from the next reading of the wires.
 read_constraints $func_sdc
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
@@ -248,13 +245,14 @@ proc spef_without {source target names {deleted {}} {twins {}} {detached {}}} {
 
 # Nets that the stage deleted (remove_idle_clock_buffers below) are left
 # out of the extraction that the timer reads. Clock nets that only took a
-# second leaf buffer's input beside the leaf buffer's own (rescue_port_registers)
-# keep their extracted wires, and the new input is timed at the driver:
-# estimated from placement instead, such a trunk net came early enough to
-# move the registers' mean and to send 26 of 27 moved registers back.
-# A kept net keeps its extraction only while its pins stay as they were
-# when it was kept (kept_nets: name to snapshot), so that any later edit
-# of it, such as a register moved onto it, has it estimated again.
+# second leaf buffer's input beside the leaf buffer's own
+# (rescue_port_registers), or only lost an idle buffer's input, keep their
+# extracted wires, since the placement estimate of a long trunk net is
+# early by several picoseconds at every leaf on it and moves the
+# registers' mean. A kept net keeps its extraction only while its pins
+# stay as they were when it was kept (kept_nets: name to snapshot), so
+# that any later edit of it, such as a register moved onto it, has it
+# estimated again.
 set removed_nets {}
 set kept_nets [dict create]
 set eco_twins [dict create]
@@ -349,12 +347,11 @@ proc pad_leaf {block leaf count master} {
 # back to its leaf.
 #
 # A leaf takes registers up to port_register_leaf_max, counting those
-# already on it. The registers that would fill a leaf beyond that go to a
-# second buffer of the leaf's master beside the leaf buffer, on the same
-# input net, which drives them alone: in the clean build of commit
-# b28646a, leaf 39 took 22 sample_raw registers on top of its 24 and
-# drove 46, whose clock pins sign-off read up to 78.8 ps at TT against
-# 60 ps allowed.
+# already on it, since a leaf buffer with more sinks than that breaks the
+# clock-pin slew limit. The registers that would fill a leaf beyond it go
+# to second buffers (eco_second_buffer, else the leaf's master) beside the
+# leaf buffer, on the same input net, each driving up to
+# port_register_leaf_max of them.
 proc rescue_port_registers {stage remeasure limit_ps reach_um} {
     global port_register_window_ps port_input_lead_ps port_register_leaf_max eco_twins eco_second_buffer
     set block  [ord::get_db_block]
@@ -592,14 +589,10 @@ proc pad_early_leaves {stage remeasure} {
 
 
 # Clock buffers that drive nothing are deleted, with their output nets,
-# until none is left: the tree's port balance moves every register off
-# some leaves, and in the clean build of commit b28646a 27 such buffers
-# stayed on their nets as loads, three of them at the far end of
-# clknet_4_15__leaf_clk_regs with an input slew of 326 to 339 ps against
-# the limit of 320 ps. The nets that lose a buffer's input keep their
-# extracted wires, without the pin: estimated from placement instead, the
-# tree's trunk nets came early enough to move the registers' mean by
-# 13 ps.
+# until none is left. The tree's port balance moves every register off
+# some leaves, and their buffers stay on the trunk nets as loads, where
+# the far ones can break the slew limit at their inputs. The nets that
+# lose a buffer's input keep their extracted wires, without the pin.
 proc remove_idle_clock_buffers {stage} {
     global removed_nets eco_detached
     set block [ord::get_db_block]
@@ -647,10 +640,8 @@ proc remove_idle_clock_buffers {stage} {
 # relays look at the centre of a net's sinks only, which lay 17 um from the
 # driver. A relay takes register clock pins only: the tree's buffers and
 # the blocks' clock pins stay on the net, since a relay ahead of a leaf
-# buffer delays its whole leaf.
-# In the clean build of commit b28646a, the relay for wrap_x[3] took leaf
-# buffers 175, 184 and 185 too, and sign-off read dac_data[146] on leaf
-# 185 49.1 ps after the mean at SS, against 50 ps allowed.
+# buffer delays its whole leaf by a buffer and can carry its port
+# registers past the port-skew limit.
 proc relay_slow_clock_pins {stage master_name} {
     global clock_slew_relay_ps
     set block  [ord::get_db_block]

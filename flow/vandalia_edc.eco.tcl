@@ -22,15 +22,12 @@ set port_register_leaf_extra 12
 set port_register_leaf_max   28
 
 # A port register still more than 40 ps from the mean after the balance
-# tries the leaves within 80 um (eco.tcl). A leaf that those moves would
-# fill beyond port_register_leaf_max keeps its own registers, and the
-# moved ones go to second buffers beside its buffer, of a stronger master
-# than the leaf's: with the leaf's own, 24 registers spread along the
-# west edge read 59.6 ps of clock-pin slew at TT against 60 ps (trial of
-# the clean build of commit b28646a). The limit lies 10 ps inside
-# sign-off's 50 ps: with 45 ps, dac_data[146] stayed where the balance left
-# it and sign-off read it 49.1 and 52.7 ps after the mean at SS in two
-# builds.
+# tries the leaves within 80 um (eco.tcl). The limit lies 10 ps inside
+# sign-off's 50 ps, for the leaf nets that the stage times on placement
+# estimates until its reroute. A leaf that those moves would fill beyond
+# port_register_leaf_max keeps its own registers, and the moved ones go to
+# second buffers beside its buffer, of a stronger master than the leaf's,
+# since the moved registers lie further from it than its own.
 set eco_rescue_limit_ps     40
 set eco_second_buffer       BUFx16f_ASAP7_75t_L
 set eco_rescue_reach_um     80
