@@ -13,8 +13,9 @@ tile ``edc_tile`` and three SRAMs, and has one clock, ``clk``, and one supply
 pair, ``VDD`` and ``VSS``.
 
 Release 2.0 is built from RTL that carries functional ECO 1 (section 5).
-That RTL read SIGNOFF PASS at both levels in run top_route_10e, but no
-release build of it has been made, so the figures below are those of
+That RTL read SIGNOFF PASS at both levels in run top_route_11f (commit
+e67fc49, whose stages before the top's repair stage ran from an empty
+folder), but no release build of it has been made, so the figures below are those of
 release 1.1 (Vandalia-EDC Release Notes 1.1), built by commit 8d4011f in the
 release run release_1_1, which read SIGNOFF PASS for the tile and the top
 and repeats run top_route_7b in every figure. Each figure names the run that

@@ -86,6 +86,8 @@ sign-off's; the others are the flow's.
    top_route_10b   5b37c5e  GDS        -32.4     -64.7      -5.4      0         0       -
    top_route_10d   51b4d00  GDS        +15.7     0          +0.4      0         0       -
    top_route_10e   ec4139a  GDS        +17.3     0          +5.0      0         0       -
+   top_route_11    b28646a  GDS        +40.8     0          -7.2      0         -       -
+   top_route_11f   e67fc49  GDS        +16.6     0          +8.7      0         0       -
    ==============  =======  =========  ========  =========  ========  ========  ======  ===============
 
 Runs top_cts_4 and top_route_1 are recorded in top_route_1.rst. Run
@@ -220,3 +222,10 @@ last repair stage of commit 51b4d00 on run 10b's repair-stage database,
 and its figures are its top's sign-off's (SIGNOFF PASS). Run top_route_10e
 is the same stage with 8 ps of hold margin (commit ec4139a) on the same
 database, and its figures are its top's sign-off's (SIGNOFF PASS).
+
+Runs top_route_11 and 11f are recorded in top_route_11.rst. Run
+top_route_11 is commit b28646a built from an empty folder on a new
+machine; its figures are its top's slack checks (sign-off, ``--only``),
+and it read no DRC. Run top_route_11f is commit e67fc49's repair stages
+and every stage after them in the same build folder, whose earlier stages
+e67fc49 does not change; its figures are its top's sign-off's (SIGNOFF PASS).

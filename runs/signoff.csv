@@ -15,20 +15,20 @@ edc_tile,timed_endpoints,7778
 edc_tile,wire_length_um,104301
 vandalia_edc,bench_latency_cycles,13
 vandalia_edc,bench_samples_per_cycle,64
-vandalia_edc,cell_area_um2,2650.34
+vandalia_edc,cell_area_um2,2711.05
 vandalia_edc,core_area_um2,129570
 vandalia_edc,die_area_um2,129765
 vandalia_edc,excepted_endpoints,4
 vandalia_edc,exceptions,6
-vandalia_edc,hold_slack_ns,0.00502
+vandalia_edc,hold_slack_ns,0.008708
 vandalia_edc,latency_spread_cycles,0
 vandalia_edc,max_delays_ns,0.5
 vandalia_edc,period_ns,1
-vandalia_edc,power_mw,191.599
-vandalia_edc,setup_slack_ns,0.01725
+vandalia_edc,power_mw,191.169
+vandalia_edc,setup_slack_ns,0.016633
 vandalia_edc,synth_cells,8498
 vandalia_edc,timed_endpoints,17732
-vandalia_edc,wire_length_um,455031
+vandalia_edc,wire_length_um,465922
 vandalia_edc_eco1,bench_latency_cycles,13
 vandalia_edc_eco1,bench_samples_per_cycle,64
 vandalia_edc_eco1,cell_area_um2,2624.94
