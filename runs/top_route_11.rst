@@ -235,4 +235,5 @@ two builds from an empty folder, were not compared. Run 11f's stages before the 
 of their inputs, but no build of e67fc49 has started from an empty folder.
 The builds of commit b28646a reported elsewhere, whose figures differ
 from run 11's, were not read here. CI passed on a clean clone of commit
-e67fc49 in 1,540 s, beside ``make signoff``.
+e67fc49 in 1,540 s, beside ``make signoff``, and on one of commit 09c7ef2
+in 1,445 s, beside the top's sign-off.

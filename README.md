@@ -89,7 +89,9 @@ with the packets run's rounds for a write's acknowledge, took 1,302 s
 beside both levels' sign-off (function checks 1,239 s, flow 538 s), and
 commit 4587816 took 1,256 s with nothing else running (function checks
 1,188 s, flow 407 s), still over the 20 minutes aimed at. Commit e67fc49
-took 1,540 s beside `make signoff` (function checks 1,501 s, flow 484 s).
+took 1,540 s beside `make signoff` (function checks 1,501 s, flow 484 s),
+and commit 09c7ef2 1,445 s beside the top's sign-off (function checks
+1,404 s, flow 626 s), both over the 20 minutes aimed at.
 `build/` may be a link to a build folder elsewhere.
 
 The project needs the `signoff` command (the project's sign-off tool,
